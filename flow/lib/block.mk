@@ -1,0 +1,63 @@
+include flow/$(BLOCK)/config.mk
+
+OUT_DIR := $(BUILD_DIR)/$(BLOCK)
+CHECK_STAGE ?= 5_detail_place
+LOG_DIR := $(OUT_DIR)/logs
+export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
+export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES
+export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+LIB := flow/lib
+SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
+  $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
+
+.PHONY: synth floorplan pdn global_place detail_place views checks check_floorplan
+synth: $(OUT_DIR)/1_synth.v
+floorplan: $(OUT_DIR)/2_floorplan.odb
+pdn: $(OUT_DIR)/3_pdn.odb
+global_place: $(OUT_DIR)/4_global_place.odb
+detail_place: $(OUT_DIR)/5_detail_place.odb
+views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
+
+# SYNTHESIS
+$(OUT_DIR)/1_synth.v: $(VERILOG_FILES) $(LIB)/synth.tcl flow/$(BLOCK)/config.mk $(MACRO_LIBS)
+	mkdir -p $(LOG_DIR)
+	yosys -c $(LIB)/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
+	tail -n 40 $(OUT_DIR)/reports/synth_stat.txt
+
+# FLOORPLAN
+$(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/1_synth.v $(SETUP) $(LIB)/floorplan.tcl $(LIB)/scan.tcl flow/$(BLOCK)/floorplan.tcl
+	$(OPENROAD) $(LIB)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/2_floorplan.odb $(SETUP) $(LIB)/pdn.tcl flow/$(BLOCK)/pdn.tcl
+	$(OPENROAD) $(LIB)/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
+
+# PLACEMENT
+$(OUT_DIR)/4_global_place.odb: $(OUT_DIR)/3_pdn.odb $(SETUP) $(LIB)/global_place.tcl $(LIB)/scan.tcl flow/$(BLOCK)/scan.tcl
+	$(OPENROAD) $(LIB)/global_place.tcl 2>&1 | tee $(LOG_DIR)/4_global_place.log
+
+$(OUT_DIR)/5_detail_place.odb: $(OUT_DIR)/4_global_place.odb $(SETUP) $(LIB)/detail_place.tcl
+	$(OPENROAD) $(LIB)/detail_place.tcl 2>&1 | tee $(LOG_DIR)/5_detail_place.log
+
+# VIEWS
+# One session for each corner, since a model written with both corners
+# loaded takes the slow clock-to-output.
+$(OUT_DIR)/views/$(BLOCK).lef: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/views.tcl
+	mkdir -p $(@D)
+	VIEW=lef $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_lef.log
+
+$(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/views.tcl
+	mkdir -p $(@D)
+	VIEW=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# CHECKS
+checks: $(OUT_DIR)/4_global_place.odb
+	STAGE=4_global_place $(OPENROAD) $(LIB)/checks.tcl 2>&1 | tee $(LOG_DIR)/checks.log
+
+check_floorplan: $(OUT_DIR)/$(CHECK_STAGE).odb
+	$(OPENROAD) scripts/check_floorplan.tcl $(OUT_DIR)/$(CHECK_STAGE).odb 2>&1 | tee $(LOG_DIR)/check_floorplan.log

@@ -1,0 +1,116 @@
+# LIBRARY FILES
+proc vt_tag {vt} {
+  return [dict get {LVT L RVT R SLVT SL} $vt]
+}
+
+proc kit_liberty_files {process vt} {
+  set dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach group {AO OA SIMPLE} {
+    lappend files $dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+  }
+  lappend files $dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  lappend files $dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  return $files
+}
+
+# DESIGN AND CONSTRAINTS
+proc read_design {stage} {
+  read_db $::out_dir/$stage.odb
+  read_constraints
+}
+
+# The SDC holds scan_en low by case analysis. The flow frees it again, so
+# that shift paths between scan flops get their hold repair.
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[llength [get_ports -quiet scan_en]]} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  source $::platform_dir/setRC.tcl
+}
+
+proc write_stage {stage} {
+  write_db $::out_dir/$stage.odb
+}
+
+# PINS
+# Origin and step of a layer's routing tracks across the given axis.
+proc track_pattern {layer axis} {
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {$axis eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  return [list $origin $step]
+}
+
+# Spreads the ports evenly over one edge between two offsets (um from the
+# west or south end), each on its own routing track of the layer.
+proc place_edge_pins {edge layer ports from to} {
+  set count [llength $ports]
+  if {$count == 0} {
+    return
+  }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set width [expr {[[[ord::get_db_tech] findLayer $layer] getWidth] / double($dbu)}]
+  set depth [expr {max(0.3, 2 * $width)}]
+  lassign [track_pattern $layer [expr {$edge in {south north} ? "x" : "y"}]] origin step
+  set pitch [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+  set index 0
+  foreach port $ports {
+    set target [expr {round(($from + $index * $pitch) * $dbu)}]
+    set track [expr {round(double($target - $origin) / $step)}]
+    while {[info exists ::used_tracks($edge,$layer,$track)]} {
+      incr track
+    }
+    set ::used_tracks($edge,$layer,$track) $port
+    set offset [expr {($origin + $track * $step) / double($dbu)}]
+    switch $edge {
+      south {
+        set location [list $offset [expr {$depth / 2}]]
+        set size [list $width $depth]
+      }
+      north {
+        set location [list $offset [expr {[$die dy] / double($dbu) - $depth / 2}]]
+        set size [list $width $depth]
+      }
+      west {
+        set location [list [expr {$depth / 2}] $offset]
+        set size [list $depth $width]
+      }
+      east {
+        set location [list [expr {[$die dx] / double($dbu) - $depth / 2}] $offset]
+        set size [list $depth $width]
+      }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -pin_size $size
+    incr index
+  }
+}
+
+# Port names of a bus in bit order, least significant first.
+proc bus_ports {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# REPORTS
+proc report_stage {stage} {
+  set file $::out_dir/reports/$stage.rpt
+  file mkdir [file dirname $file]
+  tee -file $file -quiet {
+    report_design_area
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+  }
+}
