@@ -129,6 +129,8 @@ def fp32_rules():
     check_equal(fp_add(0x80000001, 0x80000000), 0x80000000, "negative subnormal is -0")
     check_equal(fp_add(0x80000001, 0x00000001), 0x00000000, "opposite subnormals")
     check_equal(fp_mul(0x807FFFFF, one), 0x80000000, "subnormal times one")
+    check_equal(fp_mul(0x00400000, f32(2.0**100)), 0x00000000, "subnormal factor is zero")
+    check_equal(fp_add(0x00400000, f32(-0.0)), 0x00000000, "subnormal addend is zero")
     check_equal(fp_mul(f32(-1e-20), f32(1e-20)), 0x80000000, "underflow keeps the sign")
     check_equal(fp_sub(0x00800001, 0x00800000), 0x00000000, "subnormal difference flushes")
     check_equal(fp_sub(0x80800001, 0x80800000), 0x80000000, "negative subnormal difference flushes")

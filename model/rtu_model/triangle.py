@@ -1,4 +1,4 @@
-from .fp32 import fp_add, fp_ge, fp_gt, fp_le, fp_lt, fp_mul, fp_sub, is_nan, is_zero
+from .fp32 import fp_add, fp_ge, fp_gt, fp_le, fp_mul, fp_sub, is_nan, is_zero
 
 
 def axis_select(k):

@@ -183,7 +183,7 @@ def fill_address(store, entry, beat):
 
 
 def fill_beats(store, entry, record, upper=0):
-    # Beat 2 of a triangle uses only fill_data[63:0]; upper fills the ignored half.
+    # Beat 2 of a triangle carries data in fill_data[63:0] only, and upper fills the ignored half.
     beats = []
     if store == NODE:
         for beat in range(NODE_BEATS):

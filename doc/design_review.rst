@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
+case, its severity, the fix now in the specification, and the test or run that covers it. A cover named as a
+testbench run exists only once the top-level testbench has landed; the status column says what has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 6 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover and status
+   * - DR-1
+     - The form b x invd - o x invd cancels. With o_x = 1000.0, hi_x = 1000.0001220703125 and invd_x = 0.7 the far
+       bound is 6.10e-5 against an exact 8.54e-5, so a ray entering at 7.0e-5 misses.
+     - high
+     - The box test is (b - o) x invd, far bound widened by two ulps. The origin-times-inverse-direction field is
+       carried and not used.
+     - ``model/test_model.py`` (review case and a sweep of 100,000 grazing tests: 0 wrong misses, 2,605 for the
+       cancelling form), run. ``tests/cases/grazing`` for the testbench run ``grazing``, not yet run on RTL.
+   * - DR-2
+     - Link words of back-to-back node entries overwrite each other, and a core reset between box and link write drops
+       the link write.
+     - high
+     - Three-entry link queue, ``fill_ready`` low while it is full, link write exactly 13 cycles after the box write,
+       and a write sequencer that finishes its work before it takes a core reset.
+     - Testbench runs ``fill_traffic`` and ``reset_core``, not yet run.
+   * - DR-3
+     - A triangle in cycle t owns the return slot that a node in cycle t + (L_T - L_N) needs, so a random 50% mix
+       collides.
+     - high
+     - The full-rate mixed stream is defined by the rule that triangle cycles repeat every L_T - L_N = 20 cycles.
+     - ``model/grant_check.py``, run. Testbench run ``workload`` (``FIGURE mixed_rate``), not yet run.
+   * - DR-4
+     - Whole rows as node groups with a ready that needs both kinds placeable run T T T N at 0.80.
+     - high
+     - A node takes one tile of each column in any row. Ready is selected by the request's kind from two registered
+       flags. The grant's cycle model runs every required stream at 1.0 before the grant RTL.
+     - ``model/grant_check.py``, run: node-only, triangle-only and spacings 2, 4, 5, 10 and 20 at 1.000.
+   * - DR-5
+     - One busy bit per array and cycle forbids two triangles that use different multipliers in one cycle.
+     - high
+     - Forbidden distances are computed per unit (each multiplier, each adder and the result port). The triangle table
+       is modulo 7 on every unit.
+     - ``rtu_model.schedule.check_tables`` and the independent unit-claim check in ``rtu_model.grant``, run.
+   * - DR-6
+     - M = 2 cannot sustain one request a cycle (triangle interval 10).
+     - medium
+     - ``MULTS_PER_TILE`` is 3.
+     - Cell count at the first synthesis of the tile, not yet run.
+   * - DR-7
+     - Three-beat triangle fills during node traffic drop ``req_ready`` one cycle in three.
+     - medium
+     - A complete entry is written in the first cycle in which its store is not read, and only the ready flag of the
+       kind that reads that store is held low, after 4 waiting cycles.
+     - Testbench run ``fill_traffic``, not yet run.
+   * - DR-8
+     - Tile pins on the west edge make every lane return west on M6, 94% of the tracks at the first column cut.
+     - medium
+     - Broadcast inputs on the tile's south edge on M5, lanes turning on M7 over their column.
+     - First top global route, not yet run.
+   * - DR-9
+     - The top's area was underestimated (scan flops of 0.36 um2).
+     - medium
+     - Top region about 110 um wide.
+     - First top synthesis and the utilization script, not yet run.
+   * - DR-10
+     - Output budgets read against the full insertion delay.
+     - medium
+     - Budgets count from the mean clock arrival at the level's registers, as the sign-off command applies them.
+     - Sign-off clocks check, not yet run.
+   * - DR-11
+     - A degenerate triangle (A = B = C) gives U = V = W = det = T = 0 and hits.
+     - medium
+     - det = 0 is a miss.
+     - ``model/test_model.py`` (36,490 degenerate cases miss), run. ``tests/cases/corners``, not yet run on RTL.
+   * - DR-12
+     - Several figures of the plan were wrong (triangle interval at M = 4, spare triangle cycles, typical-only SRAM model).
+     - low
+     - Figures corrected in the specification.
+     - Specification tables.
+   * - DR-13
+     - A wrong ``axi_clk_en`` phase shrinks the AXI input window or makes the AXI logic take each beat twice.
+     - low
+     - The integration notes state the phase rule.
+     - Testbench assertion on the phase, not yet run.
+   * - DR-14
+     - A node held off by a forced fill bubble moves one cycle and lands on a triangle's return slot. The plan accepted
+       it and discarded it, and the traversal unit waits for a result that never comes.
+     - high
+     - The return-slot vector is part of each ready flag, and ``req_ready`` is selected by the request's kind. Nothing
+       accepted is discarded.
+     - ``rtu_model.grant`` (ready includes the slot), run. Testbench run ``slot``, not yet run.
+   * - DR-15
+     - The plan's triangle latency counted only the dependency chain. With the multiplier conflicts of a modulo-7
+       table, T is ready at tile cycle 27, not 24.
+     - high
+     - The complete table was searched (``model/schedule_search.py`` with z3): 27 is the shortest, and U and V leave in
+       the beat before T and det. The triangle latency is 36 of the allowed 40.
+     - ``model/grant_check.py`` (table check), run.
+   * - DR-16
+     - Three nodes to one triangle (a triangle every fourth cycle) cannot run at one request a cycle, because a
+       modulo-7 table only guarantees a second triangle on a tile at multiples of 7.
+     - high
+     - The search also required the triangle table to be free of self collisions at 8, 10, 16, 20 and 24, and L_T -
+       L_N is set to 20. Every spacing that divides 20 runs at 1.0.
+     - ``model/grant_check.py``, run: spacing 4 at 1.000. Bursty patterns with 7, 8, 9 or 13 triangles in 20 run at
+       0.77 to 0.84 and are reported, not required.
+   * - DR-17
+     - An asynchronous reset assertion reaches synchronously reset flops at any point in the cycle.
+     - medium
+     - Each reset synchronizer output passes two ordinary flops of its domain before use.
+     - Crossings check, not yet run.
+   * - DR-18
+     - A core reset while a complete fill entry waits for its write slot discards it, although the L1 saw every beat
+       accepted.
+     - medium
+     - A core reset discards only a partly received entry. The write sequencer writes complete entries and their links
+       before it takes the reset.
+     - Testbench run ``reset_core``, not yet run.

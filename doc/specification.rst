@@ -1,0 +1,247 @@
+Doilyn-RTU specification
+========================
+
+Doilyn-RTU tests rays against boxes and triangles for one shader core. The traversal unit issues at most one request a
+cycle, each a full ray record and either a node index (four child boxes) or a triangle index. The unit reads the node or
+triangle from its own SRAM stores, runs the arithmetic on twelve identical tiles and returns one result a cycle, each
+at a fixed latency: 16 cycles for a node and 36 for a triangle. It sustains one request a cycle, which is four box tests
+or one triangle test.
+
+The unit is built on ASAP7 at 0.937 ns (1.067 GHz, one eighth of the 8,533 MT/s LPDDR5X data rate) in two hardened
+levels: the tile ``rtu_tile`` and the top ``doilyn_rtu`` with twelve instances of it. Ports, words and registers are
+specified in the interface notes.
+
+Arithmetic
+----------
+
+All arithmetic is IEEE binary32 with round to nearest even and no fused multiply-add. Subnormal inputs are read as zero
+of the same sign. A result is rounded to 24 bits with an unbounded exponent, and a rounded magnitude below 2^-126
+becomes zero with the sign of the exact result. Overflow gives infinity. Any NaN input, inf - inf and 0 x inf give the
+NaN 0x7FC00000. An exact zero sum is +0, except (-0) + (-0) = -0.
+
+Box test, for each axis a::
+
+   tlo = (lo_a - o_a) x invd_a        thi = (hi_a - o_a) x invd_a
+   near, far = (tlo, thi) if invd_a is positive (sign bit 0), else (thi, tlo)
+   far' = far moved two steps toward +infinity
+
+The steps are taken in the set of zero, normal numbers and infinities, so one step from zero gives 2^-126 and one step
+from -2^-126 gives zero. The entry is the largest of +0 and the three nears, the exit the smallest of t-max and the three
+widened fars. A NaN never replaces the running value (a bound equal to the origin on an axis-parallel ray gives 0 x inf),
+and a NaN t-max reads as +infinity. The box is hit when entry <= exit, and the entry is returned as the distance. The
+two roundings leave less than two ulps of error in each far bound, so the widening keeps the test conservative toward the
+box. It is not conservative toward t-max, which is compared as given.
+
+Triangle test (watertight, single precision, no fallback). The top permutes the components by kx, ky and kz (the value
+3 reads as 2), so that each vertex V gives::
+
+   V' = V - O                          (per permuted component, 9 subtracts)
+   Vx = V'x - Sx x V'z    Vy = V'y - Sy x V'z    Vz = Sz x V'z
+   U = Cx x By - Cy x Bx   V = Ax x Cy - Ay x Cx   W = Bx x Ay - By x Ax
+   det = (U + V) + W       T = (U x Az + V x Bz) + W x Cz      P = t-max x det
+
+The triangle is hit when det is neither zero nor NaN, U, V and W are all >= 0 or all <= 0 (zero of either sign is
+inside), and T lies between 0 and P (0 <= T <= P for det > 0, P <= T <= 0 for det < 0). A degenerate triangle therefore
+never hits. The result carries hit, T, det, U and V, with no division. The test takes 19 multiplies and 22 adds.
+
+Children of a node are sorted with hits first by increasing distance, ties in child order, then misses in child order.
+A miss returns distance zero and its link. The reference model in ``model/rtu_model`` is bit-exact to these rules and
+writes the vectors in ``tests/cases``.
+
+Tile
+----
+
+Each tile has three FP32 multipliers (``MULTS_PER_TILE`` = 3) and four FP32 adders, pipelined in three stages each,
+shared by box and triangle operations through operand muxes. An operation takes its operands in cycle c and its result
+is on the unit's output in cycle c + 3. Every operation follows a fixed reservation table, counted from the tile's
+input register (tile cycle 0). Every tile pipeline register carries ``_s<N>``, N the tile cycle.
+
+Box table (interval 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile cycle
+     - Adders
+     - Multipliers
+     - Other
+   * - 0
+     - lo_x, lo_y, lo_z, hi_x minus origin (a0 to a3)
+     -
+     -
+   * - 1
+     - hi_y, hi_z minus origin (a0, a1)
+     -
+     -
+   * - 3
+     -
+     - lo products (m0 to m2)
+     -
+   * - 4
+     -
+     - hi products (m0 to m2)
+     -
+   * - 7, 8
+     -
+     -
+     - near and far select, widening, entry and exit, compare
+   * - 9
+     -
+     -
+     - result beat (hit, distance)
+
+The triangle table was found by an exhaustive search (``model/schedule_search.py``, with z3). It is modulo 7 on every
+unit, so two triangles seven cycles apart never meet, and it is also free of self collisions at distances 8, 10, 16, 20
+and 24. T and P are ready at tile cycle 27, which the search proved to be the shortest for a modulo-7 table on three
+multipliers. U and V leave in the beat of cycle 27, hit, T and det in cycle 28. The full table is
+``TRIANGLE_OPS`` in ``model/rtu_model/schedule.py``.
+
+Forbidden distances between a first operation and a second one on the same tile, computed per unit and for the result
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First
+     - Second
+     - Forbidden distances (cycles)
+   * - box
+     - box
+     - 1
+   * - box
+     - triangle
+     - 1
+   * - triangle
+     - box
+     - 1 to 9, 11, 12, 14, 15, 17 to 21, 23, 24
+   * - triangle
+     - triangle
+     - 1 to 6, 9, 11, 12, 13, 15, 17, 18
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the request handshake. The latency counts to the cycle in which ``res_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Node
+     - Triangle
+   * - 0
+     - handshake, placement, request register
+     - same
+   * - 1
+     - box SRAM address, ray select
+     - triangle SRAM address, ray select and permute
+   * - 2
+     - SRAM read, lane select, broadcast registers
+     - SRAM read, vertex permute, broadcast registers
+   * - 3
+     - flight to the tiles
+     - same
+   * - 4 to 13
+     - tile cycles 0 to 9
+     - tile cycles 0 to 28 (cycles 4 to 32)
+   * - 14
+     - collect, sort ranks, link SRAM address
+     - 33: collect of the second beat
+   * - 15
+     - link read, sort select, output register
+     - 34, 35: output path and two pad registers
+   * - 16
+     - ``res_valid``
+     - 36: ``res_valid``
+
+The triangle's two pad cycles set L_T - L_N to 20, whose divisors are the triangle spacings for which the tables were
+searched.
+
+Grant and return slots
+----------------------
+
+A node takes one tile from each column, in any row, and child c goes to column c. A triangle takes one tile. The grant
+keeps, for each tile, the cycles of the triangles issued in the last 28 cycles and whether a box was issued in the last
+cycle, and places a new operation only where no operation in flight lies at a forbidden distance. It places a node's
+box on the tile of its column with no triangle in flight, else the lowest row. It places a triangle on a tile that
+already has one in flight, else the highest row, then the lowest column. Only tiles enabled in ``TILE_EN`` are used.
+
+The traversal unit reserves each return slot at issue, and the top keeps its own slot vector. Two registered flags say
+whether a node and a triangle can be accepted in the next cycle: the placement must exist and the return slot of that
+kind (16 or 36 cycles ahead) must be free. ``req_ready`` is the flag selected by the request's kind bit, a short path
+between two pins on the west edge. A request whose slot is taken is held off, never accepted and discarded.
+
+A full-rate mixed stream is one whose triangle cycles repeat every 20 cycles. The mixed stream of the workload issues
+one triangle in every four requests. The cycle model (``model/grant_check.py``) gives these rates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Requests a cycle
+   * - node-only, triangle-only
+     - 1.000
+   * - one triangle every 2, 4, 5, 10 or 20 cycles
+     - 1.000
+   * - 3, 6, 15 triangles spread over 20 cycles
+     - 1.000
+   * - 7, 8, 9, 13 triangles spread over 20 cycles
+     - 0.770, 0.832, 0.834, 0.844
+   * - bursts of 2, 4 and 8 triangles in 20 cycles
+     - 1.000, 1.000, 0.588
+
+Stores and fill
+---------------
+
+The node store holds 256 nodes: four child boxes in three fakeram7_256x256 and four 32-bit links in one fakeram_256x128.
+The triangle store holds 256 triangles: the vertices in one fakeram7_256x256 and the last vertex word with the 32-bit
+ID in one fakeram_256x64. Each SRAM sits behind a wrapper. The SRAM timing model is typical-only (218 ps clock to output
+at 0.7 V, 25 C), so every figure that rests on it is an estimate, and sign-off applies a 10% derate to it.
+
+The L1 writes the stores through the 128-bit fill port, seven beats for a node and three for a triangle. The fakerams have
+no write mask, so an entry is assembled whole and written to every macro of its store in one cycle. Reads have
+priority. A complete entry is written in the first cycle in which its store is not read. After it has waited 4 cycles,
+the ready flag of the kind that reads that store is held low for one cycle. The write cycle is the ordering point:
+requests accepted before it see the old entry, requests after it the new one.
+
+The links are read 13 cycles after the boxes, so the link word is written exactly 13 cycles after the box write, from a
+three-entry queue. A request therefore sees either the old or the new node, never a mix. ``fill_ready`` is low while a
+complete entry waits, while the queue is full and during a core reset.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` enters at the southwest corner. ``aclk`` is ``clk`` through the clock-gate wrapper with ``axi_clk_en`` as
+enable, so it shares the core tree and its crossings with ``clk`` are synchronous. The SDC declares it as a generated
+clock with edges 1, 2 and 5. In shift mode ``scan_en`` opens every clock gate and ``aclk`` is not declared.
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously. Each passes a synchronizer of two asynchronous-reset flops and
+then two ordinary flops, so the internal resets both assert and release on the clock. A core reset drops every request
+in flight, clears the grant state, the return slots, a partly received fill entry and the counters, and keeps the
+stores. The write sequencer finishes any complete entry and pending link writes first, and is cleared only when the core
+reset has lasted 32 cycles, so ``rst_n`` must be held low for at least 40 cycles at power-on. An AXI reset returns the
+configuration to enabled with all tiles on and does not touch traffic. ``req_ready`` and ``fill_ready`` are low while
+the core is in reset, and the AXI readies are low while either domain is in reset.
+
+Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
+Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches
+them with its own flops into sixteen chains: chain k passes tile chains 3k, 3k + 1 and 3k + 2.
+
+Floorplan
+---------
+
+The outline is 1.5 to 1, long side east-west, about 435 x 290 um at the first estimate. The tiles form an array of four
+columns and three rows at the east with 8 um channels. The top region at the west, about 110 um wide, holds from west to
+east a logic strip (request capture, grant, result output, AXI slave at the south end), the node box SRAMs with pins
+facing east, a central strip (SRAM drivers, read and broadcast registers, fill buffer, collect and sort), and the
+triangle and link SRAMs with pins facing west. The broadcast runs east on M6, turns on M7 over each column and drops on
+the tiles' south-edge pins on M5. Results leave the tiles' west edge on M4. Tiles route on M1 to M5, the top on M1 to M7,
+and M8 and M9 carry the top's power mesh. The 3% static drop is split into 1% for the tile and 2% for the top.
+
+The clock trunk runs from the pin up the west channel with a branch along the south channel of each row. The tile's own
+tree is held to about 150 ps. Port budgets count from the mean clock arrival at the level's registers.
+
+Tile port budgets, from the top's paths: inputs 620 ps (top broadcast register, clock to output and flight), outputs
+650 ps (flight to the top's collect registers), against the 937 ps period with 30 ps of setup uncertainty.
+
+None of this floorplan has been built yet.
