@@ -1,10 +1,10 @@
 PYTHON ?= python3
 
-.PHONY: test model-test grant-check fp-units cases
+.PHONY: test model-test grant-check fp-units tile-unit cases
 
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units; do \
+	for target in model-test grant-check fp-units tile-unit; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -18,6 +18,9 @@ grant-check:
 
 fp-units:
 	bash tests/unit/run_fp_units.sh
+
+tile-unit:
+	bash tests/unit/run_tile.sh
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -6,8 +6,8 @@ from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_ti
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz).
 
 **Status: not signed off, and no layout exists yet.** This checkout holds the reference model, the tile reservation
-tables with the grant's cycle model, the FP32 adder and multiplier RTL with their unit test, and the first flow scripts.
-The tile control RTL, the top RTL, the top-level testbench, the constraints and every layout are still to be written,
+tables with the grant's cycle model, the FP32 adder and multiplier RTL, the tile RTL (`rtl/rtu_tile.sv`) with a unit test
+against the model, and the first flow scripts. The tile does not yet synthesize cleanly. The top RTL, the top-level testbench, the constraints and every layout are still to be written,
 so there is no layout picture and no sign-off run. `signoff/pending` lists both levels as open.
 
 ## Targets against results
@@ -32,7 +32,7 @@ rule are reported by the same script (0.59 to 1.0) and are not a target.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model (`rtu_model`), case generator, grant cycle model, schedule search |
 | `tests/cases/` | vectors written by `model/gen_cases.py` |
-| `tests/unit/` | unit test of the FP32 adder and multiplier |
+| `tests/unit/` | unit tests of the FP32 adder and multiplier and of the tile |
 | `flow/` | Tcl flow library and per-block scripts (in progress) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification and design review |
@@ -44,5 +44,5 @@ KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP7 platform 
 
 ## Tests
 
-`make test` runs the model's self tests, the table and grant check, and the FP32 unit test. CI runs `.ci/run`, which
+`make test` runs the model's self tests, the table and grant check, and the FP32 and tile unit tests. CI runs `.ci/run`, which
 calls `make test`.
