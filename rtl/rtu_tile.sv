@@ -278,7 +278,7 @@ module rtu_tile #(
   logic [31:0] dir_x_s0, dir_x_s1, dir_x_s2, dir_x_s3, dir_x_s4, dir_x_s5, dir_x_s6;
   logic [31:0] dir_y_s0, dir_y_s1, dir_y_s2, dir_y_s3, dir_y_s4, dir_y_s5, dir_y_s6;
   logic [31:0] dir_z_s0, dir_z_s1, dir_z_s2, dir_z_s3, dir_z_s4, dir_z_s5, dir_z_s6, dir_z_s7, dir_z_s8, dir_z_s9;
-  logic [31:0] tmax_s [25];
+  logic [31:0] tmax_s0, tmax_s1, tmax_s2, tmax_s3, tmax_s4, tmax_s5, tmax_s6, tmax_s7, tmax_s8, tmax_s9, tmax_s10, tmax_s11, tmax_s12, tmax_s13, tmax_s14, tmax_s15, tmax_s16, tmax_s17, tmax_s18, tmax_s19, tmax_s20, tmax_s21, tmax_s22, tmax_s23, tmax_s24;
   logic [31:0] lane0_s0, lane0_s1, lane0_s2, lane0_s3, lane0_s4, lane0_s5, lane0_s6;
   logic [31:0] lane1_s0, lane1_s1, lane1_s2, lane1_s3, lane1_s4, lane1_s5;
   logic [31:0] lane2_s0, lane2_s1, lane2_s2;
@@ -305,13 +305,13 @@ module rtu_tile #(
   logic [31:0] s_bx_s13, s_bx_s14, s_bx_s15;
   logic [31:0] s_ax_s13, s_ax_s14, s_ax_s15;
   logic [31:0] m_sza_s13, m_sza_s14, m_sza_s15, m_sza_s16, m_sza_s17, m_sza_s18;
-  logic [31:0] m_szc_s [13:21];
+  logic [31:0] m_szc_s13, m_szc_s14, m_szc_s15, m_szc_s16, m_szc_s17, m_szc_s18, m_szc_s19, m_szc_s20, m_szc_s21;
   logic [31:0] e4_s15;
-  logic [31:0] u_s [19:26];
-  logic [31:0] v_s [19:26];
+  logic [31:0] u_s19, u_s20, u_s21, u_s22, u_s23, u_s24, u_s25, u_s26;
+  logic [31:0] v_s19, v_s20, v_s21, v_s22, v_s23, v_s24, v_s25, v_s26;
   logic        uv_pos_s19, uv_pos_s20, uv_pos_s21;
   logic        uv_neg_s19, uv_neg_s20, uv_neg_s21;
-  logic        inside_s [22:27];
+  logic        inside_s22, inside_s23, inside_s24, inside_s25, inside_s26, inside_s27;
   logic [31:0] det_s25, det_s26, det_s27;
   logic        det_pos_s25, det_pos_s26, det_pos_s27;
   logic        det_neg_s25, det_neg_s26, det_neg_s27;
@@ -324,7 +324,7 @@ module rtu_tile #(
     dir_x_s0 <= bc_ray[127:96];
     dir_y_s0 <= bc_ray[159:128];
     dir_z_s0 <= bc_ray[191:160];
-    tmax_s[0] <= bc_ray[223:192];
+    tmax_s0 <= bc_ray[223:192];
     lane0_s0 <= bc_lane[31:0];
     lane1_s0 <= bc_lane[63:32];
     lane2_s0 <= bc_lane[95:64];
@@ -460,7 +460,7 @@ module rtu_tile #(
     if (fp_lt(entry_part, near_y))
       entry_part = near_y;
 
-    exit_start = is_nan(tmax_s[7]) ? POS_INF : tmax_s[7];
+    exit_start = is_nan(tmax_s7) ? POS_INF : tmax_s7;
     exit_part = exit_start;
     if (fp_lt(far_x, exit_part))
       exit_part = far_x;
@@ -527,7 +527,7 @@ module rtu_tile #(
     s_bx_s13 <= add_out[2];
     s_ax_s13 <= add_out[3];
     m_sza_s13 <= mul_out[0];
-    m_szc_s[13] <= mul_out[1];
+    m_szc_s13 <= mul_out[1];
   end
 
   always_ff @(posedge clk_s[14]) begin
@@ -538,7 +538,7 @@ module rtu_tile #(
     s_bx_s14 <= s_bx_s13;
     s_ax_s14 <= s_ax_s13;
     m_sza_s14 <= m_sza_s13;
-    m_szc_s[14] <= m_szc_s[13];
+    m_szc_s14 <= m_szc_s13;
   end
 
   always_ff @(posedge clk_s[15]) begin
@@ -549,7 +549,7 @@ module rtu_tile #(
     s_bx_s15 <= s_bx_s14;
     s_ax_s15 <= s_ax_s14;
     m_sza_s15 <= m_sza_s14;
-    m_szc_s[15] <= m_szc_s[14];
+    m_szc_s15 <= m_szc_s14;
     e4_s15 <= mul_out[2];
   end
 
@@ -557,19 +557,19 @@ module rtu_tile #(
   always_ff @(posedge clk_s[16]) begin
     m_szb_s16 <= m_szb_s15;
     m_sza_s16 <= m_sza_s15;
-    m_szc_s[16] <= m_szc_s[15];
+    m_szc_s16 <= m_szc_s15;
   end
 
   always_ff @(posedge clk_s[17]) begin
     m_szb_s17 <= m_szb_s16;
     m_sza_s17 <= m_sza_s16;
-    m_szc_s[17] <= m_szc_s[16];
+    m_szc_s17 <= m_szc_s16;
   end
 
   always_ff @(posedge clk_s[18]) begin
     m_szb_s18 <= m_szb_s17;
     m_sza_s18 <= m_sza_s17;
-    m_szc_s[18] <= m_szc_s[17];
+    m_szc_s18 <= m_szc_s17;
   end
 
   // EDGE FLAGS
@@ -584,50 +584,152 @@ module rtu_tile #(
 
   // STAGES 19 TO 27
   always_ff @(posedge clk_s[19]) begin
-    u_s[19] <= add_out[0];
-    v_s[19] <= add_out[1];
+    u_s19 <= add_out[0];
+    v_s19 <= add_out[1];
     uv_pos_s19 <= u_ge_zero && v_ge_zero;
     uv_neg_s19 <= u_le_zero && v_le_zero;
-    m_szc_s[19] <= m_szc_s[18];
+    m_szc_s19 <= m_szc_s18;
   end
 
   always_ff @(posedge clk_s[20]) begin
-    u_s[20] <= u_s[19];
-    v_s[20] <= v_s[19];
+    u_s20 <= u_s19;
+    v_s20 <= v_s19;
     uv_pos_s20 <= uv_pos_s19;
     uv_neg_s20 <= uv_neg_s19;
-    m_szc_s[20] <= m_szc_s[19];
+    m_szc_s20 <= m_szc_s19;
   end
 
   always_ff @(posedge clk_s[21]) begin
-    u_s[21] <= u_s[20];
-    v_s[21] <= v_s[20];
+    u_s21 <= u_s20;
+    v_s21 <= v_s20;
     uv_pos_s21 <= uv_pos_s20;
     uv_neg_s21 <= uv_neg_s20;
-    m_szc_s[21] <= m_szc_s[20];
+    m_szc_s21 <= m_szc_s20;
   end
 
   always_ff @(posedge clk_s[22]) begin
-    u_s[22] <= u_s[21];
-    v_s[22] <= v_s[21];
-    inside_s[22] <= (uv_pos_s21 && w_ge_zero) || (uv_neg_s21 && w_le_zero);
+    u_s22 <= u_s21;
+    v_s22 <= v_s21;
+    inside_s22 <= (uv_pos_s21 && w_ge_zero) || (uv_neg_s21 && w_le_zero);
   end
 
-  for (genvar n = 23; n <= 27; n++) begin : g_inside
-    always_ff @(posedge clk_s[n])
-      inside_s[n] <= inside_s[n - 1];
+  // DELAY LINES
+  always_ff @(posedge clk_s[1]) begin
+    tmax_s1 <= tmax_s0;
   end
 
-  for (genvar n = 23; n <= 26; n++) begin : g_edges
-    always_ff @(posedge clk_s[n]) begin
-      u_s[n] <= u_s[n - 1];
-      v_s[n] <= v_s[n - 1];
-    end
+  always_ff @(posedge clk_s[2]) begin
+    tmax_s2 <= tmax_s1;
   end
 
-  for (genvar n = 1; n <= 24; n++) begin : g_tmax
-    always_ff @(posedge clk_s[n])
-      tmax_s[n] <= tmax_s[n - 1];
+  always_ff @(posedge clk_s[3]) begin
+    tmax_s3 <= tmax_s2;
+  end
+
+  always_ff @(posedge clk_s[4]) begin
+    tmax_s4 <= tmax_s3;
+  end
+
+  always_ff @(posedge clk_s[5]) begin
+    tmax_s5 <= tmax_s4;
+  end
+
+  always_ff @(posedge clk_s[6]) begin
+    tmax_s6 <= tmax_s5;
+  end
+
+  always_ff @(posedge clk_s[7]) begin
+    tmax_s7 <= tmax_s6;
+  end
+
+  always_ff @(posedge clk_s[8]) begin
+    tmax_s8 <= tmax_s7;
+  end
+
+  always_ff @(posedge clk_s[9]) begin
+    tmax_s9 <= tmax_s8;
+  end
+
+  always_ff @(posedge clk_s[10]) begin
+    tmax_s10 <= tmax_s9;
+  end
+
+  always_ff @(posedge clk_s[11]) begin
+    tmax_s11 <= tmax_s10;
+  end
+
+  always_ff @(posedge clk_s[12]) begin
+    tmax_s12 <= tmax_s11;
+  end
+
+  always_ff @(posedge clk_s[13]) begin
+    tmax_s13 <= tmax_s12;
+  end
+
+  always_ff @(posedge clk_s[14]) begin
+    tmax_s14 <= tmax_s13;
+  end
+
+  always_ff @(posedge clk_s[15]) begin
+    tmax_s15 <= tmax_s14;
+  end
+
+  always_ff @(posedge clk_s[16]) begin
+    tmax_s16 <= tmax_s15;
+  end
+
+  always_ff @(posedge clk_s[17]) begin
+    tmax_s17 <= tmax_s16;
+  end
+
+  always_ff @(posedge clk_s[18]) begin
+    tmax_s18 <= tmax_s17;
+  end
+
+  always_ff @(posedge clk_s[19]) begin
+    tmax_s19 <= tmax_s18;
+  end
+
+  always_ff @(posedge clk_s[20]) begin
+    tmax_s20 <= tmax_s19;
+  end
+
+  always_ff @(posedge clk_s[21]) begin
+    tmax_s21 <= tmax_s20;
+  end
+
+  always_ff @(posedge clk_s[22]) begin
+    tmax_s22 <= tmax_s21;
+  end
+
+  always_ff @(posedge clk_s[23]) begin
+    tmax_s23 <= tmax_s22;
+    u_s23 <= u_s22;
+    v_s23 <= v_s22;
+    inside_s23 <= inside_s22;
+  end
+
+  always_ff @(posedge clk_s[24]) begin
+    tmax_s24 <= tmax_s23;
+    u_s24 <= u_s23;
+    v_s24 <= v_s23;
+    inside_s24 <= inside_s23;
+  end
+
+  always_ff @(posedge clk_s[25]) begin
+    u_s25 <= u_s24;
+    v_s25 <= v_s24;
+    inside_s25 <= inside_s24;
+  end
+
+  always_ff @(posedge clk_s[26]) begin
+    u_s26 <= u_s25;
+    v_s26 <= v_s25;
+    inside_s26 <= inside_s25;
+  end
+
+  always_ff @(posedge clk_s[27]) begin
+    inside_s27 <= inside_s26;
   end
 
   always_ff @(posedge clk_s[25]) begin
@@ -658,9 +760,9 @@ module rtu_tile #(
 
   always_comb begin
     triangle_hit = 1'b0;
-    if (inside_s[27] && det_pos_s27)
+    if (inside_s27 && det_pos_s27)
       triangle_hit = fp_le(32'h00000000, distance) && fp_le(distance, limit);
-    else if (inside_s[27] && det_neg_s27)
+    else if (inside_s27 && det_neg_s27)
       triangle_hit = fp_le(distance, 32'h00000000) && fp_le(limit, distance);
   end
 
@@ -710,7 +812,7 @@ module rtu_tile #(
              | pick(sel_mul0_s15, s_by_s15) | pick(sel_mul0_s18, add_out[1]) | pick(sel_mul0_s21, add_out[0]);
     mul_b[0] = pick(sel_mul0_s3[0], dir_x_s3) | pick(sel_mul0_s3[1], add_out[1]) | pick(sel_mul0_s4, dir_x_s4)
              | pick(sel_mul0_s6, t_az_s6) | pick(sel_mul0_s9, t_az_s9) | pick(sel_mul0_s12, add_out[2])
-             | pick(sel_mul0_s15, s_ax_s15) | pick(sel_mul0_s18, m_szb_s18) | pick(sel_mul0_s21, m_szc_s[21]);
+             | pick(sel_mul0_s15, s_ax_s15) | pick(sel_mul0_s18, m_szb_s18) | pick(sel_mul0_s21, m_szc_s21);
     mul_valid[0] = |sel_mul0_s3 || sel_mul0_s4 || sel_mul0_s6 || sel_mul0_s9 || sel_mul0_s12 || sel_mul0_s15
                  || sel_mul0_s18 || sel_mul0_s21;
 
@@ -725,7 +827,7 @@ module rtu_tile #(
 
     mul_a[2] = pick(sel_mul2_s3, add_out[2]) | pick(sel_mul2_s4, add_out[1]) | pick(sel_mul2_s6, dir_x_s6)
              | pick(sel_mul2_s9, add_out[1]) | pick(sel_mul2_s11, add_out[2]) | pick(sel_mul2_s12, add_out[3])
-             | pick(sel_mul2_s15, s_bx_s15) | pick(sel_mul2_s24, tmax_s[24]);
+             | pick(sel_mul2_s15, s_bx_s15) | pick(sel_mul2_s24, tmax_s24);
     mul_b[2] = pick(sel_mul2_s3, dir_z_s3) | pick(sel_mul2_s4, dir_z_s4) | pick(sel_mul2_s6, t_bz_s6)
              | pick(sel_mul2_s9, add_out[2]) | pick(sel_mul2_s11, s_cx_s11) | pick(sel_mul2_s12, add_out[0])
              | pick(sel_mul2_s15, s_ay_s15) | pick(sel_mul2_s24, add_out[2]);
@@ -757,7 +859,7 @@ module rtu_tile #(
     if (box_s[8])
       tr_data <= {32'd0, entry, box_hit};
     else if (tri_s[26])
-      tr_data <= {1'b0, v_s[26], u_s[26]};
+      tr_data <= {1'b0, v_s26, u_s26};
     else
       tr_data <= {det_s27, distance, triangle_hit};
   end
