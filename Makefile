@@ -1,10 +1,10 @@
 PYTHON ?= python3
 
-.PHONY: test model-test grant-check fp-units tile-unit cases
+.PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench cases
 
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units tile-unit; do \
+	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -21,6 +21,24 @@ fp-units:
 
 tile-unit:
 	bash tests/unit/run_tile.sh
+
+grant-unit:
+	bash tests/unit/run_grant.sh
+
+fill-unit:
+	bash tests/unit/run_fill.sh
+
+collect-unit:
+	bash tests/unit/run_collect.sh
+
+axi-unit:
+	bash tests/unit/run_axi.sh
+
+# SIGN-OFF OF THE SOURCES
+# Each level gets its own output folder, since a run empties it.
+bench:
+	signoff run signoff/rtu_tile.toml --only lock,design,bench --out build/signoff/rtu_tile.bench
+	signoff run signoff/doilyn_rtu.toml --only lock,design,bench --out build/signoff/doilyn_rtu.bench
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -1,0 +1,69 @@
+source /opt/signoff/sdc.tcl
+
+# CORE CLOCK
+create_clock -name clk -period 937 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# AXI CLOCK
+# The clock gate passes every second pulse of clk, so aclk rises on edges 1
+# and 5 of clk and falls on edge 2.
+set axi_gate [get_cells -hierarchical -filter "ref_name =~ ICG*" *u_axi_clock*]
+create_generated_clock -name aclk -source [get_ports clk] -edges {1 2 5} [get_pins -of_objects $axi_gate -filter "direction == output"]
+set_clock_uncertainty -setup 30 [get_clocks aclk]
+set_clock_uncertainty -hold 8 [get_clocks aclk]
+
+# MODE
+# Scan shift is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set_timing_derate -early -cell_delay 0.90 $memories
+set_timing_derate -late -cell_delay 1.10 $memories
+
+# PORT ELECTRICAL
+set inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 10 [all_outputs]
+
+# REQUEST AND RESULT STREAMS
+set outside [at_mean_arrival clk]
+set stream_inputs [get_ports {req_valid req_data[*] res_ready}]
+set stream_outputs [get_ports {req_ready res_valid res_data[*]}]
+set_input_delay {*}$outside -max 360 $stream_inputs
+set_input_delay {*}$outside -min 0 $stream_inputs
+set_output_delay {*}$outside -max 420 $stream_outputs
+set_output_delay {*}$outside -min 0 $stream_outputs
+
+# FILL PORT
+set fill_inputs [get_ports {fill_valid fill_addr[*] fill_data[*]}]
+set_input_delay {*}$outside -max 470 $fill_inputs
+set_input_delay {*}$outside -min 0 $fill_inputs
+set_output_delay {*}$outside -max 470 [get_ports fill_ready]
+set_output_delay {*}$outside -min 0 [get_ports fill_ready]
+
+# RESETS, AXI PHASE AND SCAN
+# Both resets are released on a clock edge, so their release is timed like
+# any input (recovery at the synchronizers).
+set control_inputs [get_ports {rst_n axi_clk_en scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 360 $control_inputs
+set_input_delay {*}$outside -min 0 $control_inputs
+set_output_delay {*}$outside -max 420 [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+
+# AXI4-LITE
+set axi_outside [at_mean_arrival aclk]
+set axi_inputs [get_ports {axi_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}]
+set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}]
+set_input_delay {*}$axi_outside -max 750 $axi_inputs
+set_input_delay {*}$axi_outside -min 0 $axi_inputs
+set_output_delay {*}$axi_outside -max 750 $axi_outputs
+set_output_delay {*}$axi_outside -min 0 $axi_outputs

@@ -1,0 +1,251 @@
+// Fill port: assembles store entries from beats and writes them between reads.
+module rtu_fill
+  import rtu_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         fill_valid,
+  output logic         fill_ready,
+  input  logic [11:0]  fill_addr,
+  input  logic [127:0] fill_data,
+  input  logic         node_read,
+  input  logic         triangle_read,
+  output logic         hold_node,
+  output logic         hold_triangle,
+  output logic         box_write,
+  output logic [7:0]   box_write_index,
+  output logic [767:0] box_write_data,
+  output logic         link_write,
+  output logic [7:0]   link_write_index,
+  output logic [127:0] link_write_data,
+  output logic         triangle_write,
+  output logic [7:0]   triangle_write_index,
+  output logic [319:0] triangle_write_data,
+  output logic         entry_written,
+  output logic         bubble
+);
+
+  localparam int HOLD_WAIT = 4;
+  localparam int QUEUE_SLOTS = 3;
+  localparam int FLUSH_CYCLES = 32;
+
+  // BEAT DECODE
+  logic       accept;
+  logic [2:0] beat;
+  logic [7:0] entry;
+  logic       store;
+  logic [6:0] load_node;
+  logic [2:0] load_triangle;
+  logic       complete;
+
+  assign accept = fill_valid && fill_ready;
+  assign beat = fill_addr[2:0];
+  assign entry = fill_addr[10:3];
+  assign store = fill_addr[11];
+
+  always_comb begin
+    for (int b = 0; b <= NODE_LAST_BEAT; b++)
+      load_node[b] = accept && !store && (beat == 3'(b));
+    for (int b = 0; b <= TRIANGLE_LAST_BEAT; b++)
+      load_triangle[b] = accept && store && (beat == 3'(b));
+  end
+
+  assign complete = load_node[NODE_LAST_BEAT] || load_triangle[TRIANGLE_LAST_BEAT];
+
+  // RESET LENGTH
+  logic [4:0] reset_cycles_q;
+  logic       flush;
+
+  always_ff @(posedge clk) begin
+    if (!rst)
+      reset_cycles_q <= '0;
+    else if (reset_cycles_q != 5'(FLUSH_CYCLES - 1))
+      reset_cycles_q <= reset_cycles_q + 5'd1;
+  end
+
+  assign flush = rst && (reset_cycles_q == 5'(FLUSH_CYCLES - 1));
+
+  // WRITE SEQUENCER
+  logic       pending_q;
+  logic       pending_triangle_q;
+  logic [7:0] pending_index_q;
+  logic [2:0] wait_q;
+  logic       pending_read;
+  logic       write_now;
+
+  assign pending_read = pending_triangle_q ? triangle_read : node_read;
+  assign write_now = pending_q && !pending_read;
+
+  always_ff @(posedge clk) begin
+    if (flush) begin
+      pending_q <= 1'b0;
+      wait_q <= '0;
+    end else if (complete) begin
+      pending_q <= 1'b1;
+      wait_q <= '0;
+    end else if (write_now) begin
+      pending_q <= 1'b0;
+    end else if (pending_q && wait_q != 3'(HOLD_WAIT)) begin
+      wait_q <= wait_q + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      pending_triangle_q <= store;
+      pending_index_q <= entry;
+    end
+  end
+
+  assign hold_node = pending_q && !pending_triangle_q && node_read && (wait_q == 3'(HOLD_WAIT - 1));
+  assign hold_triangle = pending_q && pending_triangle_q && triangle_read && (wait_q == 3'(HOLD_WAIT - 1));
+
+  assign box_write = write_now && !pending_triangle_q;
+  assign box_write_index = pending_index_q;
+  assign triangle_write = write_now && pending_triangle_q;
+  assign triangle_write_index = pending_index_q;
+  assign entry_written = write_now;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      bubble <= 1'b0;
+    else
+      bubble <= hold_node || hold_triangle;
+  end
+
+  // BEAT CLEAR
+  // The waiting entry is written from the held beats, so a core reset clears them only once that entry has
+  // been written. Until then fill_ready is low and no beat can be accepted.
+  logic keep_beats;
+  logic beat_clear;
+  logic clear_q;
+
+  assign keep_beats = pending_q && !write_now && !flush;
+  assign beat_clear = (rst || clear_q) && !keep_beats;
+
+  always_ff @(posedge clk) begin
+    clear_q <= (rst || clear_q) && keep_beats;
+  end
+
+  // NODE BEATS
+  logic [NODE_LAST_BEAT:0][127:0] node_beat;
+
+  for (genvar b = 0; b <= NODE_LAST_BEAT; b++) begin : g_node_beat
+    logic         clk_beat;
+    logic [127:0] beat_q;
+
+    rtu_clock_gate gate (
+      .clk         (clk),
+      .enable      (load_node[b] || beat_clear),
+      .test_enable (scan_en),
+      .clk_gated   (clk_beat)
+    );
+
+    always_ff @(posedge clk_beat) begin
+      if (beat_clear)
+        beat_q <= '0;
+      else
+        beat_q <= fill_data;
+    end
+
+    assign node_beat[b] = beat_q;
+  end
+
+  assign box_write_data = node_beat[NODE_LAST_BEAT-1:0];
+
+  // TRIANGLE BEATS
+  for (genvar b = 0; b <= TRIANGLE_LAST_BEAT; b++) begin : g_triangle_beat
+    localparam int WIDTH = (b == TRIANGLE_LAST_BEAT) ? 64 : 128;
+
+    logic             clk_beat;
+    logic [WIDTH-1:0] beat_q;
+
+    rtu_clock_gate gate (
+      .clk         (clk),
+      .enable      (load_triangle[b] || beat_clear),
+      .test_enable (scan_en),
+      .clk_gated   (clk_beat)
+    );
+
+    always_ff @(posedge clk_beat) begin
+      if (beat_clear)
+        beat_q <= '0;
+      else
+        beat_q <= fill_data[WIDTH-1:0];
+    end
+
+    assign triangle_write_data[128*b +: WIDTH] = beat_q;
+  end
+
+  // LINK QUEUE
+  logic [QUEUE_SLOTS-1:0] slot_valid_q;
+  logic [3:0]             slot_timer_q [QUEUE_SLOTS];
+  logic [7:0]             slot_index [QUEUE_SLOTS];
+  logic [127:0]           slot_link [QUEUE_SLOTS];
+  logic [QUEUE_SLOTS-1:0] slot_free;
+  logic [QUEUE_SLOTS-1:0] slot_load;
+  logic [QUEUE_SLOTS-1:0] slot_due;
+
+  // Lowest free slot takes the link of a box write.
+  always_comb begin
+    for (int s = 0; s < QUEUE_SLOTS; s++) begin
+      slot_free[s] = !slot_valid_q[s];
+      for (int t = 0; t < s; t++)
+        slot_free[s] = slot_free[s] && slot_valid_q[t];
+      slot_load[s] = box_write && slot_free[s];
+      slot_due[s] = slot_valid_q[s] && (slot_timer_q[s] == 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < QUEUE_SLOTS; s++) begin
+      if (flush) begin
+        slot_valid_q[s] <= 1'b0;
+      end else if (slot_load[s]) begin
+        slot_valid_q[s] <= 1'b1;
+        slot_timer_q[s] <= 4'(LINK_DELAY - 1);
+      end else if (slot_due[s]) begin
+        slot_valid_q[s] <= 1'b0;
+      end else if (slot_valid_q[s]) begin
+        slot_timer_q[s] <= slot_timer_q[s] - 4'd1;
+      end
+    end
+  end
+
+  for (genvar s = 0; s < QUEUE_SLOTS; s++) begin : g_slot
+    logic         clk_slot;
+    logic [7:0]   index_q;
+    logic [127:0] link_q;
+
+    rtu_clock_gate gate (
+      .clk         (clk),
+      .enable      (slot_load[s]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      index_q <= pending_index_q;
+      link_q <= node_beat[NODE_LAST_BEAT];
+    end
+
+    assign slot_index[s] = index_q;
+    assign slot_link[s] = link_q;
+  end
+
+  always_comb begin
+    link_write = 1'b0;
+    link_write_index = '0;
+    link_write_data = '0;
+    for (int s = 0; s < QUEUE_SLOTS; s++) begin
+      link_write = link_write || slot_due[s];
+      link_write_index = link_write_index | (slot_due[s] ? slot_index[s] : 8'd0);
+      link_write_data = link_write_data | (slot_due[s] ? slot_link[s] : 128'd0);
+    end
+  end
+
+  // FILL READY
+  assign fill_ready = !rst && !pending_q && !(&slot_valid_q);
+
+endmodule

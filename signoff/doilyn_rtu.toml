@@ -1,0 +1,31 @@
+include = "signoff/doilyn_rtu.limits.toml"
+design = "designs/doilyn_rtu.json"
+patience = 4
+
+[files]
+synth = "build/flow/doilyn_rtu/1_synth.v"
+odb = "build/flow/doilyn_rtu/6_final.odb"
+gds = "build/flow/doilyn_rtu/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/doilyn_rtu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/doilyn_rtu.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rtu_tile"
+lef = "build/flow/rtu_tile/views/rtu_tile.lef"
+gds = "build/flow/rtu_tile/views/rtu_tile.gds"
+lib = { slow = "build/flow/rtu_tile/views/rtu_tile_slow.lib", fast = "build/flow/rtu_tile/views/rtu_tile_fast.lib" }
