@@ -55,7 +55,8 @@
       "+test=reset_axi",
       "+test=res_ready_low",
       "+test=slot",
-      "+test=axi"
+      "+test=axi",
+      "+test=spacing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,3 +13,32 @@ sdc = ["constraints/rtu_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rtu_tile.shift.sdc"]
+
+# The tile's bench is the top's, whose stores use these macros.
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# PORT BUDGETS
+# Derived from the top's paths in the specification (broadcast register to
+# tile input, tile output to the collect registers).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.620]
+output_ns = [0.0, 0.650]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0

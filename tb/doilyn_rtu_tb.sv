@@ -1,0 +1,1186 @@
+`timescale 1ns / 1ps
+
+module doilyn_rtu_tb;
+
+  localparam int NODE_LATENCY = 16;
+  localparam int TRIANGLE_LATENCY = 36;
+  localparam int CASE_WORDS = 8192;
+  localparam int EXTRA_BASE = 8192;       // fill_traffic requests follow the case set
+  localparam int EXTRA_WORDS = 1024;
+  localparam int FILL_LINES = 4096;
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] TILE_EN = 12'h008;
+  localparam logic [11:0] STATUS = 12'h00C;
+  localparam logic [11:0] NODE_COUNT = 12'h010;
+  localparam logic [11:0] TRIANGLE_COUNT = 12'h014;
+  localparam logic [11:0] DROP_COUNT = 12'h018;
+  localparam logic [11:0] SLOT_STALL_COUNT = 12'h01C;
+  localparam logic [11:0] FILL_COUNT = 12'h020;
+  localparam logic [11:0] BUBBLE_COUNT = 12'h024;
+
+  // PORTS
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [511:0] req_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b1;
+  logic [287:0] res_data;
+  logic fill_valid = 1'b0;
+  logic fill_ready;
+  logic [11:0] fill_addr = '0;
+  logic [127:0] fill_data = '0;
+  logic axi_clk_en = 1'b0;
+  logic axi_rst_n = 1'b1;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  doilyn_rtu dut (.*);
+
+  // CLOCK
+  real period_ns = 0.937;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // The AXI clock edge follows every cycle in which axi_clk_en is high.
+  always @(negedge clk)
+    axi_clk_en <= ~axi_clk_en;
+
+  // CASE DATA
+  logic [511:0] req_mem [0:CASE_WORDS+EXTRA_WORDS-1];
+  logic [287:0] res_mem [0:CASE_WORDS+EXTRA_WORDS-1];
+  logic [287:0] old_mem [0:EXTRA_WORDS-1];
+  logic [127:0] fill_mem [0:2*FILL_LINES-1];  // address and data tokens alternate
+  logic [127:0] extra_fill_mem [0:127];
+  int request_total;
+  int fill_total;
+  int extra_fill_total;
+
+  // BENCH STATE
+  string test_name;
+  longint cycle = 0;
+  longint max_cycles = 60000;
+  int errors = 0;
+  int error_limit = 25;
+  event sampled;
+
+  bit checking = 1'b0;
+  longint core_fall = -1;              // last edge before rst_n fell
+  longint core_release = 64'h7fff_ffff; // last edge before rst_n rose
+  longint axi_fall = -1;
+  longint axi_release = 64'h7fff_ffff;
+  bit enable_now = 1'b1;               // CTRL.enable as the ready flags see it
+  bit enable_next = 1'b1;
+  longint enable_edge = 0;
+
+  // sampled at each rising edge
+  bit s_req_fire;
+  bit s_req_kind;
+  bit s_fill_fire;
+  bit s_aclk;
+  bit s_awready;
+  bit s_wready;
+  bit s_bvalid;
+  logic [1:0] s_bresp;
+  bit s_arready;
+  bit s_rvalid;
+  logic [31:0] s_rdata;
+  logic [1:0] s_rresp;
+
+  // offered request
+  int current_index = -1;
+
+  // scoreboard
+  logic [287:0] due_word [longint];
+  bit due_optional [longint];
+  longint accept_cycle [int];
+  int node_latency_max = 0;
+  int triangle_latency_max = 0;
+  longint fire_cycles [$];
+  bit last_fire = 1'b0;
+  bit last_fire_kind = 1'b0;
+
+  // counter mirrors
+  int node_accepted = 0;
+  int triangle_accepted = 0;
+  int drops = 0;
+  int slot_stalls = 0;
+  int entries_written = 0;
+  int bubbles = 0;
+  int ready_low_cycles = 0;
+
+  // fill ordering
+  bit pending = 1'b0;
+  bit pending_store;
+  int pending_entry;
+  longint pending_last;
+  bit pending_read [1:4];
+  longint write_cycle [2][256];
+  bit written [2][256];
+  int dependent_old [2][256];
+  int dependent_new [2][256];
+
+  // res_ready: 0 high, 1 random, 2 low in a third of the due cycles
+  int res_ready_mode = 0;
+  int gap_percent = 0;
+  bit stream_abort = 1'b0;
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int latency(input bit kind);
+    return kind ? TRIANGLE_LATENCY : NODE_LATENCY;
+  endfunction
+
+  function automatic logic [287:0] expected_word(input int index, input longint edge_cycle);
+    bit kind;
+    int entry;
+    if (index < EXTRA_BASE)
+      return res_mem[index];
+    kind = req_mem[index][422];
+    entry = req_mem[index][430:423];
+    if (written[kind][entry] && edge_cycle >= write_cycle[kind][entry]) begin
+      dependent_new[kind][entry]++;
+      return res_mem[index];
+    end
+    dependent_old[kind][entry]++;
+    return old_mem[index - EXTRA_BASE];
+  endfunction
+
+  // MONITOR
+  always @(posedge clk) begin
+    bit kind;
+    longint due;
+    cycle++;
+
+    if (cycle > max_cycles) begin
+      fail("watchdog");
+      finish_run();
+    end
+
+    // axi_clk_en phase rule
+    if (cycle > 2) begin
+      assert (axi_clk_en == ~s_aclk)
+      else fail("axi_clk_en is not high in exactly every second cycle");
+    end
+    s_aclk = axi_clk_en;
+
+    s_req_kind = req_data[422];
+    s_req_fire = req_valid && req_ready === 1'b1;
+    s_fill_fire = fill_valid && fill_ready === 1'b1;
+    s_awready = s_axi_awready === 1'b1;
+    s_wready = s_axi_wready === 1'b1;
+    s_bvalid = s_axi_bvalid === 1'b1;
+    s_bresp = s_axi_bresp;
+    s_arready = s_axi_arready === 1'b1;
+    s_rvalid = s_axi_rvalid === 1'b1;
+    s_rdata = s_axi_rdata;
+    s_rresp = s_axi_rresp;
+
+    if (checking) begin
+      if ($isunknown({req_ready, fill_ready, res_valid}))
+        fail($sformatf("unknown ready or valid: req_ready %b fill_ready %b res_valid %b", req_ready, fill_ready, res_valid));
+      if (s_aclk && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("unknown AXI ready or valid");
+
+      // core reset holds the readies low
+      if (cycle >= core_fall + 4 && cycle <= core_release + 5 && req_ready !== 1'b0)
+        fail("req_ready high while the core is in reset");
+      if (cycle >= core_fall + 4 && cycle <= core_release + 4 && fill_ready !== 1'b0)
+        fail("fill_ready high while the core is in reset");
+      if (s_aclk && ((cycle >= core_fall + 4 && cycle <= core_release + 5) || (cycle >= axi_fall + 8 && cycle <= axi_release + 8))
+          && (s_awready || s_wready || s_arready))
+        fail("AXI ready high while a domain is in reset");
+
+      // store writes: first cycle from a + 1 without a read of the store, at the latest a + 6
+      if (pending && cycle >= pending_last + 1) begin
+        bit read_now;
+        read_now = last_fire && last_fire_kind == pending_store;
+        if (cycle <= pending_last + 4)
+          pending_read[cycle - pending_last] = read_now;
+        if (!read_now) begin
+          write_cycle[pending_store][pending_entry] = cycle;
+          written[pending_store][pending_entry] = 1'b1;
+          if (cycle >= pending_last + 5 && pending_read[1] && pending_read[2] && pending_read[3] && pending_read[4])
+            bubbles++;
+          if (cycle > core_release + 4 || cycle < core_fall + 1)
+            entries_written++;
+          pending = 1'b0;
+        end else if (cycle >= pending_last + 6)
+          fail($sformatf("store %0d entry %0d not written by a + 6 (a = %0d)", pending_store, pending_entry, pending_last));
+      end
+
+      // fill beats
+      if (s_fill_fire && (cycle <= core_fall || cycle > core_release + 4)) begin
+        bit store;
+        int beat;
+        store = fill_addr[11];
+        beat = fill_addr[2:0];
+        if (beat == (store ? 2 : 6)) begin
+          if (pending)
+            fail("fill beat accepted while a complete entry waits");
+          pending = 1'b1;
+          pending_store = store;
+          pending_entry = fill_addr[10:3];
+          pending_last = cycle;
+          pending_read = '{default: 1'b0};
+          written[store][pending_entry] = 1'b0;
+        end
+      end
+
+      // requests
+      kind = s_req_kind;
+      if (req_valid && !s_req_fire && cycle > core_release + 5) begin
+        ready_low_cycles++;
+        if (due_word.exists(cycle + latency(kind)))
+          slot_stalls++;
+      end
+      // CTRL.enable acts from the second cycle after the write's handshake
+      if (s_aclk && s_axi_wvalid && s_wready && s_axi_awaddr == CTRL && s_axi_wstrb[0]) begin
+        enable_next = s_axi_wdata[0];
+        enable_edge = cycle + 2;
+      end
+      if (s_aclk && cycle >= axi_fall + 2 && cycle <= axi_release) begin
+        enable_next = 1'b1;
+        enable_edge = cycle;
+      end
+      if (cycle >= enable_edge)
+        enable_now = enable_next;
+      if (s_req_fire && !enable_now)
+        fail("request accepted while CTRL.enable is 0");
+      if (s_req_fire && cycle > core_release + 5 && !(cycle > core_fall && cycle <= core_fall + 3)) begin
+        due = cycle + latency(kind);
+        if (current_index < 0 || req_data !== req_mem[current_index])
+          fail("bench lost track of the offered request");
+        else if (due_word.exists(due))
+          fail($sformatf("request tag %0d accepted with its due cycle %0d taken", req_data[446:431], due));
+        else begin
+          due_word[due] = expected_word(current_index, cycle);
+          due_optional[due] = 1'b0;
+        end
+        accept_cycle[int'(req_data[446:431])] = cycle;
+        fire_cycles.push_back(cycle);
+        if (kind)
+          triangle_accepted++;
+        else
+          node_accepted++;
+      end
+      last_fire = s_req_fire;
+      last_fire_kind = kind;
+
+      // results
+      if (res_valid === 1'b1) begin
+        if (!due_word.exists(cycle))
+          fail($sformatf("result in a cycle where none is due: %h", res_data));
+        else begin
+          if (res_data !== due_word[cycle])
+            fail($sformatf("result mismatch\n  got      %h\n  expected %h", res_data, due_word[cycle]));
+          if (accept_cycle.exists(int'(res_data[15:0]))) begin
+            int measured;
+            measured = int'(cycle - accept_cycle[int'(res_data[15:0])]);
+            if (res_data[16] && measured > triangle_latency_max)
+              triangle_latency_max = measured;
+            if (!res_data[16] && measured > node_latency_max)
+              node_latency_max = measured;
+          end
+          if (res_ready !== 1'b1)
+            drops++;
+          due_word.delete(cycle);
+          due_optional.delete(cycle);
+        end
+      end else if (due_word.exists(cycle)) begin
+        if (!due_optional[cycle])
+          fail($sformatf("missing result, expected %h", due_word[cycle]));
+        due_word.delete(cycle);
+        due_optional.delete(cycle);
+      end
+    end
+
+    -> sampled;
+  end
+
+  // res_ready
+  always @(negedge clk) begin
+    case (res_ready_mode)
+      0: res_ready = 1'b1;
+      1: res_ready = $urandom_range(99) >= 15;
+      default: res_ready = !(due_word.exists(cycle + 1) && $urandom_range(2) == 0);
+    endcase
+  end
+
+  // CYCLE HELPERS
+  task automatic step();
+    @(sampled);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(sampled);
+  endtask
+
+  task automatic aclk_step();
+    do @(sampled); while (!s_aclk);
+  endtask
+
+  task automatic drain();
+    while (due_word.size() > 0 || pending)
+      @(sampled);
+    wait_cycles(4);
+  endtask
+
+  // LOADING
+  task automatic load_case(input string name);
+    string path;
+    foreach (req_mem[i]) req_mem[i] = '1;
+    foreach (fill_mem[i]) fill_mem[i] = '1;
+    path = {"tests/cases/", name, ".req.hex"};
+    $readmemh(path, req_mem);
+    path = {"tests/cases/", name, ".res.hex"};
+    $readmemh(path, res_mem);
+    path = {"tests/cases/", name, ".fill.hex"};
+    $readmemh(path, fill_mem);
+    request_total = 0;
+    while (request_total < CASE_WORDS && req_mem[request_total] !== '1)
+      request_total++;
+    fill_total = 0;
+    while (fill_total < FILL_LINES && fill_mem[2 * fill_total] !== '1)
+      fill_total++;
+    if (request_total == 0 || fill_total == 0)
+      fail({"case set ", name, " did not load"});
+    $display("case set %s: %0d requests, %0d fill beats", name, request_total, fill_total);
+  endtask
+
+  task automatic load_extra();
+    foreach (extra_fill_mem[i]) extra_fill_mem[i] = '1;
+    $readmemh("tests/cases/fill_traffic.req.hex", req_mem, EXTRA_BASE);
+    $readmemh("tests/cases/fill_traffic.res.hex", res_mem, EXTRA_BASE);
+    $readmemh("tests/cases/fill_traffic.old.hex", old_mem);
+    $readmemh("tests/cases/fill_traffic.fill.hex", extra_fill_mem);
+    extra_fill_total = 0;
+    while (extra_fill_total < 64 && extra_fill_mem[2 * extra_fill_total] !== '1)
+      extra_fill_total++;
+    if (extra_fill_total != 45 || req_mem[EXTRA_BASE + 519] === '1)
+      fail("fill_traffic case files did not load");
+  endtask
+
+  // FILL DRIVER
+  task automatic fill_beat(input logic [11:0] address, input logic [127:0] data);
+    @(negedge clk);
+    fill_valid = 1'b1;
+    fill_addr = address;
+    fill_data = data;
+    do @(sampled); while (!s_fill_fire);
+  endtask
+
+  task automatic fill_end();
+    @(negedge clk);
+    fill_valid = 1'b0;
+    fill_addr = $urandom;
+    fill_data = {4{$urandom}};
+  endtask
+
+  // Fills the entries that the listed requests read, or the whole file when the list is empty.
+  task automatic fill_case(input int order[$]);
+    bit needed [2][256];
+    int count = 0;
+    foreach (order[i]) needed[req_mem[order[i]][422]][req_mem[order[i]][430:423]] = 1'b1;
+    for (int line = 0; line < fill_total; line++) begin
+      logic [11:0] address;
+      address = fill_mem[2 * line][11:0];
+      if (order.size() == 0 || needed[address[11]][address[10:3]]) begin
+        fill_beat(address, fill_mem[2 * line + 1]);
+        count++;
+      end
+    end
+    fill_end();
+    drain();
+    $display("filled %0d beats", count);
+  endtask
+
+  function automatic void forget_writes();
+    foreach (written[store, entry]) written[store][entry] = 1'b0;
+  endfunction
+
+  task automatic fill_extra(input int first, input int count);
+    for (int line = first; line < first + count; line++)
+      fill_beat(extra_fill_mem[2 * line][11:0], extra_fill_mem[2 * line + 1]);
+  endtask
+
+  // REQUEST DRIVER
+  task automatic offer(input int index);
+    req_valid = 1'b1;
+    req_data = req_mem[index];
+    current_index = index;
+  endtask
+
+  task automatic offer_nothing();
+    req_valid = 1'b0;
+    req_data = {16{$urandom}};
+    current_index = -1;
+  endtask
+
+  task automatic run_stream(input int order[$]);
+    int position = 0;
+    while (position < order.size() && !stream_abort) begin
+      @(negedge clk);
+      if (stream_abort)
+        break;
+      if (gap_percent > 0 && $urandom_range(99) < gap_percent)
+        offer_nothing();
+      else
+        offer(order[position]);
+      @(sampled);
+      if (s_req_fire)
+        position++;
+    end
+    if (!stream_abort) begin
+      @(negedge clk);
+      offer_nothing();
+    end
+  endtask
+
+  function automatic void make_order(ref int order[$], input int first, input int count, input bit skip_extra);
+    order = {};
+    for (int i = first; i < request_total && order.size() < count; i++) begin
+      int entry;
+      entry = req_mem[i][430:423];
+      if (!skip_extra || entry < 17 || entry > 27)
+        order.push_back(i);
+    end
+  endfunction
+
+  // Accepted requests a cycle between the skip-th and the last but skip-th handshake.
+  task automatic report_rate(input string name, input int skip, input bit required = 1'b1);
+    int count;
+    real rate;
+    count = fire_cycles.size();
+    if (count < 2 * skip + 10) begin
+      fail($sformatf("%s: only %0d handshakes", name, count));
+      return;
+    end
+    rate = real'(count - 1 - 2 * skip) / real'(fire_cycles[count - 1 - skip] - fire_cycles[skip]);
+    $display("FIGURE %s %.3f", name, rate);
+    if (required && rate < 0.9995)
+      fail($sformatf("%s %.3f below the specification's 1.000", name, rate));
+  endtask
+
+  // AXI MASTER
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output longint handshake);
+    bit address_done = 1'b0;
+    bit data_done = 1'b0;
+    int timeout = 0;
+    aclk_step();
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 1'b1;
+    while (!(address_done && data_done) && timeout < 400) begin
+      aclk_step();
+      timeout++;
+      if (s_awready && s_axi_awvalid)
+        address_done = 1'b1;
+      if (s_wready && s_axi_wvalid) begin
+        data_done = 1'b1;
+        handshake = cycle;
+      end
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    while (timeout < 400) begin
+      if (s_bvalid && s_axi_bready) begin
+        if (s_bresp !== 2'b00)
+          fail($sformatf("write response %b at %h", s_bresp, address));
+        break;
+      end
+      aclk_step();
+      timeout++;
+    end
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    s_axi_awaddr = $urandom;
+    s_axi_wdata = $urandom;
+    if (timeout >= 400)
+      fail($sformatf("AXI write to %h timed out", address));
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
+    int timeout = 0;
+    aclk_step();
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    do begin
+      aclk_step();
+      timeout++;
+    end while (!s_arready && timeout < 400);
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = $urandom;
+    while (!s_rvalid && timeout < 400) begin
+      aclk_step();
+      timeout++;
+    end
+    data = s_rdata;
+    if (s_rresp !== 2'b00)
+      fail($sformatf("read response %b at %h", s_rresp, address));
+    @(negedge clk);
+    s_axi_rready = 1'b0;
+    if (timeout >= 400)
+      fail($sformatf("AXI read of %h timed out", address));
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    longint handshake;
+    axi_write(address, data, 4'hf, handshake);
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    axi_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s at %h reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  task automatic expect_counters();
+    $display("counters expected: %0d nodes, %0d triangles, %0d dropped, %0d entries, %0d bubbles", node_accepted,
+             triangle_accepted, drops, entries_written, bubbles);
+    expect_register(NODE_COUNT, node_accepted, "NODE_COUNT");
+    expect_register(TRIANGLE_COUNT, triangle_accepted, "TRIANGLE_COUNT");
+    expect_register(DROP_COUNT, drops, "DROP_COUNT");
+    expect_register(FILL_COUNT, entries_written, "FILL_COUNT");
+    expect_register(BUBBLE_COUNT, bubbles, "BUBBLE_COUNT");
+  endtask
+
+  function automatic void clear_mirrors();
+    node_accepted = 0;
+    triangle_accepted = 0;
+    drops = 0;
+    slot_stalls = 0;
+    entries_written = 0;
+    bubbles = 0;
+  endfunction
+
+  // RESETS
+  task automatic power_on();
+    #0.2 rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_fall = 0;
+    axi_fall = 0;
+    wait_cycles(48);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    core_release = cycle;
+    axi_release = cycle;
+    checking = 1'b1;
+    wait_cycles(12);
+  endtask
+
+  // Asserts rst_n a quarter cycle after an edge and drops what the reset discards.
+  task automatic core_reset_assert();
+    longint dropped[$];
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_release = 64'h7fff_ffff;
+    foreach (due_word[due]) begin
+      if (due <= core_fall + 3)
+        due_optional[due] = 1'b1;
+      else
+        dropped.push_back(due);
+    end
+    foreach (dropped[i]) begin
+      due_word.delete(dropped[i]);
+      due_optional.delete(dropped[i]);
+    end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int order[$];
+    int count = 1000;
+    load_case("workload");
+    fill_case(order);
+
+    make_order(order, 0, count, 1'b0);
+    fire_cycles = {};
+    run_stream(order);
+    drain();
+    report_rate("node_rate", 50);
+
+    order = {};
+    for (int i = 0; i < count; i++)
+      order.push_back(4096 + i);
+    fire_cycles = {};
+    run_stream(order);
+    drain();
+    report_rate("triangle_rate", 50);
+
+    // three nodes then one triangle, so triangles repeat every four cycles
+    order = {};
+    for (int i = 0; i < count / 4; i++) begin
+      for (int j = 0; j < 3; j++)
+        order.push_back(count + 3 * i + j);
+      order.push_back(4096 + count + i);
+    end
+    fire_cycles = {};
+    run_stream(order);
+    drain();
+    report_rate("mixed_rate", 50);
+
+    $display("FIGURE node_latency %0d", node_latency_max);
+    $display("FIGURE triangle_latency %0d", triangle_latency_max);
+    if (node_latency_max != NODE_LATENCY || triangle_latency_max != TRIANGLE_LATENCY)
+      fail("latency differs from 16 and 36 cycles");
+    expect_counters();
+  endtask
+
+  // Triangle positions repeat every 20 requests: every s-th request, or a burst at the start.
+  task automatic test_spacing();
+    int order[$];
+    int node = 0;
+    int triangle = 4096;
+    int patterns[$] = '{2, 5, 10, 20, -2, -4, -8};
+    load_case("workload");
+    fill_case(order);
+    foreach (patterns[k]) begin
+      int pattern;
+      pattern = patterns[k];
+      order = {};
+      for (int position = 0; position < 400; position++) begin
+        if (pattern > 0 ? position % pattern == 0 : position % 20 < -pattern)
+          order.push_back(triangle++);
+        else
+          order.push_back(node++);
+      end
+      fire_cycles = {};
+      run_stream(order);
+      drain();
+      if (pattern > 0)
+        report_rate($sformatf("spacing%0d_rate", pattern), 30);
+      else
+        report_rate($sformatf("burst%0d_rate", -pattern), 30, pattern != -8);
+    end
+    expect_counters();
+  endtask
+
+  task automatic test_case_set(input string name, input int count);
+    int order[$];
+    load_case(name);
+    make_order(order, 0, count, 1'b0);
+    if (name == "corners")
+      order = {};
+    fill_case(order);
+    make_order(order, 0, count, 1'b0);
+
+    gap_percent = 30;
+    res_ready_mode = 1;
+    run_stream(order);
+    drain();
+    res_ready_mode = 0;
+    $display("%0d nodes, %0d triangles, %0d results dropped at res_ready low", node_accepted, triangle_accepted, drops);
+    expect_counters();
+  endtask
+
+  task automatic test_fill_traffic();
+    int order[$];
+    int ready_low_before;
+    int node_count = 300;
+    load_case("random");
+    load_extra();
+    for (int i = 0; i < 520; i++)
+      order.push_back(EXTRA_BASE + i);
+    fill_case(order);
+    forget_writes();
+
+    order = {};
+    for (int i = 0; i < node_count; i++)
+      order.push_back(EXTRA_BASE + i);
+    ready_low_before = ready_low_cycles;
+    fork
+      run_stream(order);
+      begin
+        wait (node_accepted >= 40);
+        fill_extra(0, 21);
+        fill_extra(21, 3);
+        fill_end();
+      end
+    join
+    drain();
+
+    // one forced bubble for each node entry, none for the triangle entry
+    if (ready_low_cycles - ready_low_before != 3)
+      fail($sformatf("node stream held off in %0d cycles, expected 3", ready_low_cycles - ready_low_before));
+    if (bubbles != 3)
+      fail($sformatf("%0d node entries waited for a+6, expected 3", bubbles));
+    for (int entry = 17; entry <= 19; entry++) begin
+      $display("node %0d: written in cycle %0d, %0d requests saw the old entry and %0d the new", entry,
+               write_cycle[0][entry], dependent_old[0][entry], dependent_new[0][entry]);
+      if (dependent_old[0][entry] == 0 || dependent_new[0][entry] == 0)
+        fail($sformatf("node %0d was not read both before and after its fill", entry));
+    end
+    $display("triangle 21: written in cycle %0d", write_cycle[1][21]);
+
+    order = {};
+    for (int i = 300; i < 340; i++)
+      order.push_back(EXTRA_BASE + i);
+    gap_percent = 20;
+    run_stream(order);
+    drain();
+
+    // last beats alone, so that link words queue up behind each other
+    fill_extra(34, 11);
+    fill_end();
+    drain();
+    order = {};
+    for (int i = 420; i < 520; i++)
+      order.push_back(EXTRA_BASE + i);
+    gap_percent = 10;
+    run_stream(order);
+    drain();
+    expect_counters();
+  endtask
+
+  task automatic test_reset_core();
+    int order[$];
+    logic [31:0] data;
+    longint release_edge;
+    longint fill_edge = -1;
+    longint request_edge = -1;
+    load_case("random");
+    load_extra();
+    make_order(order, 0, 600, 1'b1);
+    for (int i = 300; i < 420; i++)
+      order.push_back(EXTRA_BASE + i);
+    fill_case(order);
+    forget_writes();
+
+    // traffic with a complete node entry waiting and a partial triangle entry at reset
+    make_order(order, 0, 400, 1'b1);
+    fork
+      run_stream(order);
+      begin
+        wait (node_accepted + triangle_accepted >= 150);
+        fill_extra(31, 2);
+        fill_extra(24, 7);
+        core_reset_assert();
+        stream_abort = 1'b1;
+        @(negedge clk);
+        fill_valid = 1'b0;
+      end
+    join
+
+    // an AXI read waits for the end of the reset
+    fork
+      begin
+        wait_cycles(10);
+        axi_read(NODE_COUNT, data);
+        if (cycle <= core_release + 5)
+          fail("AXI read completed during core reset");
+      end
+      begin
+        wait_cycles(44);
+        @(negedge clk);
+        offer(EXTRA_BASE + 340);
+        fill_valid = 1'b1;
+        fill_addr = extra_fill_mem[66][11:0];
+        fill_data = extra_fill_mem[67];
+        rst_n = 1'b1;
+        core_release = cycle;
+        release_edge = cycle;
+        clear_mirrors();
+        while (fill_edge < 0 || request_edge < 0) begin
+          @(sampled);
+          if (s_fill_fire && fill_edge < 0) begin
+            fill_edge = cycle;
+            @(negedge clk);
+            fill_valid = 1'b0;
+          end
+          if (s_req_fire && request_edge < 0) begin
+            request_edge = cycle;
+            @(negedge clk);
+            offer_nothing();
+          end
+          if (cycle > release_edge + 20)
+            break;
+        end
+        $display("rst_n released before edge %0d: fill accepted at %0d, request at %0d", release_edge + 1,
+                 fill_edge, request_edge);
+        if (fill_edge != release_edge + 5)
+          fail("first fill beat not accepted at edge e5");
+        if (request_edge != release_edge + 6)
+          fail("first request not accepted at edge e6");
+      end
+    join
+    drain();
+
+    // partial triangle and the node written through the reset, then normal traffic
+    stream_abort = 1'b0;
+    gap_percent = 10;
+    order = {};
+    for (int i = 341; i < 420; i++)
+      order.push_back(EXTRA_BASE + i);
+    run_stream(order);
+    make_order(order, 400, 200, 1'b1);
+    gap_percent = 20;
+    res_ready_mode = 1;
+    run_stream(order);
+    drain();
+    res_ready_mode = 0;
+    expect_counters();
+  endtask
+
+  task automatic test_reset_axi();
+    int order[$];
+    int accepted_before;
+    logic [31:0] data;
+    longint handshake;
+    load_case("random");
+    make_order(order, 0, 500, 1'b0);
+    fill_case(order);
+    gap_percent = 10;
+
+    fork
+      run_stream(order);
+      begin
+        wait_cycles(30);
+        write_register(TILE_EN, 32'h924);
+        write_register(CTRL, 32'h1);
+        expect_register(TILE_EN, 32'h924, "TILE_EN");
+
+        // assert in the middle of a cycle, release after an AXI clock edge
+        aclk_step();
+        #(period_ns / 3.0);
+        axi_rst_n = 1'b0;
+        axi_fall = cycle;
+        accepted_before = node_accepted + triangle_accepted;
+        wait_cycles(20);
+        if (node_accepted + triangle_accepted - accepted_before < 10)
+          fail("request traffic stalled during the AXI reset");
+        aclk_step();
+        @(negedge clk);
+        axi_rst_n = 1'b1;
+        axi_release = cycle;
+        s_axi_arvalid = 1'b1;
+        s_axi_araddr = TILE_EN;
+        s_axi_rready = 1'b1;
+        handshake = -1;
+        while (handshake < 0 && cycle < axi_release + 20) begin
+          aclk_step();
+          if (s_arready)
+            handshake = cycle;
+        end
+        @(negedge clk);
+        s_axi_arvalid = 1'b0;
+        while (!s_rvalid && cycle < axi_release + 40)
+          aclk_step();
+        @(negedge clk);
+        s_axi_rready = 1'b0;
+        $display("axi_rst_n released before edge %0d: read accepted at edge %0d, data %h", axi_release + 1, handshake,
+                 s_rdata);
+        // the AXI clock edges e1 to e5 are clk edges 2 to 10 after the release
+        if (handshake != axi_release + 10)
+          fail("first AXI read not accepted at aclk edge e5");
+        if (s_rdata !== 32'hfff)
+          fail("TILE_EN not back at its reset value");
+        expect_register(CTRL, 32'h1, "CTRL");
+      end
+    join
+    drain();
+    expect_counters();
+  endtask
+
+  task automatic test_res_ready_low();
+    int order[$];
+    logic [31:0] data;
+    longint handshake;
+    load_case("random");
+    make_order(order, 0, 300, 1'b0);
+    fill_case(order);
+    expect_register(STATUS, 32'h0, "STATUS");
+
+    gap_percent = 20;
+    res_ready_mode = 2;
+    run_stream(order);
+    drain();
+    res_ready_mode = 0;
+    $display("%0d results dropped", drops);
+    if (drops == 0)
+      fail("no result met res_ready low");
+    expect_register(DROP_COUNT, drops, "DROP_COUNT");
+
+    axi_read(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail("STATUS bit 1 not set after dropped results");
+    axi_write(STATUS, 32'h0, 4'hf, handshake);
+    axi_read(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail("STATUS bit 1 cleared by writing 0");
+    axi_write(STATUS, 32'h2, 4'h0, handshake);
+    axi_read(STATUS, data);
+    if (data[1] !== 1'b1)
+      fail("STATUS bit 1 cleared by a write without strobes");
+    axi_write(STATUS, 32'h2, 4'h1, handshake);
+    axi_read(STATUS, data);
+    if (data[1] !== 1'b0)
+      fail("STATUS bit 1 not cleared by writing 1");
+    expect_register(DROP_COUNT, drops, "DROP_COUNT");
+    expect_counters();
+  endtask
+
+  task automatic test_slot();
+    int nodes[$];
+    int triangles[$];
+    logic [31:0] data;
+    longint triangle_edge;
+    int expected_stalls = 0;
+    load_case("random");
+    for (int i = 0; i < 400; i++) begin
+      if (req_mem[i][422])
+        triangles.push_back(i);
+      else
+        nodes.push_back(i);
+    end
+    begin
+      int both[$];
+      make_order(both, 0, 400, 1'b0);
+      fill_case(both);
+    end
+
+    for (int round = 0; round < 8; round++) begin
+      // single triangle
+      @(negedge clk);
+      offer(triangles.pop_front());
+      do @(sampled); while (!s_req_fire);
+      triangle_edge = cycle;
+      @(negedge clk);
+      offer_nothing();
+
+      // nodes around the triangle's return slot
+      while (cycle < triangle_edge + 19 - (round % 2) * 4)
+        step();
+      while (cycle < triangle_edge + 25) begin
+        @(negedge clk);
+        offer(nodes[0]);
+        if (cycle + 1 == triangle_edge + 20) begin
+          // the ready flag follows the kind bit within the cycle
+          #(period_ns / 8.0);
+          if (req_ready !== 1'b0)
+            fail("req_ready high for a node whose return slot is taken");
+          req_data[422] = 1'b1;
+          #(period_ns / 8.0);
+          if (req_ready !== 1'b1)
+            fail("req_ready low for a triangle when only the node slot is taken");
+          req_data[422] = 1'b0;
+          #(period_ns / 8.0);
+        end
+        @(sampled);
+        if (cycle == triangle_edge + 20) begin
+          expected_stalls++;
+          if (s_req_fire)
+            fail("node accepted 20 cycles after a triangle");
+        end else if (!s_req_fire)
+          fail($sformatf("node held off %0d cycles after a triangle", cycle - triangle_edge));
+        if (s_req_fire)
+          void'(nodes.pop_front());
+      end
+      @(negedge clk);
+      offer_nothing();
+      drain();
+    end
+
+    $display("%0d slot stalls seen", slot_stalls);
+    if (slot_stalls != expected_stalls)
+      fail("bench stall count differs from the held-off cycles");
+    axi_read(STATUS, data);
+    if (data[2:1] !== 2'b10)
+      fail($sformatf("STATUS %h, expected bit 2 only", data));
+    expect_register(SLOT_STALL_COUNT, expected_stalls, "SLOT_STALL_COUNT");
+    write_register(STATUS, 32'h4);
+    expect_register(STATUS, 32'h0, "STATUS");
+    expect_register(SLOT_STALL_COUNT, expected_stalls, "SLOT_STALL_COUNT");
+    expect_counters();
+  endtask
+
+  task automatic test_axi();
+    int order[$];
+    logic [31:0] data;
+    longint handshake;
+    longint first_fire;
+    load_case("random");
+
+    // reset values
+    expect_register(ID, 32'h52545501, "ID");
+    expect_register(CTRL, 32'h1, "CTRL");
+    expect_register(TILE_EN, 32'hfff, "TILE_EN");
+    expect_register(STATUS, 32'h0, "STATUS");
+    for (logic [11:0] address = NODE_COUNT; address <= BUBBLE_COUNT; address += 4)
+      expect_register(address, 32'h0, "counter");
+    expect_register(12'h028, 32'h0, "unmapped");
+    expect_register(12'h100, 32'h0, "unmapped");
+    expect_register(12'hffc, 32'h0, "unmapped");
+
+    // read-only and unmapped writes
+    write_register(ID, 32'h0);
+    expect_register(ID, 32'h52545501, "ID");
+    write_register(12'h040, 32'hffffffff);
+    expect_register(12'h040, 32'h0, "unmapped");
+    write_register(NODE_COUNT, 32'h1234);
+    expect_register(NODE_COUNT, 32'h0, "NODE_COUNT");
+
+    // byte strobes
+    axi_write(TILE_EN, 32'h00000a5a, 4'b0001, handshake);
+    expect_register(TILE_EN, 32'hf5a, "TILE_EN");
+    axi_write(TILE_EN, 32'h00000300, 4'b0010, handshake);
+    expect_register(TILE_EN, 32'h35a, "TILE_EN");
+    axi_write(TILE_EN, 32'hffffffff, 4'b1100, handshake);
+    expect_register(TILE_EN, 32'h35a, "TILE_EN");
+    axi_write(TILE_EN, 32'hffffffff, 4'b1111, handshake);
+    expect_register(TILE_EN, 32'hfff, "TILE_EN");
+    axi_write(CTRL, 32'h0, 4'b0000, handshake);
+    expect_register(CTRL, 32'h1, "CTRL");
+    axi_write(CTRL, 32'hfffffffd, 4'b1111, handshake);
+    expect_register(CTRL, 32'h1, "CTRL");
+
+    make_order(order, 0, 700, 1'b0);
+    fill_case(order);
+    expect_register(FILL_COUNT, entries_written, "FILL_COUNT");
+
+    // CTRL.enable holds requests off from the second cycle after the write
+    make_order(order, 0, 150, 1'b0);
+    fork
+      run_stream(order);
+      begin
+        wait (node_accepted + triangle_accepted >= 40);
+        axi_write(CTRL, 32'h0, 4'hf, handshake);
+        wait_cycles(60);
+        if (due_word.size() != 0)
+          fail("results outstanding after 60 cycles");
+        expect_register(CTRL, 32'h0, "CTRL");
+        first_fire = fire_cycles.size();
+        axi_write(CTRL, 32'h1, 4'hf, handshake);
+        wait_cycles(4);
+        if (fire_cycles.size() == first_fire || fire_cycles[first_fire] != handshake + 2)
+          fail("request not accepted in the second cycle after CTRL.enable was set");
+      end
+    join
+    drain();
+
+    // tile subsets, switched during traffic
+    make_order(order, 150, 550, 1'b0);
+    write_register(TILE_EN, 32'h924);
+    gap_percent = 10;
+    res_ready_mode = 1;
+    fork
+      run_stream(order);
+      begin
+        wait (node_accepted + triangle_accepted >= 300);
+        write_register(TILE_EN, 32'h00f);
+        wait (node_accepted + triangle_accepted >= 450);
+        write_register(TILE_EN, 32'hff0);
+        wait (node_accepted + triangle_accepted >= 600);
+        write_register(TILE_EN, 32'hfff);
+      end
+    join
+    drain();
+    res_ready_mode = 0;
+    expect_register(TILE_EN, 32'hfff, "TILE_EN");
+    expect_counters();
+
+    // counter clear
+    write_register(CTRL, 32'h3);
+    wait_cycles(4);
+    expect_register(CTRL, 32'h1, "CTRL");
+    clear_mirrors();
+    expect_counters();
+    expect_register(SLOT_STALL_COUNT, 32'h0, "SLOT_STALL_COUNT");
+  endtask
+
+  // MAIN
+  initial begin
+    forget_writes();
+    foreach (dependent_old[store, entry]) begin
+      dependent_old[store][entry] = 0;
+      dependent_new[store][entry] = 0;
+    end
+    void'($value$plusargs("error_limit=%d", error_limit));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("test %s, clock %.3f ns", test_name, period_ns);
+    if (test_name == "workload")
+      max_cycles = 30000;
+    power_on();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_case_set("random", 2048);
+      "corners": test_case_set("corners", 200);
+      "grazing": test_case_set("grazing", 1100);
+      "fill_traffic": test_fill_traffic();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "res_ready_low": test_res_ready_low();
+      "slot": test_slot();
+      "axi": test_axi();
+      "spacing": test_spacing();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    drain();
+    finish_run();
+  end
+
+endmodule
