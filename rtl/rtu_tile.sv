@@ -47,19 +47,8 @@ module rtu_tile #(
     return !is_nan(x) && !is_nan(y) && (order_key(x) <= order_key(y));
   endfunction
 
-  function automatic logic [31:0] next_up(input logic [31:0] x);
-    if (is_nan(x))
-      return x;
-    else if (is_zero(x))
-      return 32'h00800000;
-    else if (x == POS_INF)
-      return POS_INF;
-    else if (x == 32'h80800000)
-      return 32'h00000000;
-    else if (x[31])
-      return x - 32'd1;
-    else
-      return x + 32'd1;
+  function automatic logic [31:0] pick(input logic enable, input logic [31:0] value);
+    return {32{enable}} & value;
   endfunction
 
   // TOKENS
@@ -296,7 +285,8 @@ module rtu_tile #(
   logic [31:0] t_bx_s8, t_bx_s9;
   logic [31:0] tlo_x_s7, tlo_y_s7, tlo_z_s7;
   logic [2:0]  invsign_s7;
-  logic [31:0] entry_part_s8, exit_part_s8, near_z_s8, far_z_s8;
+  logic [31:0] near_x_s8, near_y_s8, near_z_s8, far_x_s8, far_y_s8, far_z_s8, exit_start_s8;
+  logic        x_below_y_s8, x_below_z_s8, y_below_z_s8;
   logic [31:0] s_cx_s10, s_cx_s11;
   logic [31:0] s_by_s10, s_by_s11, s_by_s12, s_by_s13, s_by_s14, s_by_s15;
   logic [31:0] m_szb_s11, m_szb_s12, m_szb_s13, m_szb_s14, m_szb_s15, m_szb_s16, m_szb_s17, m_szb_s18;
@@ -440,56 +430,89 @@ module rtu_tile #(
   end
 
   // BOX NEAR AND FAR
+  // Two steps toward +infinity in one add, with the same special cases as
+  // two calls of next_up.
+  function automatic logic [31:0] next_up_twice(input logic [31:0] x);
+    if (is_nan(x))
+      return x;
+    else if (is_zero(x))
+      return 32'h00800001;
+    else if (x == 32'h80800001)
+      return 32'h00000000;
+    else if (x == 32'h80800000)
+      return 32'h00800000;
+    else if (x[31])
+      return x - 32'd2;
+    else if (x[30:0] >= 31'h7F7FFFFE)
+      return POS_INF;
+    else
+      return x + 32'd2;
+  endfunction
+
   logic [31:0] near_x, near_y, near_z;
   logic [31:0] far_x, far_y, far_z;
-  logic [31:0] exit_start;
-  logic [31:0] entry_part;
-  logic [31:0] exit_part;
 
   always_comb begin
     near_x = invsign_s7[0] ? mul_out[0] : tlo_x_s7;
     near_y = invsign_s7[1] ? mul_out[1] : tlo_y_s7;
     near_z = invsign_s7[2] ? mul_out[2] : tlo_z_s7;
-    far_x = next_up(next_up(invsign_s7[0] ? tlo_x_s7 : mul_out[0]));
-    far_y = next_up(next_up(invsign_s7[1] ? tlo_y_s7 : mul_out[1]));
-    far_z = next_up(next_up(invsign_s7[2] ? tlo_z_s7 : mul_out[2]));
-
-    entry_part = 32'h00000000;
-    if (fp_lt(entry_part, near_x))
-      entry_part = near_x;
-    if (fp_lt(entry_part, near_y))
-      entry_part = near_y;
-
-    exit_start = is_nan(tmax_s7) ? POS_INF : tmax_s7;
-    exit_part = exit_start;
-    if (fp_lt(far_x, exit_part))
-      exit_part = far_x;
-    if (fp_lt(far_y, exit_part))
-      exit_part = far_y;
+    far_x = next_up_twice(invsign_s7[0] ? tlo_x_s7 : mul_out[0]);
+    far_y = next_up_twice(invsign_s7[1] ? tlo_y_s7 : mul_out[1]);
+    far_z = next_up_twice(invsign_s7[2] ? tlo_z_s7 : mul_out[2]);
   end
 
   // STAGE 8
+  // The nears are ranked against each other here, so that stage 8 only
+  // compares nears with fars.
   always_ff @(posedge clk_s[8]) begin
     dir_z_s8 <= dir_z_s7;
     t_cz_s8 <= t_cz_s7;
     t_az_s8 <= t_az_s7;
     t_cy_s8 <= t_cy_s7;
     t_bx_s8 <= add_out[2];
-    entry_part_s8 <= entry_part;
-    exit_part_s8 <= exit_part;
+    near_x_s8 <= near_x;
+    near_y_s8 <= near_y;
     near_z_s8 <= near_z;
+    far_x_s8 <= far_x;
+    far_y_s8 <= far_y;
     far_z_s8 <= far_z;
+    exit_start_s8 <= is_nan(tmax_s7) ? POS_INF : tmax_s7;
+    x_below_y_s8 <= fp_lt(near_x, near_y);
+    x_below_z_s8 <= fp_lt(near_x, near_z);
+    y_below_z_s8 <= fp_lt(near_y, near_z);
   end
 
   // BOX HIT
+  // The entry is the first of +0 and the nears that holds the largest value,
+  // and the exit the smallest of t-max and the fars, NaNs left out. The box is
+  // hit when no near or +0 lies above t-max or a far, which is the same as
+  // entry <= exit without the two selects in series.
+  function automatic logic not_above(input logic [31:0] low, input logic [31:0] high);
+    return is_nan(low) || is_nan(high) || fp_le(low, high);
+  endfunction
+
   logic [31:0] entry;
-  logic [31:0] exit_distance;
   logic        box_hit;
+  logic        x_wins;
+  logic        y_wins;
+  logic        z_wins;
+  logic        zero_fits;
 
   always_comb begin
-    entry = fp_lt(entry_part_s8, near_z_s8) ? near_z_s8 : entry_part_s8;
-    exit_distance = fp_lt(far_z_s8, exit_part_s8) ? far_z_s8 : exit_part_s8;
-    box_hit = fp_le(entry, exit_distance);
+    zero_fits = not_above(32'h00000000, far_x_s8) && not_above(32'h00000000, far_y_s8)
+             && not_above(32'h00000000, far_z_s8) && not_above(32'h00000000, exit_start_s8);
+    box_hit = zero_fits
+           && not_above(near_x_s8, far_x_s8) && not_above(near_x_s8, far_y_s8) && not_above(near_x_s8, far_z_s8)
+           && not_above(near_y_s8, far_x_s8) && not_above(near_y_s8, far_y_s8) && not_above(near_y_s8, far_z_s8)
+           && not_above(near_z_s8, far_x_s8) && not_above(near_z_s8, far_y_s8) && not_above(near_z_s8, far_z_s8)
+           && not_above(near_x_s8, exit_start_s8) && not_above(near_y_s8, exit_start_s8)
+           && not_above(near_z_s8, exit_start_s8);
+
+    x_wins = fp_lt(32'h00000000, near_x_s8) && !x_below_y_s8 && !x_below_z_s8;
+    y_wins = fp_lt(32'h00000000, near_y_s8) && (x_below_y_s8 || is_nan(near_x_s8)) && !y_below_z_s8;
+    z_wins = fp_lt(32'h00000000, near_z_s8) && (x_below_z_s8 || is_nan(near_x_s8))
+          && (y_below_z_s8 || is_nan(near_y_s8));
+    entry = pick(x_wins, near_x_s8) | pick(y_wins, near_y_s8) | pick(z_wins, near_z_s8);
   end
 
   // STAGE 9
@@ -767,9 +790,6 @@ module rtu_tile #(
   end
 
   // OPERAND MUXES
-  function automatic logic [31:0] pick(input logic enable, input logic [31:0] value);
-    return {32{enable}} & value;
-  endfunction
 
   always_comb begin
     add_a[0] = pick(sel_add0_s0[0], lane0_s0) | pick(sel_add0_s1, lane4_s1) | pick(sel_add0_s6, lane0_s6)
