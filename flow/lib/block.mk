@@ -1,7 +1,13 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 8
+BUILD_DIR ?= build/flow
+
 include flow/$(BLOCK)/config.mk
 
 OUT_DIR := $(BUILD_DIR)/$(BLOCK)
 CHECK_STAGE ?= 5_detail_place
+PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
 export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES
@@ -16,12 +22,13 @@ LIB := flow/lib
 SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
   $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
-.PHONY: synth floorplan pdn global_place detail_place views checks check_floorplan
+.PHONY: synth floorplan pdn global_place detail_place views checks check_floorplan picture
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_floorplan.odb
 pdn: $(OUT_DIR)/3_pdn.odb
 global_place: $(OUT_DIR)/4_global_place.odb
 detail_place: $(OUT_DIR)/5_detail_place.odb
+picture: $(OUT_DIR)/reports/$(PICTURE)
 views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
 
 # SYNTHESIS
@@ -53,11 +60,20 @@ $(OUT_DIR)/views/$(BLOCK).lef: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/vie
 
 $(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/views.tcl
 	mkdir -p $(@D)
-	VIEW=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	VIEW=$* CORNERS=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# PICTURE
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+$(OUT_DIR)/reports/$(PICTURE): $(OUT_DIR)/5_detail_place.odb $(LIB)/picture.py
+	klayout -zz -rd placed_def=$(OUT_DIR)/5_detail_place.def -rd lefs="$(KIT_LEFS) $(MACRO_LEFS)" \
+	  -rd image=$@ -rd width=600 -r $(LIB)/picture.py
 
 # CHECKS
 checks: $(OUT_DIR)/4_global_place.odb
-	STAGE=4_global_place $(OPENROAD) $(LIB)/checks.tcl 2>&1 | tee $(LOG_DIR)/checks.log
+	for sdc in $(MODE_SDC_FILES); do \
+	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
+	  STAGE=4_global_place SDC_FILE=$$sdc MODE=$$mode $(OPENROAD) $(LIB)/checks.tcl 2>&1 | tee $(LOG_DIR)/checks_$$(basename $$sdc .sdc).log || exit 1; \
+	done
 
 check_floorplan: $(OUT_DIR)/$(CHECK_STAGE).odb
-	$(OPENROAD) scripts/check_floorplan.tcl $(OUT_DIR)/$(CHECK_STAGE).odb 2>&1 | tee $(LOG_DIR)/check_floorplan.log
+	CHECK_DB=$(OUT_DIR)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log

@@ -10,3 +10,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage 5_detail_place
 write_stage 5_detail_place
+write_def $out_dir/5_detail_place.def

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/lib/scan.tcl
 
+read_physical_libraries
 read_verilog $out_dir/1_synth.v
 link_design $block_name
 read_constraints
@@ -8,9 +9,11 @@ read_constraints
 # SCAN FLOPS
 # Swapped before sizing the core, so that utilization counts the scan flops.
 swap_scan_flops
+release_tied_scan_outputs
 
 # OUTLINE, MACROS AND PINS
 source $flow_dir/$block_name/floorplan.tcl
+odb::dbDoubleProperty_create [ord::get_db_block] floorplan_cell_area [standard_cell_area]
 
 # TIE CELLS
 set tag [vt_tag [lindex $vt_flavours 0]]

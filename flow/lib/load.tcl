@@ -5,19 +5,14 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 
 set_thread_count $::env(NUM_CORES)
 source $platform_dir/liberty_suppressions.tcl
+# The RVT fast library has XOR and half-adder arcs that its slow twin lacks.
+suppress_message STA 1111
 source $flow_dir/lib/procs.tcl
 source $flow_dir/$block_name/setup.tcl
 
-# LIBRARIES
-# The first threshold flavour gives taps, ties and fill; repair may use the others.
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_flavours {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
-}
-foreach lef $::env(MACRO_LEFS) {
-  read_lef $lef
-}
-
+# TIMING LIBRARIES
+# Physical views come with the database, or from read_physical_libraries at
+# the floorplan. The first threshold flavour gives taps, ties and fill.
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
@@ -37,4 +32,3 @@ foreach corner $corners {
   }
 }
 
-set_dont_use $dont_use_cells

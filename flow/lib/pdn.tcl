@@ -1,6 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
 read_design 2_floorplan
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 global_connect
 source $flow_dir/$block_name/pdn.tcl

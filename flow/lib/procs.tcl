@@ -14,6 +14,28 @@ proc kit_liberty_files {process vt} {
   return $files
 }
 
+proc read_physical_libraries {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $::vt_flavours {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_[vt_tag $vt]_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+proc standard_cell_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
 # DESIGN AND CONSTRAINTS
 proc read_design {stage} {
   read_db $::out_dir/$stage.odb
@@ -21,11 +43,15 @@ proc read_design {stage} {
 }
 
 # The SDC holds scan_en low by case analysis. The flow frees it again, so
-# that shift paths between scan flops get their hold repair.
+# that shift paths between scan flops get their hold repair. Its own setup
+# at the functional period is no real path, since it only changes between
+# shift and capture with the clock stopped long enough.
 proc read_constraints {} {
+  set_dont_use $::dont_use_cells
   read_sdc $::env(SDC_FILE)
   if {[llength [get_ports -quiet scan_en]]} {
     unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
   }
   source $::platform_dir/setRC.tcl
 }
@@ -102,15 +128,34 @@ proc bus_ports {pattern} {
 }
 
 # REPORTS
+# Setup at the slow corner, hold over both corners, and the five worst pins
+# for slew, capacitance and fanout.
 proc report_stage {stage} {
   set file $::out_dir/reports/$stage.rpt
   file mkdir [file dirname $file]
-  tee -file $file -quiet {
-    report_design_area
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
-    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+  utl::teeFileBegin $file
+  puts "stage $stage, [llength [get_cells *]] cells"
+  report_design_area
+
+  set wns [sta::worst_slack -corner slow -max]
+  set tns [sta::total_negative_slack -corner slow -max]
+  puts [format "setup at slow: wns %.1f ps, tns %.1f ps" $wns $tns]
+  puts [format "hold: worst slack %.1f ps" [sta::worst_slack -min]]
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 5
+
+  puts "\nworst setup paths at slow"
+  puts [format "%9s  %-40s %s" slack startpoint endpoint]
+  foreach path [find_timing_paths -path_delay max -group_path_count 5 -sort_by_slack -corner slow] {
+    puts [format "%9.1f  %-40s %s" [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+
+  puts "\nconstraint coverage"
+  if {[check_setup -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay]} {
+    puts "every endpoint is constrained"
+  }
+
+  puts "\nworst setup path at slow"
+  report_checks -path_delay max -corner slow -format full_clock_expanded
+  utl::teeFileEnd
 }

@@ -92,10 +92,87 @@ proc scan_order {flops count} {
   return $chains
 }
 
+# TIED SCAN OUTPUTS
+# The RTL ties unstitched scan outputs low, through a tie cell and the port
+# buffers of synthesis. The ports are freed and that logic is swept at the
+# floorplan, before any parasitics exist, since deleting a net after
+# placement leaves the estimator inconsistent (EST-0104).
+proc release_tied_scan_outputs {} {
+  set candidates {}
+  set released 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {![string match "scan_out*" [$port getName]] || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set walked [tie_path [$port getNet]]
+    if {[llength $walked] == 0} {
+      continue
+    }
+    lappend candidates {*}$walked
+    $port disconnect
+    incr released
+  }
+  sweep_unloaded [lsort -unique $candidates]
+  utl::info FLW 3 "Released $released tied scan outputs."
+}
+
+# Buffers and inverters back from a net to a tie cell, or nothing when the
+# net is not tied.
+proc tie_path {net} {
+  set walked {}
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    lappend walked $driver
+    set master [[$driver getMaster] getName]
+    if {[regexp {^TIE(HI|LO)} $master]} {
+      return $walked
+    }
+    if {![regexp {^(BUF|INV)x} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+proc sweep_unloaded {insts} {
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $insts {
+      set output {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set output [$iterm getNet]
+        }
+      }
+      if {$output ne "NULL" && $output ne {} &&
+          ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+        lappend kept $inst
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL" && $output ne {} && [llength [$output getITerms]] == 0} {
+        odb::dbNet_destroy $output
+      }
+      set changed 1
+    }
+    set insts $kept
+  }
+}
+
 # STITCH
 # Chain k runs from the net in heads(k) through its flops to port
-# scan_out[k]. The port's old driver (a tie cell in the netlist) is removed
-# when nothing else uses it.
+# scan_out[k], which leaves whatever net it was on.
 proc stitch_scan_chains {heads flops} {
   set block [ord::get_db_block]
   set count [llength $heads]
@@ -117,38 +194,14 @@ proc stitch_scan_chains {heads flops} {
       }
     }
     set port [$block findBTerm "scan_out\[$k\]"]
-    set old [$port getNet]
-    $port disconnect
-    $port connect $previous
-    if {$old ne "NULL"} {
-      remove_dead_driver $old
+    if {[$port getNet] ne "NULL"} {
+      $port disconnect
     }
+    $port connect $previous
     lappend lengths [llength [lindex $chains $k]]
   }
   utl::info FLW 2 "Stitched $count scan chains of [join $lengths {, }] flops."
   return $lengths
-}
-
-proc remove_dead_driver {net} {
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach inst $drivers {
-      if {[regexp {^TIE(HI|LO)} [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if {[llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-  }
 }
 
 # Nets that feed scan_in[k] of the chains, for a block whose chains start at its own ports.

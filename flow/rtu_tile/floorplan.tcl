@@ -1,12 +1,7 @@
 # OUTLINE
 # The core is sized from the scan netlist's cell area at the target
 # utilization, then rounded to whole steps of the die grid.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
+set cell_area [standard_cell_area]
 set core_width [expr {sqrt($cell_area / $core_utilization / $core_aspect)}]
 set core_height [expr {$core_width * $core_aspect}]
 lassign $die_step step_x step_y

@@ -10,6 +10,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 5.376 ;# 112 M5 tracks
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 lassign [track_pattern M5 x] track_origin track_step
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set first_track [expr {ceil(($core_x + 1.0 - $track_origin / double($dbu)) / ($track_step / double($dbu)))}]
