@@ -407,6 +407,22 @@ module doilyn_rtu
   );
 
   // CONFIGURATION AND COUNTERS
+  // The slot stall and the drop come from req_valid and res_ready late in the
+  // cycle, so they are registered before they reach the counters.
+  logic slot_stall_q;
+  logic dropped_q;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      slot_stall_q <= 1'b0;
+      dropped_q <= 1'b0;
+    end
+    else begin
+      slot_stall_q <= slot_stall;
+      dropped_q <= dropped;
+    end
+  end
+
   rtu_axi u_axi (
     .clk              (clk),
     .aclk             (aclk),
@@ -432,8 +448,8 @@ module doilyn_rtu
     .s_axi_rresp      (s_axi_rresp),
     .count_node       (read_node),
     .count_triangle   (read_triangle),
-    .count_drop       (dropped),
-    .count_slot_stall (slot_stall),
+    .count_drop       (dropped_q),
+    .count_slot_stall (slot_stall_q),
     .count_fill       (entry_written),
     .count_bubble     (bubble),
     .enable           (enable),
