@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run that covers it. A cover named as a
-testbench run exists only once the top-level testbench has landed; the status column says what has been run.
+testbench run refers to ``tb/doilyn_rtu_tb.sv``, run through ``signoff run --only bench``. The status column says
+what has been run.
 
 .. list-table::
    :header-rows: 1
@@ -21,26 +22,28 @@ testbench run exists only once the top-level testbench has landed; the status co
      - The box test is (b - o) x invd, far bound widened by two ulps. The origin-times-inverse-direction field is
        carried and not used.
      - ``model/test_model.py`` (review case and a sweep of 100,000 grazing tests: 0 wrong misses, 2,605 for the
-       cancelling form), run. ``tests/cases/grazing`` for the testbench run ``grazing``, not yet run on RTL.
+       cancelling form), run. Testbench run ``grazing`` (``tests/cases/grazing``, 1,021 requests), passes.
    * - DR-2
      - Link words of back-to-back node entries overwrite each other, and a core reset between box and link write drops
        the link write.
      - high
      - Three-entry link queue, ``fill_ready`` low while it is full, link write exactly 13 cycles after the box write,
        and a write sequencer that finishes its work before it takes a core reset.
-     - Testbench runs ``fill_traffic`` and ``reset_core``, not yet run.
+     - Testbench runs ``fill_traffic`` (nodes 24 to 27 written back to back through the link queue) and
+       ``reset_core`` (link write of node 20 across a core reset), pass. Unit test ``tests/unit/run_fill.sh``, passes.
    * - DR-3
      - A triangle in cycle t owns the return slot that a node in cycle t + (L_T - L_N) needs, so a random 50% mix
        collides.
      - high
      - The full-rate mixed stream is defined by the rule that triangle cycles repeat every L_T - L_N = 20 cycles.
-     - ``model/grant_check.py``, run. Testbench run ``workload`` (``FIGURE mixed_rate``), not yet run.
+     - ``model/grant_check.py``, run. Testbench run ``workload``: ``FIGURE mixed_rate 1.000``, passes.
    * - DR-4
      - Whole rows as node groups with a ready that needs both kinds placeable run T T T N at 0.80.
      - high
      - A node takes one tile of each column in any row. Ready is selected by the request's kind from two registered
        flags. The grant's cycle model runs every required stream at 1.0 before the grant RTL.
-     - ``model/grant_check.py``, run: node-only, triangle-only and spacings 2, 4, 5, 10 and 20 at 1.000.
+     - ``model/grant_check.py``, run: node-only, triangle-only and spacings 2, 4, 5, 10 and 20 at 1.000. Testbench
+       runs ``workload`` and ``spacing`` on the RTL, 1.000 for each, pass. Unit test ``tests/unit/run_grant.sh``, passes.
    * - DR-5
      - One busy bit per array and cycle forbids two triangles that use different multipliers in one cycle.
      - high
@@ -51,23 +54,24 @@ testbench run exists only once the top-level testbench has landed; the status co
      - M = 2 cannot sustain one request a cycle (triangle interval 10).
      - medium
      - ``MULTS_PER_TILE`` is 3.
-     - Cell count at the first synthesis of the tile, not yet run.
+     - First synthesis of the tile at M = 3: 37,679 cells (``runs/tile_synthesis.rst``), run.
    * - DR-7
      - Three-beat triangle fills during node traffic drop ``req_ready`` one cycle in three.
      - medium
      - A complete entry is written in the first cycle in which its store is not read, and only the ready flag of the
        kind that reads that store is held low, after 4 waiting cycles.
-     - Testbench run ``fill_traffic``, not yet run.
+     - Testbench run ``fill_traffic``: the triangle fill costs no node cycle, three node fills cost three, passes.
    * - DR-8
      - Tile pins on the west edge make every lane return west on M6, 94% of the tracks at the first column cut.
      - medium
      - Broadcast inputs on the tile's south edge on M5, lanes turning on M7 over their column.
-     - First top global route, not yet run.
+     - First top global route (``runs/top_place_1.rst``): the lanes cross the column cuts on M6 and M7; the
+       overflow there came from the power grid's via landings on M6, still open.
    * - DR-9
      - The top's area was underestimated (scan flops of 0.36 um2).
      - medium
      - Top region about 110 um wide.
-     - First top synthesis and the utilization script, not yet run.
+     - First top synthesis, 21,030 cells (``runs/top_place_1.rst``). The utilization target is still open.
    * - DR-10
      - Output budgets read against the full insertion delay.
      - medium
@@ -77,7 +81,7 @@ testbench run exists only once the top-level testbench has landed; the status co
      - A degenerate triangle (A = B = C) gives U = V = W = det = T = 0 and hits.
      - medium
      - det = 0 is a miss.
-     - ``model/test_model.py`` (36,490 degenerate cases miss), run. ``tests/cases/corners``, not yet run on RTL.
+     - ``model/test_model.py`` (36,490 degenerate cases miss), run. Testbench run ``corners``, passes.
    * - DR-12
      - Several figures of the plan were wrong (triangle interval at M = 4, spare triangle cycles, typical-only SRAM model).
      - low
@@ -87,14 +91,14 @@ testbench run exists only once the top-level testbench has landed; the status co
      - A wrong ``axi_clk_en`` phase shrinks the AXI input window or makes the AXI logic take each beat twice.
      - low
      - The integration notes state the phase rule.
-     - Testbench assertion on the phase, not yet run.
+     - Testbench assertion on the phase in every run, passes, and fails on a skipped toggle.
    * - DR-14
      - A node held off by a forced fill bubble moves one cycle and lands on a triangle's return slot. The plan accepted
        it and discarded it, and the traversal unit waits for a result that never comes.
      - high
      - The return-slot vector is part of each ready flag, and ``req_ready`` is selected by the request's kind. Nothing
        accepted is discarded.
-     - ``rtu_model.grant`` (ready includes the slot), run. Testbench run ``slot``, not yet run.
+     - ``rtu_model.grant`` (ready includes the slot), run. Testbench run ``slot`` (8 held-off nodes), passes.
    * - DR-15
      - The plan's triangle latency counted only the dependency chain. With the multiplier conflicts of a modulo-7
        table, T is ready at tile cycle 27, not 24.
@@ -121,4 +125,4 @@ testbench run exists only once the top-level testbench has landed; the status co
      - medium
      - A core reset discards only a partly received entry. The write sequencer writes complete entries and their links
        before it takes the reset.
-     - Testbench run ``reset_core``, not yet run.
+     - Testbench run ``reset_core`` (node 20's last beat just before the reset is written), passes.

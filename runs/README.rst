@@ -20,5 +20,27 @@ Runs
      - n/a
      - n/a
      - n/a
-
-No synthesis, placement or routing run of either level has been recorded yet.
+   * - tile_synthesis
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,144 um2
+   * - tile_place_1
+     - detailed placement
+     - -478.8 ps
+     - -99,282 ps
+     - -9.7 ps (ideal clock)
+     - n/a
+     - n/a
+     - 6,409 um2
+   * - top_place_1
+     - global route
+     - -143.1 ps placed, -358.5 ps routed
+     - -1,553 ps placed
+     - -26 ps (ideal clock)
+     - 2,742
+     - n/a
+     - 547.8 x 365.0 um
