@@ -1,10 +1,10 @@
 PYTHON ?= python3
 
-.PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench cases
+.PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench mutants cases
 
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench; do \
+	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench mutants flow-ci; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -39,6 +39,11 @@ axi-unit:
 bench:
 	signoff run signoff/rtu_tile.toml --only lock,design,bench --out build/signoff/rtu_tile.bench
 	signoff run signoff/doilyn_rtu.toml --only lock,design,bench --out build/signoff/doilyn_rtu.bench
+
+# The tile is simulated inside the top's bench, so the top's mutant draw covers
+# the tile's modules too.
+mutants:
+	signoff run signoff/doilyn_rtu.toml --only mutants -j 8 --out build/signoff/doilyn_rtu.mutants
 
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -109,24 +109,22 @@ module rtu_fadd (
   assign significand_a = zero_a ? 24'd0 : {1'b1, a[22:0]};
   assign significand_b = zero_b ? 24'd0 : {1'b1, b[22:0]};
 
-  // STAGE 1: ORDER BY MAGNITUDE
-  logic [31:0] magnitude_difference;
+  // STAGE 1: ORDER BY EXPONENT
   logic [31:0] difference_ab;
   logic [31:0] difference_ba;
-  logic        a_larger;
+  logic        exponent_a_larger;     // a has the larger or equal exponent
   logic [7:0]  difference;
   logic [4:0]  shift;
-  logic [23:0] significand_large;
-  logic [23:0] significand_small;
+  logic [23:0] significand_shifted;
 
-  assign magnitude_difference = prefix_add({1'b0, a[30:0]}, {1'b1, ~b[30:0]}, 1'b1);
+  // The shifter is steered by the exponents alone. Equal exponents give a zero shift, so the
+  // magnitude order is needed only at the end and its comparator runs beside the shifter.
   assign difference_ab = prefix_add({24'd0, exponent_a}, {24'hff_ffff, ~exponent_b}, 1'b1);
   assign difference_ba = prefix_add({24'd0, exponent_b}, {24'hff_ffff, ~exponent_a}, 1'b1);
-  assign a_larger = ~magnitude_difference[31];
-  assign difference = a_larger ? difference_ab[7:0] : difference_ba[7:0];
+  assign exponent_a_larger = ~difference_ab[8];
+  assign difference = exponent_a_larger ? difference_ab[7:0] : difference_ba[7:0];
   assign shift = difference > 8'd26 ? 5'd26 : difference[4:0];
-  assign significand_large = a_larger ? significand_a : significand_b;
-  assign significand_small = a_larger ? significand_b : significand_a;
+  assign significand_shifted = exponent_a_larger ? significand_b : significand_a;
 
   // STAGE 1: ALIGN
   logic [49:0] aligned_full;
@@ -134,7 +132,7 @@ module rtu_fadd (
   logic        align_sticky;
 
   // Bits shifted below the round position collapse into one sticky bit under it.
-  assign aligned_full = {significand_small, 26'd0} >> shift;
+  assign aligned_full = {significand_shifted, 26'd0} >> shift;
 
   always_comb begin
     for (int j = 0; j < 24; j++) begin
@@ -142,7 +140,20 @@ module rtu_fadd (
     end
   end
 
-  assign align_sticky = (significand_small & sticky_mask) != 24'd0;
+  assign align_sticky = (significand_shifted & sticky_mask) != 24'd0;
+
+  // STAGE 1: ORDER BY MAGNITUDE
+  logic [31:0] fraction_difference;
+  logic        exponent_equal;
+  logic        a_larger;
+  logic [23:0] significand_large;
+  logic [26:0] aligned;
+
+  assign fraction_difference = prefix_add({9'd0, a[22:0]}, {9'h1ff, ~b[22:0]}, 1'b1);
+  assign exponent_equal = exponent_a == exponent_b;
+  assign a_larger = exponent_equal ? ~fraction_difference[23] : exponent_a_larger;
+  assign significand_large = a_larger ? significand_a : significand_b;
+  assign aligned = exponent_equal ? {a_larger ? significand_b : significand_a, 3'd0} : {aligned_full[49:24], align_sticky};
 
   // STAGE 1 REGISTERS
   logic        nan_s1;
@@ -160,9 +171,9 @@ module rtu_fadd (
     sign_s1 <= a_larger ? sign_a : sign_b;
     zero_sign_s1 <= sign_a & sign_b;
     effective_subtract_s1 <= sign_a ^ sign_b;
-    exponent_s1 <= a_larger ? exponent_a : exponent_b;
+    exponent_s1 <= exponent_a_larger ? exponent_a : exponent_b;
     large_s1 <= significand_large;
-    aligned_s1 <= {aligned_full[49:24], align_sticky};
+    aligned_s1 <= aligned;
   end
 
   // STAGE 2: ADD

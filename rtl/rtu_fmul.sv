@@ -254,7 +254,20 @@ module rtu_fmul (
   assign exponent = product_high ? exponent_high_s2 : exponent_low_s2;
 
   // A carry out of the fraction moves into the exponent field, so a product just below 2^-126 that rounds up becomes the smallest normal.
-  assign rounded = prefix_add({17'd0, exponent[7:0], fraction}, 48'd0, round_up);
+  // Each carry is its own AND over the bits below, because the shared prefix form was mapped as a long chain.
+  logic [30:0] increment_input;
+  logic [30:0] increment_carry;
+
+  assign increment_input = {exponent[7:0], fraction};
+
+  always_comb begin
+    increment_carry[0] = round_up;
+    for (int i = 1; i < 31; i++) begin
+      increment_carry[i] = round_up & ((increment_input | ~((31'd1 << i) - 31'd1)) == {31{1'b1}});
+    end
+  end
+
+  assign rounded = {17'd0, increment_input ^ increment_carry};
 
   // STAGE 3: PACK
   logic        overflow;

@@ -44,3 +44,11 @@ Runs
      - 2,742
      - n/a
      - 547.8 x 365.0 um
+   * - tile_place_2
+     - detailed placement
+     - -3.7 ps
+     - -3.7 ps
+     - -9.6 ps (ideal clock)
+     - n/a
+     - n/a
+     - 6,292 um2

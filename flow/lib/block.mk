@@ -1,6 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 8
+VT_FLAVOURS ?= LVT RVT SLVT
 BUILD_DIR ?= build/flow
 
 include flow/$(BLOCK)/config.mk
@@ -10,7 +11,7 @@ CHECK_STAGE ?= 5_detail_place
 PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
-export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES
+export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS
 export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
 
 SHELL := /bin/bash
@@ -22,12 +23,16 @@ LIB := flow/lib
 SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
   $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
-.PHONY: synth floorplan pdn global_place detail_place views checks check_floorplan picture
+.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route gds views checks check_floorplan picture
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_floorplan.odb
 pdn: $(OUT_DIR)/3_pdn.odb
 global_place: $(OUT_DIR)/4_global_place.odb
 detail_place: $(OUT_DIR)/5_detail_place.odb
+cts: $(OUT_DIR)/6_cts.odb
+global_route: $(OUT_DIR)/7_global_route.odb
+detail_route: $(OUT_DIR)/8_detail_route.odb
+gds: $(OUT_DIR)/final.gds
 picture: $(OUT_DIR)/reports/$(PICTURE)
 views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
 
@@ -50,6 +55,30 @@ $(OUT_DIR)/4_global_place.odb: $(OUT_DIR)/3_pdn.odb $(SETUP) $(LIB)/global_place
 
 $(OUT_DIR)/5_detail_place.odb: $(OUT_DIR)/4_global_place.odb $(SETUP) $(LIB)/detail_place.tcl
 	$(OPENROAD) $(LIB)/detail_place.tcl 2>&1 | tee $(LOG_DIR)/5_detail_place.log
+
+# CLOCK TREE AND ROUTING
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl
+	$(OPENROAD) $(LIB)/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
+
+$(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
+	$(OPENROAD) $(LIB)/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_global_route.log
+
+$(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/detail_route.tcl
+	$(OPENROAD) $(LIB)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/8_detail_route.log
+
+# GDS
+# KLayout streams the routed DEF and merges the cells' and macros' layouts.
+CELL_TAGS := $(foreach vt,$(VT_FLAVOURS),$(if $(filter LVT,$(vt)),L,$(if $(filter RVT,$(vt)),R,SL)))
+CELL_LEFS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+CELL_GDS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+$(OUT_DIR)/final.gds: $(OUT_DIR)/8_detail_route.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(OUT_DIR)/klayout.lyt --reference-dir $(OUT_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
+	klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT_DIR)/8_detail_route.def \
+	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(OUT_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/9_gds.log
 
 # VIEWS
 # One session for each corner, since a model written with both corners

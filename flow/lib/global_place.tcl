@@ -12,9 +12,12 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # SCAN CHAINS
 source $flow_dir/$block_name/scan.tcl
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND TIMING REPAIR
+# Setup is repaired on placement parasitics with ideal clocks, before the
+# legalizer, so that sizing and buffering land in legal rows.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_gate_cloning
 global_connect
 
 report_stage 4_global_place

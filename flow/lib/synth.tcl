@@ -33,11 +33,34 @@ set slang_args [list -D SYNTHESIS --top $block_name --ignore-assertions]
 foreach module $::env(SYNTH_BLACKBOXES) {
   lappend slang_args --blackboxed-module $module
 }
+set unit_modules {}
+if {$block_name eq "rtu_tile"} {
+  set unit_modules {rtu_fmul* rtu_fadd*}
+  lappend slang_args --keep-hierarchy
+}
 read_slang {*}$slang_args {*}$::env(VERILOG_FILES)
 setattr -unset init
 hierarchy -check -top $block_name
 
+# KEPT REGISTERS
+# Registers that the RTL duplicates on purpose (an operand select for each
+# unit, a kind bit and a reset for each tile) stay apart. Without the keep,
+# opt_merge folds flops of one input into one flop with all their loads.
+if {[info exists ::env(SYNTH_KEEP_REGISTERS)] && $::env(SYNTH_KEEP_REGISTERS) ne {}} {
+  yosys proc
+  foreach pattern $::env(SYNTH_KEEP_REGISTERS) {
+    setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
+  }
+}
+
 # GENERIC
+# The floating-point units go through ABC as modules of their own and are
+# flattened after it. ABC relaxes every path up to the slowest one of the
+# netlist it maps, so in one flat tile the unit stages took on the delay of
+# the slowest tile logic.
+if {$unit_modules ne {}} {
+  setattr -mod -set keep_hierarchy 1 {*}$unit_modules
+}
 set extra_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 synth -top $block_name -flatten -noabc -extra-map $extra_map
 chformal -remove
@@ -46,7 +69,7 @@ delete t:\$print
 # Every flop takes the name of the register bit it holds, so that stage
 # suffixes (_s<N>) survive into the netlist and the scan swap.
 splitnets
-rename -wire t:*DFF*
+yosys rename -wire t:*DFF*
 opt -purge
 
 # FLOPS
@@ -74,6 +97,10 @@ abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont
   -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 
 # NETLIST
+if {$unit_modules ne {}} {
+  setattr -mod -unset keep_hierarchy
+  flatten
+}
 splitnets
 opt_clean -purge
 set tag [dict get {LVT L RVT R SLVT SL} $primary]

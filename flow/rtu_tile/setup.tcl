@@ -21,6 +21,9 @@ set west_layer M4
 # SCAN
 set scan_chain_count 4
 
+# CLOCK TREE AND REPAIR
+set hold_margin 15 ;# ps, for flat timing at the top
+
 # PLACEMENT
 set place_density 0.65
 set place_padding 0
