@@ -28,4 +28,4 @@ name = "fakeram_256x64"
 name = "rtu_tile"
 lef = "build/flow/rtu_tile/views/rtu_tile.lef"
 gds = "build/flow/rtu_tile/views/rtu_tile.gds"
-lib = { slow = "build/flow/rtu_tile/views/rtu_tile_slow.lib", fast = "build/flow/rtu_tile/views/rtu_tile_fast.lib" }
+lib = { slow = "build/flow/rtu_tile/views/rtu_tile_slow.lib", typical = "build/flow/rtu_tile/views/rtu_tile_typical.lib", fast = "build/flow/rtu_tile/views/rtu_tile_fast.lib" }

@@ -34,7 +34,7 @@ global_route: $(OUT_DIR)/7_global_route.odb
 detail_route: $(OUT_DIR)/8_detail_route.odb
 gds: $(OUT_DIR)/final.gds
 picture: $(OUT_DIR)/reports/$(PICTURE)
-views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
+views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_typical.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
 
 # SYNTHESIS
 $(OUT_DIR)/1_synth.v: $(VERILOG_FILES) $(LIB)/synth.tcl flow/$(BLOCK)/config.mk $(MACRO_LIBS)

@@ -16,7 +16,7 @@ source $flow_dir/$block_name/setup.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {slow fast}}]
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $vt_flavours {
     foreach lib [kit_liberty_files $process $vt] {
       read_liberty -corner $corner $lib
@@ -27,7 +27,11 @@ foreach corner $corners {
   }
 }
 foreach corner $corners {
-  foreach lib $::env(BLOCK_LIBS_[string toupper $corner]) {
+  set block_libs BLOCK_LIBS_[string toupper $corner]
+  if {![info exists ::env($block_libs)]} {
+    continue
+  }
+  foreach lib $::env($block_libs) {
     read_liberty -corner $corner $lib
   }
 }

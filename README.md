@@ -3,46 +3,62 @@
 Doilyn-RTU is the ray-box and ray-triangle test unit of a mobile ray-tracing GPU, one unit per shader core. It takes one
 request a cycle from the traversal unit (a ray and either a four-child node or a triangle), reads the node or triangle
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
-returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz).
+returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-**Status: not signed off, and no layout exists yet.** This checkout holds the reference model, the tile reservation
-tables with the grant's cycle model, the FP32 adder and multiplier RTL, the tile RTL (`rtl/rtu_tile.sv`) with a unit test
-against the model, and the first flow scripts. The tile does not yet synthesize cleanly. The top RTL, the top-level testbench, the constraints and every layout are still to be written,
-so there is no layout picture and no sign-off run. `signoff/pending` lists both levels as open.
+![placed top, first run](runs/top_place_1.png)
+
+The picture is the top's first placement (`runs/top_place_1.rst`): the SRAM stacks in the west region and the
+4 x 3 tile array at the east, from RTL older than this checkout's.
+
+**Status: not signed off.** The RTL of both levels is complete and passes the sign-off bench on both levels at the
+specified rates and latencies. The tile is placed with setup within 4 ps of the period. The top is placed on
+temporary tile views, misses its utilization target and overflows global route on M6. Clock trees, routing, GDS,
+gate simulation, coverage and every layout check are still open, as `signoff/pending` lists. The RTL is not frozen.
 
 ## Targets against results
 
-| target | limit | result | source |
+| target | limit | result | run and commit |
 |---|---|---|---|
-| node latency | at most 21 cycles | 16 cycles by construction of the tables | `model/grant_check.py` (cycle model, not RTL) |
-| triangle latency | at most 40 cycles | 36 cycles (34 plus a 2-cycle pad that sets L_T - L_N = 20) | `model/grant_check.py` (cycle model, not RTL) |
-| node-only rate | 1 request a cycle | 1.000 | cycle model |
-| triangle-only rate | 1 request a cycle | 1.000 | cycle model |
-| mixed rate (one triangle in four, and every spacing dividing 20) | 1 request a cycle | 1.000 | cycle model |
-| FP32 stage timing before placement | fits 0.937 ns | worst stage slack +168 ps (adder stage 1), +264 ps (multiplier) | unit synthesis, SS corner, no wires |
-| setup, hold, IR drop, DRC, LVS, utilization, SLVT share, clock tree | see doc | not measured | no layout yet |
-
-The cycle-model figures come from the commit that adds this README. Rates on bursty streams that keep the return-slot
-rule are reported by the same script (0.59 to 1.0) and are not a target.
+| node latency | at most 21 cycles | 16 cycles | sign-off bench, run `workload` (`FIGURE node_latency`), 07c5f86 |
+| triangle latency | at most 40 cycles | 36 cycles | same run (`FIGURE triangle_latency`) |
+| node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
+| triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
+| mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
+| mutants, all modules | 26 of 30 caught | 25 of 30 (control logic: bar met) | `make mutants`, cd93572 RTL plus registered counter events |
+| tile setup at the slow corner, 5% OCV, 30 ps uncertainty | WNS no worse than about -47 ps at placement | -3.7 ps after detailed placement, ideal clock | `runs/tile_place_2.rst`, 91e05d1 |
+| top setup at the slow corner | same | -143.1 ps after placement, -358.5 ps after global route | `runs/top_place_1.rst`, before cd93572 |
+| tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 42,573 placed | `runs/tile_synthesis.rst`, `runs/tile_place_2.rst` |
+| starting utilization | tile 58%, top 52% | tile 58.3% at the floorplan; top 7.4% | `runs/tile_place_1.rst`, `runs/top_place_1.rst` |
+| channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
+| outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
+| hold, clock insertion and skew, IR drop, SLVT share, DRC, LVS | see the specification | not measured | no clock tree or routing yet |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench (eleven runs) |
 | `model/` | reference model (`rtu_model`), case generator, grant cycle model, schedule search |
-| `tests/cases/` | vectors written by `model/gen_cases.py` |
-| `tests/unit/` | unit tests of the FP32 adder and multiplier and of the tile |
-| `flow/` | Tcl flow library and per-block scripts (in progress) |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification and design review |
+| `tests/cases/` | vectors written by `model/gen_cases.py` and `tb/gen_fill_cases.py` |
+| `tests/unit/` | unit tests of the FP32 units, the tile, the grant, the fill unit, the result path and the AXI slave |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | Tcl flow library (`flow/lib`) and the per-block setup, floorplan, power grid and scan files |
+| `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
+| `doc/` | specification, interface notes, design review |
+| `runs/` | run records and the table of runs |
 
 ## Tools
 
-The project needs the installed sign-off command `signoff`, Yosys, OpenROAD with OpenSTA, Verilator, Icarus Verilog,
-KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts.
+The project needs the installed sign-off command `signoff`, Yosys (with `read_slang`), OpenROAD with OpenSTA,
+Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts.
 
-## Tests
+## Use
 
-`make test` runs the model's self tests, the table and grant check, and the FP32 and tile unit tests. CI runs `.ci/run`, which
-calls `make test`.
+| command | what it does |
+|---|---|
+| `make test` | model tests, unit tests, `signoff run --only lock,design,bench` on both levels, mutants, and the flow's CI part (the tile through global placement with its checks, `signoff run --early` on the placed tile and on the top's synthesized netlist) |
+| `make tile`, `make top` | the tile through placement with its views, then the top |
+| `make -f flow/lib/block.mk BLOCK=rtu_tile gds` | the tile through clock tree, routing and GDS |
+
+CI runs `.ci/run`, which calls `make test`.
