@@ -244,4 +244,7 @@ tree is held to about 150 ps. Port budgets count from the mean clock arrival at 
 Tile port budgets, from the top's paths: inputs 620 ps (top broadcast register, clock to output and flight), outputs
 650 ps (flight to the top's collect registers), against the 937 ps period with 30 ps of setup uncertainty.
 
-None of this floorplan has been built yet.
+The first synthesis replaced the plan's sizes. The tile has 40,736 cells at ``MULTS_PER_TILE`` = 3 (the plan said
+27,000, see ``runs/tile_synthesis.rst``), so its outline is 92.448 x 110.160 um at 58% utilization, and the top is
+547.776 x 365.040 um with 8.064 um channels. The top's own logic is about 4,300 um2 after placement, which fills the
+rows of the top region and the channels to about 7%, far below the 52% target. This is open.

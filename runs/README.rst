@@ -52,3 +52,11 @@ Runs
      - n/a
      - n/a
      - 6,292 um2
+   * - top_place_2
+     - global route (without the blockages; with them global placement did not converge)
+     - -137.7 ps placed, -154.4 ps routed
+     - -6,552 ps placed
+     - -27.1 ps (ideal clock)
+     - 25,343
+     - n/a
+     - 547.8 x 365.0 um

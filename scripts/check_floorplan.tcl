@@ -83,10 +83,29 @@ if {$scan_chain_count != [dict get $target chains]} {
 # Measured on the rows, which the floorplan cuts back around macros and
 # their keep-outs. The starting figure uses the cell area that the floorplan
 # recorded when it sized the core; the total counts taps and repair too.
+# Row length under hard placement blockages is not counted.
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+  set cuts {}
+  foreach blockage [$block getBlockages] {
+    set blocked [$blockage getBBox]
+    if {![$blockage isSoft] && [$blocked yMin] < [$box yMax] && [$blocked yMax] > [$box yMin] &&
+        [$blocked xMin] < [$box xMax] && [$blocked xMax] > [$box xMin]} {
+      lappend cuts [list [expr {max([$blocked xMin], [$box xMin])}] [expr {min([$blocked xMax], [$box xMax])}]]
+    }
+  }
+  set free [$box dx]
+  set reach [$box xMin]
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut from to
+    set from [expr {max($from, $reach)}]
+    if {$to > $from} {
+      set free [expr {$free - ($to - $from)}]
+      set reach $to
+    }
+  }
+  set row_area [expr {$row_area + [um $free] * [um [$box dy]]}]
 }
 set total_area 0.0
 foreach inst [$block getInsts] {
