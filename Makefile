@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench mutants flow-ci; do \
+	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench mutants flow-ci scan-shift; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -33,6 +33,18 @@ collect-unit:
 
 axi-unit:
 	bash tests/unit/run_axi.sh
+
+# Scan shift through a placed netlist, and X after reset in the top RTL.
+SCAN_BLOCK ?= rtu_tile
+SCAN_STAGE ?= 5_detail_place
+
+.PHONY: scan-shift reset-xcheck
+
+scan-shift:
+	bash scripts/scan_shift.sh $(SCAN_BLOCK) $(SCAN_STAGE)
+
+reset-xcheck:
+	bash scripts/reset_xcheck.sh
 
 # SIGN-OFF OF THE SOURCES
 # Each level gets its own output folder, since a run empties it.

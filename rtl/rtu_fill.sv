@@ -54,17 +54,16 @@ module rtu_fill
   assign complete = load_node[NODE_LAST_BEAT] || load_triangle[TRIANGLE_LAST_BEAT];
 
   // RESET LENGTH
-  logic [4:0] reset_cycles_q;
-  logic       flush;
+  // The reset of the last cycles is shifted in rather than counted, so that
+  // the history is known once the reset has lasted long enough, whatever the
+  // flops held at power-on.
+  logic [FLUSH_CYCLES-2:0] reset_history_q;
+  logic                    flush;
 
-  always_ff @(posedge clk) begin
-    if (!rst)
-      reset_cycles_q <= '0;
-    else if (reset_cycles_q != 5'(FLUSH_CYCLES - 1))
-      reset_cycles_q <= reset_cycles_q + 5'd1;
-  end
+  always_ff @(posedge clk)
+    reset_history_q <= {reset_history_q[FLUSH_CYCLES-3:0], rst};
 
-  assign flush = rst && (reset_cycles_q == 5'(FLUSH_CYCLES - 1));
+  assign flush = rst && (&reset_history_q);
 
   // WRITE SEQUENCER
   logic       pending_q;
