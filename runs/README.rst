@@ -60,3 +60,11 @@ Runs
      - 25,343
      - n/a
      - 547.8 x 365.0 um
+   * - tile_cts_1
+     - clock tree (global route stopped after 45 minutes)
+     - +1.6 ps
+     - 0 ps
+     - -19.0 ps
+     - not finished
+     - n/a
+     - 7,403 um2

@@ -14,16 +14,6 @@ MACRO_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 BLOCK_LIBS_SLOW = $(TILE_VIEWS)/rtu_tile_slow.lib
 BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
 
-# NETLIST FOR THE FLOORPLAN
-# Yosys writes the black-box tiles' parameters onto every tile instance,
-# which OpenROAD's Verilog reader rejects (STA-0171). They are removed in
-# place before the floorplan reads the netlist.
-TOP_DIR = $(BUILD_DIR)/doilyn_rtu
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.plain
-$(TOP_DIR)/1_synth.plain: $(TOP_DIR)/1_synth.v
-	perl -0pi -e 's/^(\s*rtu_tile) #\((?:\s*\.\w+\([^()]*\),?)*\s*\)/$$1/mg' $<
-	! grep -q 'rtu_tile #(' $<
-	touch $@
-
 # PLACEMENT REPAIR
+TOP_DIR = $(BUILD_DIR)/doilyn_rtu
 $(TOP_DIR)/4_global_place.odb: flow/lib/top_repair.tcl

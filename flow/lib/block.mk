@@ -15,6 +15,7 @@ export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLAC
 export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
 
 SHELL := /bin/bash
+space := $(subst ,, )
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
@@ -37,9 +38,14 @@ picture: $(OUT_DIR)/reports/$(PICTURE)
 views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_typical.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
 
 # SYNTHESIS
+# Yosys writes a black box's parameters onto each of its instances, which
+# OpenROAD's Verilog reader rejects (STA-0171), so they are removed.
+BLACKBOXES := $(subst $(space),|,$(strip $(SYNTH_BLACKBOXES)))
 $(OUT_DIR)/1_synth.v: $(VERILOG_FILES) $(LIB)/synth.tcl flow/$(BLOCK)/config.mk $(MACRO_LIBS)
 	mkdir -p $(LOG_DIR)
 	yosys -c $(LIB)/synth.tcl 2>&1 | tee $(LOG_DIR)/1_synth.log > /dev/null
+	test -z "$(SYNTH_BLACKBOXES)" || perl -0pi -e 's/^(\s*(?:$(BLACKBOXES))) #\((?:\s*\.\w+\([^()]*\),?)*\s*\)/$$1/mg' $@
+	test -z "$(SYNTH_BLACKBOXES)" || ! grep -qE '^\s*($(BLACKBOXES)) #\(' $@
 	tail -n 40 $(OUT_DIR)/reports/synth_stat.txt
 
 # FLOORPLAN
