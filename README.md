@@ -11,9 +11,11 @@ The picture is the top's first placement (`runs/top_place_1.rst`): the SRAM stac
 4 x 3 tile array at the east, from RTL older than this checkout's.
 
 **Status: not signed off.** The RTL of both levels is complete and passes the sign-off bench on both levels at the
-specified rates and latencies. The tile is placed with setup within 4 ps of the period. The top is placed on
-temporary tile views, misses its utilization target and overflows global route on M6. Clock trees, routing, GDS,
-gate simulation, coverage and every layout check are still open, as `signoff/pending` lists. The RTL is not frozen.
+specified rates and latencies. The tile is placed with setup within 4 ps of the period and has a first clock tree
+(setup met, hold -19 ps, skew 200 ps), but its global route did not finish, so no level is routed and no GDS exists.
+The top is placed on tile views from the tile's global placement, misses its utilization target and overflows
+global route on M6. Gate simulation, coverage and every layout check are still open, as `signoff/pending` lists.
+The RTL is not frozen.
 
 ## Targets against results
 
@@ -26,12 +28,14 @@ gate simulation, coverage and every layout check are still open, as `signoff/pen
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
 | mutants, all modules | 26 of 30 caught | 25 of 30 (control logic: bar met) | `make mutants`, cd93572 RTL plus registered counter events |
 | tile setup at the slow corner, 5% OCV, 30 ps uncertainty | WNS no worse than about -47 ps at placement | -3.7 ps after detailed placement, ideal clock | `runs/tile_place_2.rst`, 91e05d1 |
-| top setup at the slow corner | same | -143.1 ps after placement, -358.5 ps after global route | `runs/top_place_1.rst`, before cd93572 |
+| tile after the clock tree | setup and hold met | setup +1.6 ps, hold -19.0 ps | `runs/tile_cts_1.rst`, 91e05d1 |
+| clock insertion and skew | at most 595 ps and 100 ps | tile alone: 136 to 335 ps, skew 200 ps | `runs/tile_cts_1.rst` |
+| top setup at the slow corner | same | -137.7 ps after placement, -154.4 ps after global route (overflow 25,343) | `runs/top_place_2.rst`, c7e99f0 RTL |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 42,573 placed | `runs/tile_synthesis.rst`, `runs/tile_place_2.rst` |
-| starting utilization | tile 58%, top 52% | tile 58.3% at the floorplan; top 7.4% | `runs/tile_place_1.rst`, `runs/top_place_1.rst` |
+| starting utilization | tile 58%, top 52% | tile 58.3% at the floorplan; top 7.4% on all rows, 52.1% on the strips of a blockage floorplan that did not place | `runs/tile_place_1.rst`, `runs/top_place_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| hold, clock insertion and skew, IR drop, SLVT share, DRC, LVS | see the specification | not measured | no clock tree or routing yet |
+| IR drop, SLVT share, DRC, LVS, flat timing | see the specification | not measured | no routed database yet |
 
 ## Layout of the repository
 
@@ -57,7 +61,7 @@ Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, unit tests, `signoff run --only lock,design,bench` on both levels, mutants, and the flow's CI part (the tile through global placement with its checks, `signoff run --early` on the placed tile and on the top's synthesized netlist) |
+| `make test` | model tests, unit tests, the four-state reset check, `signoff run --only lock,design,bench` on both levels, mutants, the flow's CI part (the tile through global placement with its checks and views, `signoff run --early` on the placed tile and on the top's synthesized netlist), and the scan shift simulation of the placed tile |
 | `make tile`, `make top` | the tile through placement with its views, then the top |
 | `make -f flow/lib/block.mk BLOCK=rtu_tile gds` | the tile through clock tree, routing and GDS |
 
