@@ -754,8 +754,11 @@ module doilyn_rtu_tb;
       run_stream(order);
       begin
         wait (node_accepted >= 40);
-        fill_extra(0, 21);
-        fill_extra(21, 3);
+        // beats of the two stores interleaved, each store holding its own
+        fill_extra(21, 2);
+        fill_extra(0, 6);
+        fill_extra(23, 1);
+        fill_extra(6, 15);
         fill_end();
       end
     join
@@ -781,8 +784,15 @@ module doilyn_rtu_tb;
     run_stream(order);
     drain();
 
+    fill_extra(34, 7);
+
+    // beats above the last of their store are dropped and leave the held beats alone
+    for (int beat = 3; beat < 8; beat++)
+      fill_beat({1'b1, 8'd24, 3'(beat)}, {4{$urandom}});
+    fill_beat({1'b0, 8'd24, 3'd7}, {4{$urandom}});
+
     // last beats alone, so that link words queue up behind each other
-    fill_extra(34, 11);
+    fill_extra(41, 4);
     fill_end();
     drain();
     order = {};
@@ -1147,6 +1157,111 @@ module doilyn_rtu_tb;
     clear_mirrors();
     expect_counters();
     expect_register(SLOT_STALL_COUNT, 32'h0, "SLOT_STALL_COUNT");
+
+    test_tile_subsets();
+  endtask
+
+  // TILE SUBSETS
+  // The arith set holds 1200 nodes and then 600 triangles.
+  localparam int ARITH_NODES = 1200;
+  localparam int ARITH_TRIANGLES = 600;
+
+  function automatic int arith_node(input int number);
+    return number % ARITH_NODES;
+  endfunction
+
+  function automatic int arith_triangle(input int number);
+    return ARITH_NODES + number % ARITH_TRIANGLES;
+  endfunction
+
+  // A first triangle on tile (row, column) while it is the only tile on, then every tile on except the rest of
+  // that column. A second triangle 15 cycles later goes to another tile, and a node follows it, or with
+  // second = 0 comes alone 16 cycles after the first. The node's box for that column must go to the busy tile.
+  task automatic busy_column_node(input int row, input int column, input bit second, inout int number);
+    longint first;
+    longint handshake;
+    int tile;
+    tile = 4 * row + column;
+    write_register(TILE_EN, 32'h1 << tile);
+    wait_cycles(2);
+
+    @(negedge clk);
+    offer(arith_triangle(number++));
+    do @(sampled); while (!s_req_fire);
+    first = cycle;
+    @(negedge clk);
+    offer_nothing();
+    axi_write(TILE_EN, (32'hfff & ~(32'h111 << column)) | (32'h1 << tile), 4'hf, handshake);
+    if (handshake + 2 > first + 14)
+      fail("TILE_EN write too slow for the busy-column case");
+    while (cycle < first + 14)
+      step();
+
+    if (second) begin
+      @(negedge clk);
+      offer(arith_triangle(number++));
+      @(sampled);
+      if (!s_req_fire)
+        fail($sformatf("tile %0d: second triangle not accepted 15 cycles after the first", tile));
+    end else
+      step();
+    @(negedge clk);
+    offer(arith_node(number++));
+    @(sampled);
+    if (!s_req_fire)
+      fail($sformatf("tile %0d: node not accepted 16 cycles after a triangle on its column's only tile", tile));
+    @(negedge clk);
+    offer_nothing();
+    drain();
+  endtask
+
+  task automatic test_tile_subsets();
+    int order[$];
+    int number = 0;
+    int patterns[$] = '{'h8e1, 'h4d2, 'h2b4, 'h178, 'h1e8, 'hf0f, 'h0ff, 'hff0};
+    load_case("arith");
+    fill_case(order);
+    write_register(STATUS, 32'h6);
+
+    // node with one column fully busy, alone and right after a triangle
+    for (int tile = 0; tile < 12; tile++) begin
+      busy_column_node(tile / 4, tile % 4, 1'b0, number);
+      busy_column_node(tile / 4, tile % 4, 1'b1, number);
+    end
+
+    // mixed traffic on sparse tile sets
+    gap_percent = 30;
+    foreach (patterns[k]) begin
+      write_register(TILE_EN, patterns[k]);
+      order = {};
+      for (int i = 0; i < 120; i++) begin
+        if ($urandom_range(2) == 0)
+          order.push_back(arith_triangle(number));
+        else
+          order.push_back(arith_node(number));
+        number++;
+      end
+      run_stream(order);
+      drain();
+    end
+    gap_percent = 0;
+
+    // every case through every row at full rate, boxes first
+    for (int row = 0; row < 3; row++) begin
+      write_register(TILE_EN, 32'h00f << (4 * row));
+      order = {};
+      for (int i = 0; i < ARITH_NODES + ARITH_TRIANGLES; i++)
+        order.push_back(i);
+      run_stream(order);
+      drain();
+    end
+    write_register(TILE_EN, 32'hfff);
+    expect_counters();
+
+    // triangles held off by busy tiles are no slot stalls
+    $display("%0d slot stalls seen on tile subsets", slot_stalls);
+    expect_register(SLOT_STALL_COUNT, slot_stalls, "SLOT_STALL_COUNT");
+    expect_register(STATUS, slot_stalls > 0 ? 32'h4 : 32'h0, "STATUS");
   endtask
 
   // MAIN
