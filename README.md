@@ -26,7 +26,7 @@ The RTL is not frozen.
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
-| mutants, all modules | 26 of 30 caught | 25 of 30 (control logic: bar met) | `make mutants`, cd93572 RTL plus registered counter events |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, bench of 4e5a0fa |
 | tile setup at the slow corner, 5% OCV, 30 ps uncertainty | WNS no worse than about -47 ps at placement | -3.7 ps after detailed placement, ideal clock | `runs/tile_place_2.rst`, 91e05d1 |
 | tile after the clock tree | setup and hold met | setup +1.6 ps, hold -19.0 ps | `runs/tile_cts_1.rst`, 91e05d1 |
 | clock insertion and skew | at most 595 ps and 100 ps | tile alone: 136 to 335 ps, skew 200 ps | `runs/tile_cts_1.rst` |
