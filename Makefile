@@ -4,7 +4,7 @@ PYTHON ?= python3
 
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench mutants flow-ci scan-shift; do \
+	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench mutants flow-ci scan-shift slvt-share; do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -45,6 +45,19 @@ scan-shift:
 
 reset-xcheck:
 	bash scripts/reset_xcheck.sh
+
+# Placed-design targets of the tile, read from a stage of the tile's flow.
+CHECK_STAGE ?= 5_detail_place
+TILE_CHECK_ENV = BLOCK=rtu_tile OUT_DIR=build/flow/rtu_tile PLATFORM_DIR=$(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7 \
+  FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) NUM_CORES=4 SDC_FILE=constraints/rtu_tile.func.sdc MACRO_LIBS= CORNERS=slow
+
+.PHONY: slvt-share stage-report
+
+slvt-share:
+	CHECK_DB=build/flow/rtu_tile/$(CHECK_STAGE).odb openroad -exit -no_init scripts/slvt_share.tcl
+
+stage-report:
+	$(TILE_CHECK_ENV) STAGE=$(CHECK_STAGE) openroad -exit -no_init scripts/stage_report.tcl
 
 # SIGN-OFF OF THE SOURCES
 # Each level gets its own output folder, since a run empties it.

@@ -35,7 +35,9 @@ The RTL is not frozen.
 | starting utilization | tile 58%, top 52% | tile 58.3% at the floorplan; top 7.4% on all rows, 52.1% on the strips of a blockage floorplan that did not place | `runs/tile_place_1.rst`, `runs/top_place_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| IR drop, SLVT share, DRC, LVS, flat timing | see the specification | not measured | no routed database yet |
+| SLVT share | at most 25% of cells | 0.7% (376 of 53,610) in the tile after the clock tree | `make slvt-share CHECK_STAGE=6_cts`, 91e05d1 flow |
+| per-stage slack band in the tile | within 100 ps | 701 ps (-11.8 ps adder stage 1 to +689 ps in delay-line stages) | `make stage-report CHECK_STAGE=6_cts` |
+| IR drop, DRC, LVS, flat timing | see the specification | not measured | no routed database yet |
 
 ## Layout of the repository
 
