@@ -118,7 +118,9 @@ what has been run.
      - An asynchronous reset assertion reaches synchronously reset flops at any point in the cycle.
      - medium
      - Each reset synchronizer output passes two ordinary flops of its domain before use.
-     - Crossings check, not yet run.
+     - ``rtl/rtu_reset_sync.sv`` (two ordinary flops after the two asynchronous ones). Testbench runs ``reset_core``
+       and ``reset_axi`` (each reset alone in mid-traffic), pass. The sign-off crossings check needs the final netlist
+       and has not run.
    * - DR-18
      - A core reset while a complete fill entry waits for its write slot discards it, although the L1 saw every beat
        accepted.
