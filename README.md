@@ -26,7 +26,7 @@ The RTL is not frozen.
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, bench of 4e5a0fa |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20; passes again at 8279d9c | `signoff run --only mutants` of the top, bench of 4e5a0fa |
 | tile setup at the slow corner, 5% OCV, 30 ps uncertainty | WNS no worse than about -47 ps at placement | -3.7 ps after detailed placement, ideal clock | `runs/tile_place_2.rst`, 91e05d1 |
 | tile after the clock tree | setup and hold met | setup +1.6 ps, hold -19.0 ps | `runs/tile_cts_1.rst`, 91e05d1 |
 | clock insertion and skew | at most 595 ps and 100 ps | tile alone: 136 to 335 ps, skew 200 ps | `runs/tile_cts_1.rst` |
@@ -67,4 +67,4 @@ Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP
 | `make tile`, `make top` | the tile through placement with its views, then the top |
 | `make -f flow/lib/block.mk BLOCK=rtu_tile gds` | the tile through clock tree, routing and GDS |
 
-CI runs `.ci/run`, which calls `make test`.
+CI runs `.ci/run`, which calls `make test`. From an empty build folder and an empty HOME it passed (13 targets) in 30 minutes on this machine, at commit 31a991c.
