@@ -8,7 +8,7 @@ export NUM_CORES
 .PHONY: tile top flow-ci
 
 tile:
-	$(FLOW) BLOCK=rtu_tile detail_place views picture
+	$(FLOW) BLOCK=rtu_tile detail_route gds views picture
 
 top: tile
 	$(FLOW) BLOCK=doilyn_rtu detail_place picture
@@ -16,7 +16,7 @@ top: tile
 # CI: the tile through global placement with its checks, then the early
 # sign-off of the placed tile and of the top's synthesized netlist.
 flow-ci:
-	$(FLOW) BLOCK=rtu_tile global_place checks views
+	$(FLOW) BLOCK=rtu_tile VIEW_STAGE=4_global_place global_place checks views
 	$(FLOW) BLOCK=rtu_tile CHECK_STAGE=4_global_place check_floorplan
 	signoff run signoff/rtu_tile.toml --early build/flow/rtu_tile/4_global_place.odb --out build/signoff/rtu_tile.early
 	$(FLOW) BLOCK=doilyn_rtu synth

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/doilyn_rtu/1_synth.v"
-odb = "build/flow/doilyn_rtu/6_final.odb"
-gds = "build/flow/doilyn_rtu/6_final.gds"
+odb = "build/flow/doilyn_rtu/8_detail_route.odb"
+gds = "build/flow/doilyn_rtu/final.gds"
 
 [[mode]]
 name = "func"
@@ -27,5 +27,5 @@ name = "fakeram_256x64"
 [[macro]]
 name = "rtu_tile"
 lef = "build/flow/rtu_tile/views/rtu_tile.lef"
-gds = "build/flow/rtu_tile/views/rtu_tile.gds"
+gds = "build/flow/rtu_tile/final.gds"
 lib = { slow = "build/flow/rtu_tile/views/rtu_tile_slow.lib", typical = "build/flow/rtu_tile/views/rtu_tile_typical.lib", fast = "build/flow/rtu_tile/views/rtu_tile_fast.lib" }

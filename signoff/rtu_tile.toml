@@ -3,8 +3,8 @@ design = "designs/rtu_tile.json"
 
 [files]
 synth = "build/flow/rtu_tile/1_synth.v"
-odb = "build/flow/rtu_tile/6_final.odb"
-gds = "build/flow/rtu_tile/6_final.gds"
+odb = "build/flow/rtu_tile/8_detail_route.odb"
+gds = "build/flow/rtu_tile/final.gds"
 
 [[mode]]
 name = "func"

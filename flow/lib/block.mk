@@ -8,6 +8,7 @@ include flow/$(BLOCK)/config.mk
 
 OUT_DIR := $(BUILD_DIR)/$(BLOCK)
 CHECK_STAGE ?= 5_detail_place
+VIEW_STAGE ?= 8_detail_route
 PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
@@ -50,6 +51,7 @@ $(OUT_DIR)/1_synth.v: $(VERILOG_FILES) $(LIB)/synth.tcl flow/$(BLOCK)/config.mk 
 
 # FLOORPLAN
 $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/1_synth.v $(SETUP) $(LIB)/floorplan.tcl $(LIB)/scan.tcl flow/$(BLOCK)/floorplan.tcl
+	mkdir -p $(LOG_DIR)
 	$(OPENROAD) $(LIB)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
 $(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/2_floorplan.odb $(SETUP) $(LIB)/pdn.tcl flow/$(BLOCK)/pdn.tcl
@@ -63,7 +65,7 @@ $(OUT_DIR)/5_detail_place.odb: $(OUT_DIR)/4_global_place.odb $(SETUP) $(LIB)/det
 	$(OPENROAD) $(LIB)/detail_place.tcl 2>&1 | tee $(LOG_DIR)/5_detail_place.log
 
 # CLOCK TREE AND ROUTING
-$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow/$(BLOCK)/clock.tcl
 	$(OPENROAD) $(LIB)/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
 
 $(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
@@ -74,6 +76,7 @@ $(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/det
 
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.
+# Macros matched by GDS_ALLOW_EMPTY have an abstract only and stay empty.
 CELL_TAGS := $(foreach vt,$(VT_FLAVOURS),$(if $(filter LVT,$(vt)),L,$(if $(filter RVT,$(vt)),R,SL)))
 CELL_LEFS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
@@ -81,7 +84,7 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/8_detail_route.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(OUT_DIR)/klayout.lyt --reference-dir $(OUT_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-	klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT_DIR)/8_detail_route.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT_DIR)/8_detail_route.def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(OUT_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/9_gds.log
@@ -89,13 +92,13 @@ $(OUT_DIR)/final.gds: $(OUT_DIR)/8_detail_route.odb
 # VIEWS
 # One session for each corner, since a model written with both corners
 # loaded takes the slow clock-to-output.
-$(OUT_DIR)/views/$(BLOCK).lef: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/views.tcl
+$(OUT_DIR)/views/$(BLOCK).lef: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(LIB)/views.tcl
 	mkdir -p $(@D)
-	VIEW=lef $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_lef.log
+	VIEW=lef VIEW_STAGE=$(VIEW_STAGE) $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_lef.log
 
-$(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/views.tcl
+$(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(LIB)/views.tcl
 	mkdir -p $(@D)
-	VIEW=$* CORNERS=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+	VIEW=$* VIEW_STAGE=$(VIEW_STAGE) CORNERS=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
 
 # PICTURE
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -6,10 +6,7 @@ read_design 5_detail_place
 set_wire_rc -clock -layer [lindex $clock_layers end]
 
 # CLOCK TREE
-set tag [vt_tag [lindex $vt_flavours 0]]
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$tag \
-  -buf_list [list BUFx4_ASAP7_75t_$tag BUFx6f_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag BUFx12f_ASAP7_75t_$tag] \
-  -sink_clustering_enable
+source $flow_dir/$block_name/clock.tcl
 set_propagated_clock [all_clocks]
 repair_clock_nets
 detailed_placement

@@ -7,14 +7,26 @@ set_propagated_clock [all_clocks]
 # GLOBAL ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS
+# Only misses are repaired, since every incremental route reopens the
+# congested gcells.
 estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
-detailed_placement
-global_route -end_incremental
+set setup_slack [sta::worst_slack -corner slow -max]
+set hold_slack [sta::worst_slack -min]
+utl::info FLW 10 [format "global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  global_route -start_incremental
+  repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+}
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
 
 estimate_parasitics -global_routing
 report_stage 7_global_route

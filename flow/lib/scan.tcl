@@ -65,29 +65,60 @@ proc inst_center {inst} {
 }
 
 # CHAIN ORDER
-# The flops are cut into as many strips, west to east, as there are chains.
-# Each chain climbs the west half of its strip and comes back down the east
-# half, so that it starts and ends near the south edge.
+# Flops are taken group by group, one group for each net at their clock pins,
+# so that a link seldom joins two branches of the tree: a link from an early
+# branch into a late one needs hold buffers. Groups follow each other west to
+# east by their centre. Inside a group the flops run in strips of about ten
+# microns, up one strip and down the next. The sequence is then cut into equal
+# chains.
 proc scan_order {flops count} {
-  set placed {}
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set strip [expr {10 * $dbu}]
+  array set members {}
   foreach inst $flops {
-    lappend placed [list $inst {*}[inst_center $inst]]
+    set net [[$inst findITerm CLK] getNet]
+    set key [expr {$net eq "NULL" ? "" : [$net getName]}]
+    lappend members($key) [list $inst {*}[inst_center $inst]]
   }
-  set placed [lsort -integer -index 1 $placed]
-  set total [llength $placed]
+  set groups {}
+  foreach key [array names members] {
+    set sum 0
+    foreach entry $members($key) {
+      incr sum [lindex $entry 1]
+    }
+    lappend groups [list $key [expr {$sum / [llength $members($key)]}]]
+  }
+  set sequence {}
+  foreach group [lsort -integer -index 1 $groups] {
+    set columns {}
+    foreach entry $members([lindex $group 0]) {
+      lappend columns [list {*}$entry [expr {[lindex $entry 1] / $strip}]]
+    }
+    set columns [lsort -integer -index 3 $columns]
+    set column_list {}
+    foreach entry $columns {
+      dict lappend column_list [lindex $entry 3] $entry
+    }
+    set up 1
+    foreach column [lsort -integer [dict keys $column_list]] {
+      set entries [dict get $column_list $column]
+      if {$up} {
+        set entries [lsort -integer -index 2 $entries]
+      } else {
+        set entries [lsort -integer -decreasing -index 2 $entries]
+      }
+      foreach entry $entries {
+        lappend sequence [lindex $entry 0]
+      }
+      set up [expr {!$up}]
+    }
+  }
+  set total [llength $sequence]
   set chains {}
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {$k * $total / $count}]
     set last [expr {($k + 1) * $total / $count - 1}]
-    set strip [lrange $placed $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set up [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-    set order {}
-    foreach entry [concat $up $down] {
-      lappend order [lindex $entry 0]
-    }
-    lappend chains $order
+    lappend chains [lrange $sequence $first $last]
   }
   return $chains
 }

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 set view $::env(VIEW)
-read_db $out_dir/5_detail_place.odb
+set stage $::env(VIEW_STAGE)
+read_db $out_dir/$stage.odb
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/views/$block_name.lef
@@ -9,8 +10,17 @@ if {$view eq "lef"} {
   # would otherwise count into every arc.
   rename set_driving_cell flow_set_driving_cell
   proc set_driving_cell {args} {}
+  set routed [file exists $out_dir/$stage.spef]
+  set ::clock_tree_built [expr {$stage ni {4_global_place 5_detail_place}}]
   read_constraints
-  estimate_parasitics -placement
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  if {$routed} {
+    read_spef $out_dir/$stage.spef
+  } else {
+    estimate_parasitics -placement
+  }
   write_timing_model -library_name ${block_name}_$view -cell_name $block_name \
     $out_dir/views/${block_name}_$view.lib
 }

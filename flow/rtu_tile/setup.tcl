@@ -22,7 +22,7 @@ set west_layer M4
 set scan_chain_count 4
 
 # CLOCK TREE AND REPAIR
-set hold_margin 15 ;# ps, for flat timing at the top
+set hold_margin 6 ;# ps, the loss in flat timing at the top
 
 # PLACEMENT
 set place_density 0.65
