@@ -582,6 +582,80 @@ module doilyn_rtu_tb;
       fail($sformatf("AXI read of %h timed out", address));
   endtask
 
+  // single channels, for writes whose address and data phases are apart
+  task automatic axi_send_address(input logic [11:0] address);
+    int timeout = 0;
+    aclk_step();
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    do begin
+      aclk_step();
+      timeout++;
+    end while (!s_awready && timeout < 400);
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = 12'hffc;
+    if (timeout >= 400)
+      fail($sformatf("write address %h not accepted", address));
+  endtask
+
+  task automatic axi_send_data(input logic [31:0] data, input logic [3:0] strobe);
+    int timeout = 0;
+    aclk_step();
+    @(negedge clk);
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    do begin
+      aclk_step();
+      timeout++;
+    end while (!s_wready && timeout < 400);
+    @(negedge clk);
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = ~data;
+    s_axi_wstrb = ~strobe;
+    if (timeout >= 400)
+      fail($sformatf("write data %h not accepted", data));
+  endtask
+
+  task automatic axi_take_response();
+    int timeout = 0;
+    @(negedge clk);
+    s_axi_bready = 1'b1;
+    do begin
+      aclk_step();
+      timeout++;
+    end while (!s_bvalid && timeout < 400);
+    if (s_bresp !== 2'b00)
+      fail($sformatf("write response %b", s_bresp));
+    @(negedge clk);
+    s_axi_bready = 1'b0;
+    if (timeout >= 400)
+      fail("write response timed out");
+  endtask
+
+  // The second phase follows the first by lag AXI clock cycles, data first for a negative lag. Each channel
+  // changes its payload after its handshake, so the write must use what was held. The address is on awaddr
+  // from the start, so that the enable mirror never reads a stale CTRL address at the data handshake.
+  task automatic axi_write_split(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                 input int lag);
+    s_axi_awaddr = address;
+    if (lag > 0)
+      axi_send_address(address);
+    else
+      axi_send_data(data, strobe);
+    repeat (lag > 0 ? lag : -lag)
+      aclk_step();
+    if (s_bvalid)
+      fail($sformatf("write response to %h before its %s phase", address, lag > 0 ? "data" : "address"));
+    if (lag > 0)
+      axi_send_data(data, strobe);
+    else
+      axi_send_address(address);
+    axi_take_response();
+  endtask
+
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     longint handshake;
     axi_write(address, data, 4'hf, handshake);
@@ -1159,6 +1233,60 @@ module doilyn_rtu_tb;
     expect_register(SLOT_STALL_COUNT, 32'h0, "SLOT_STALL_COUNT");
 
     test_tile_subsets();
+    test_write_phases();
+  endtask
+
+  // WRITE PHASES
+  // Address and data of a write may come in either order, and a response may wait for bready.
+  task automatic test_write_phases();
+    int responses = 0;
+
+    axi_write_split(TILE_EN, 32'h5a5, 4'b0011, 3);
+    expect_register(TILE_EN, 32'h5a5, "TILE_EN after an address-first write");
+    axi_write_split(TILE_EN, 32'hfffff0f0, 4'b0001, -3);
+    expect_register(TILE_EN, 32'h5f0, "TILE_EN after a data-first write");
+    axi_write_split(TILE_EN, 32'h00000a0f, 4'b0010, -1);
+    expect_register(TILE_EN, 32'haf0, "TILE_EN after a data-first write of the upper byte");
+
+    // second write waits behind an unanswered response, then each write gets its own response
+    s_axi_awaddr = TILE_EN;
+    fork
+      axi_send_address(TILE_EN);
+      axi_send_data(32'h0f0, 4'hf);
+    join
+    fork
+      axi_send_address(TILE_EN);
+      axi_send_data(32'hf0f, 4'hf);
+    join
+    repeat (3)
+      aclk_step();
+    for (int wait_count = 0; wait_count < 12; wait_count++) begin
+      aclk_step();
+      if (wait_count == 0 && !s_bvalid)
+        fail("no write response while bready is low");
+      @(negedge clk);
+      s_axi_bready = 1'b1;
+      aclk_step();
+      if (s_bvalid) begin
+        responses++;
+        if (s_bresp !== 2'b00)
+          fail($sformatf("write response %b", s_bresp));
+      end
+      @(negedge clk);
+      s_axi_bready = 1'b0;
+    end
+    if (responses != 2)
+      fail($sformatf("%0d write responses for two writes", responses));
+    expect_register(TILE_EN, 32'hf0f, "TILE_EN after two writes behind one response");
+    write_register(TILE_EN, 32'hfff);
+
+    // counter clear with the data phase first
+    if (node_accepted == 0 || triangle_accepted == 0)
+      fail("no traffic counted before the clear");
+    axi_write_split(CTRL, 32'h3, 4'b0001, -2);
+    clear_mirrors();
+    expect_counters();
+    expect_register(CTRL, 32'h1, "CTRL");
   endtask
 
   // TILE SUBSETS
