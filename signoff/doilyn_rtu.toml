@@ -7,6 +7,15 @@ synth = "build/flow/doilyn_rtu/1_synth.v"
 odb = "build/flow/doilyn_rtu/8_detail_route.odb"
 gds = "build/flow/doilyn_rtu/final.gds"
 
+# SCAN
+# The flow swaps the flops for scan flops and stitches the chains after
+# synthesis. The RTL holds scan_out low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the flow after synthesis"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/doilyn_rtu.func.sdc"]
