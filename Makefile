@@ -73,4 +73,47 @@ mutants:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# FULL SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, and
+# the project's own layout scripts on the routed databases. Every step runs,
+# and the target fails if any of them failed.
+FINAL_STAGE = 8_detail_route
+BLOCK_FLOW = $(MAKE) --no-print-directory -f flow/lib/block.mk
+
+.PHONY: signoff signoff-tile signoff-top flat-timing clone-list final-checks
+
+signoff:
+	@failed=""; \
+	for target in signoff-tile signoff-top flat-timing clone-list final-checks reset-xcheck; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-tile:
+	$(BLOCK_FLOW) BLOCK=rtu_tile gds views
+	signoff run signoff/rtu_tile.toml --out build/signoff/rtu_tile
+
+signoff-top: signoff-tile
+	$(BLOCK_FLOW) BLOCK=doilyn_rtu gds
+	signoff run signoff/doilyn_rtu.toml --out build/signoff/doilyn_rtu
+
+flat-timing:
+	bash scripts/flat_timing.sh
+
+clone-list:
+	CLONE_INPUT=build/flow/rtu_tile/$(FINAL_STAGE).v sta -no_init -exit scripts/clone_list.tcl
+	CLONE_INPUT=build/flow/doilyn_rtu/$(FINAL_STAGE).v sta -no_init -exit scripts/clone_list.tcl
+
+final-checks:
+	@failed=""; \
+	for block in rtu_tile doilyn_rtu; do \
+	  $(BLOCK_FLOW) BLOCK=$$block CHECK_STAGE=$(FINAL_STAGE) check_floorplan || failed="$$failed check_floorplan:$$block"; \
+	  bash scripts/scan_shift.sh $$block $(FINAL_STAGE) || failed="$$failed scan_shift:$$block"; \
+	done; \
+	$(MAKE) --no-print-directory slvt-share CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed slvt-share:rtu_tile"; \
+	CHECK_DB=build/flow/doilyn_rtu/$(FINAL_STAGE).odb openroad -exit -no_init scripts/slvt_share.tcl || failed="$$failed slvt-share:doilyn_rtu"; \
+	$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed stage-report"; \
+	if [ -n "$$failed" ]; then echo "final-checks: failed:$$failed"; exit 1; fi
+
 -include flow/flow.mk

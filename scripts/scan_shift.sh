@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 block=${1:-rtu_tile}
 stage=${2:-5_detail_place}
 netlist=${3:-}
-database=$root/build/flow/$block/$stage.odb
+database=${FLOW_BUILD:-$root/build/flow}/$block/$stage.odb
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 out=${SCAN_OUT:-$root/build/scan}
 mkdir -p "$out"

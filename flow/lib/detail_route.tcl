@@ -6,9 +6,7 @@ set_propagated_clock [all_clocks]
 
 # DETAILED ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-lassign $signal_layers bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
 # A few rounds of diodes and rerouting, stopped once the check is clean.
@@ -17,8 +15,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
   repair_antennas
-  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $out_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
 # FILL

@@ -224,9 +224,15 @@ proc stitch_scan_chains {heads flops} {
         $output connect $previous
       }
     }
+    # A net left behind with the port's name would be written to Verilog as
+    # a second driver of the port.
     set port [$block findBTerm "scan_out\[$k\]"]
-    if {[$port getNet] ne "NULL"} {
+    set old_net [$port getNet]
+    if {$old_net ne "NULL" && $old_net ne $previous} {
       $port disconnect
+      if {[$old_net getName] eq [$port getName]} {
+        $old_net rename "scan_link_$k"
+      }
     }
     $port connect $previous
     lappend lengths [llength [lindex $chains $k]]
