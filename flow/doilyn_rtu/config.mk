@@ -9,11 +9,25 @@ SYNTH_BLACKBOXES = rtu_tile
 
 SRAMS = fakeram7_256x256 fakeram_256x128 fakeram_256x64
 TILE_VIEWS = $(BUILD_DIR)/rtu_tile/views
-MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_VIEWS)/rtu_tile.lef
+TOP_DIR = $(BUILD_DIR)/doilyn_rtu
+TILE_LEF = $(TOP_DIR)/rtu_tile_top.lef
+MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF)
 MACRO_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 BLOCK_LIBS_SLOW = $(TILE_VIEWS)/rtu_tile_slow.lib
 BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
 
+# TILE ABSTRACT
+# The global router takes half the tracks of the layer above any obstruction
+# of a macro, so the tile's full M5 obstruction left M6, the only horizontal
+# layer over the array, with 4 of 9 tracks a gcell. The top reads a copy whose
+# M5 obstruction covers only a strip along the south edge, where the tile's
+# pins are, and the floorplan blocks M5 over the rest of each tile with a
+# routing obstruction of its own, which the router does not derate.
+TILE_PIN_STRIP = 1.08
+$(TILE_LEF): $(TILE_VIEWS)/rtu_tile.lef flow/doilyn_rtu/config.mk
+	mkdir -p $(@D)
+	perl -0pe 's/(\n  OBS\n.*?LAYER M5 ;\s+RECT\s+\S+\s+(\S+)\s+\S+\s+)\S+/$$1 . sprintf("%.3f", $$2 + $(TILE_PIN_STRIP))/se' $< > $@
+	grep -A1 'LAYER M5 ;' $@ | tail -n 1
+
 # PLACEMENT REPAIR
-TOP_DIR = $(BUILD_DIR)/doilyn_rtu
 $(TOP_DIR)/4_global_place.odb: flow/lib/top_repair.tcl

@@ -59,6 +59,22 @@ if {[llength [instances_of rtu_tile]] != $tile_rows * $tile_columns} {
   error "expected [expr {$tile_rows * $tile_columns}] tiles, found [llength [instances_of rtu_tile]]"
 }
 
+# M5 OVER THE TILES
+# The tile abstract read here keeps its M5 obstruction only along the pin
+# edge (config.mk). The rest of M5 over each tile is closed by a routing
+# obstruction of the top, so that the global router keeps every M6 track.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_strip_top 0
+foreach box [$tile_master getObstructions] {
+  if {[$box getTechLayer] eq $m5} {
+    set pin_strip_top [expr {max($pin_strip_top, [$box yMax])}]
+  }
+}
+foreach inst [instances_of rtu_tile] {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [expr {[$box yMin] + $pin_strip_top}] [$box xMax] [$box yMax]
+}
+
 # SRAM COLUMNS
 # The triangle, triangle ID and link SRAMs stand on a common west edge next
 # to the west channel, from the south, with their pins west (R0). The node
@@ -88,12 +104,11 @@ if {[llength $links] != 1 || [llength $triangle_ids] != 1} {
   error "expected one fakeram_256x128 and one fakeram_256x64"
 }
 
-# Rows are kept in the west logic strip, the central strip and a repeater
-# band down the middle of each channel west of a tile column. Their widths
-# give the utilization target on the cell area after the scan swap.
+# The two logic strips take the width that the utilization target gives on
+# the cell area after the scan swap, and the central strip sets the gap
+# between the SRAM columns.
 set region_width [expr {$array_x - $tile_channel - $core_margin}]
 set core_height [expr {$core_top - $core_margin}]
-set array_top [expr {$array_y + $array_height}]
 set cell_area [standard_cell_area]
 set band_area [expr {$tile_columns * $repeater_band * $array_height}]
 set strip_width [expr {($cell_area / $core_utilization - $band_area) / $core_height}]
@@ -125,36 +140,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# PLACEMENT BLOCKAGES
-# Hard blockages cover every part of the core outside the strips and the
-# repeater bands, over macros and channels alike.
-proc block_area {x1 y1 x2 y2} {
-  if {$x2 - $x1 > 1e-3 && $y2 - $y1 > 1e-3} {
-    odb::dbBlockage_create $::block [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}] \
-      [expr {round($x2 * $::dbu)}] [expr {round($y2 * $::dbu)}]
+# ROWS
+# No blockage holds the logic in the strips. Global placement did not
+# converge with hard blockages outside them, timing driven or not (overflow
+# stopped near 0.49 and then diverged), so the cells may use every row of
+# the top region and the channels, far below the utilization target.
+set free_area [expr {($core_right - $core_margin) * $core_height}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set free_area [expr {$free_area - ([micron [$box getDX]] + 2 * $halo_x) * ([micron [$box getDY]] + 2 * $halo_y)}]
   }
 }
-
-set central_west [expr {$west_column + $sram_width + $halo_x}]
-set central_east [expr {$east_column - $halo_x}]
-block_area [expr {$core_margin + $west_strip}] $core_margin $central_west $core_top
-set x $central_east
-for {set column 0} {$column < $tile_columns} {incr column} {
-  set middle [expr {$array_x + $column * ($tile_width + $tile_channel) - $tile_channel / 2}]
-  set band_west [on_tracks [expr {$middle - $repeater_band / 2}]]
-  set band_east [expr {$band_west + $repeater_band}]
-  block_area $x $core_margin $band_west $core_top
-  block_area $band_west $core_margin $band_east $array_y
-  block_area $band_west $array_top $band_east $core_top
-  set x $band_east
-}
-block_area $x $core_margin $core_right $core_top
-
-set open_area [expr {($west_strip + $central_east - $central_west) * $core_height + $band_area}]
-utl::info FLW 11 [format "Die %s x %s um, top region %.1f um, west strip %.2f um, central strip %.2f um." \
-  $die_width $die_height $region_width $west_strip [expr {$central_east - $central_west}]]
-utl::info FLW 13 [format "Cells %.0f um2 on %.0f um2 of strips and repeater bands, %.1f%%." \
-  $cell_area $open_area [expr {100 * $cell_area / $open_area}]]
+utl::info FLW 11 [format "Die %s x %s um, top region %.1f um, central strip %.2f um." \
+  $die_width $die_height $region_width $central_strip]
+utl::info FLW 13 [format "Cells %.0f um2 on about %.0f um2 left for rows, %.1f%%." \
+  $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
 
 # PINS
 # The clock enters at the southwest corner. Request, result and fill ports

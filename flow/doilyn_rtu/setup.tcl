@@ -10,7 +10,7 @@ set tile_rows 3
 set tile_columns 4
 set tile_channel 8.064 ;# 168 M4 and M5 tracks, so every tile sits on the tracks
 set macro_halo {2.0 2.0}
-set core_utilization 0.52 ;# on the strips and repeater bands
+set core_utilization 0.52 ;# sizes the logic strips and so the SRAM columns' gap
 set west_strip_share 0.45 ;# of the two logic strips' width
 set repeater_band 1.08 ;# 20 sites down each channel west of a tile column
 set node_box_pattern {u_node_store*}
@@ -27,8 +27,15 @@ set west_layer M4
 # SCAN
 set scan_chain_count 16
 
+# CLOCK TREE
+set tile_clock_latency {203 282} ;# ps, the tile model's clock tree path at the slow corner
+set delay_step 26 ;# ps, one BUFx4 of the delay line
+set delay_limit 40
+set hold_margin 6 ;# ps
+
 # PLACEMENT
-set place_density 0.90 ;# the strips hold their logic at about 64% before repair
+set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
-set max_wire_length 90 ;# um, under the tile pitch of the array
+set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
+set repeater_displacement 64 ;# um, half a tile and a channel

@@ -42,8 +42,12 @@ foreach inst $select_cells {
 utl::info FLW 21 "Moved [llength $select_cells] cells ([join [lmap inst $select_cells {$inst getName}] {, }]) between [join $ready_inputs {, }] and req_ready beside the pins."
 
 # LONG WIRES
-# Wires longer than a channel pitch get repeaters, which legalization then
-# moves out from over the tiles into the repeater bands. Timing repair
-# follows in the placement stage.
+# Long wires get repeaters, which legalization then moves out from over the
+# tiles and SRAMs into the nearest channel. A repeater in the middle of a
+# tile is about 57 um from the rows, beyond the legalizer's default reach.
+# They are legalized here, so that timing repair in the placement stage sees
+# their final rows.
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+detailed_placement -max_displacement $repeater_displacement
+estimate_parasitics -placement
