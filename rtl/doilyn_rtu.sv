@@ -70,8 +70,10 @@ module doilyn_rtu
   // Each tile gets its own registered reset, placed near its clock pin.
   logic [TILES-1:0] tile_rst;
 
-  always_ff @(posedge clk)
-    tile_rst <= {TILES{core_rst}};
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_tile_rst
+    always_ff @(posedge clk)
+      tile_rst[tile] <= core_rst;
+  end
 
   // GRANT
   logic             enable;

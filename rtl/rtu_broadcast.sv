@@ -150,13 +150,20 @@ module rtu_broadcast
   );
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       bc_issue <= '0;
-      bc_kind <= '0;
-    end
-    else begin
+    else
       bc_issue <= valid_c2 ? place_c2 : '0;
-      bc_kind <= {TILES{kind_c2}};
+  end
+
+  // One kind register for each tile, each in a process of its own, so that
+  // synthesis keeps the copies apart.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_kind
+    always_ff @(posedge clk) begin
+      if (rst)
+        bc_kind[tile] <= 1'b0;
+      else
+        bc_kind[tile] <= kind_c2;
     end
   end
 

@@ -6,6 +6,7 @@ CLOCK_PERIOD_PS = 937
 SYNTH_VT = LVT
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG*
 SYNTH_BLACKBOXES = rtu_tile
+SYNTH_KEEP_REGISTERS = *.bc_kind tile_rst
 
 SRAMS = fakeram7_256x256 fakeram_256x128 fakeram_256x64
 TILE_VIEWS = $(BUILD_DIR)/rtu_tile/views
@@ -15,6 +16,12 @@ MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF
 MACRO_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 BLOCK_LIBS_SLOW = $(TILE_VIEWS)/rtu_tile_slow.lib
 BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
+
+# GDS
+# The SRAMs have abstracts only and stay empty in the stream.
+MACRO_GDS = $(BUILD_DIR)/rtu_tile/final.gds
+GDS_ALLOW_EMPTY = fakeram.*
+FINAL_STAGE = 8_detail_route
 
 # TILE ABSTRACT
 # The global router takes half the tracks of the layer above any obstruction
