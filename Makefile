@@ -77,7 +77,8 @@ cases:
 # Both levels from their sources to GDS, the sign-off command on each, and
 # the project's own layout scripts on the routed databases. Every step runs,
 # and the target fails if any of them failed.
-FINAL_STAGE = 8_detail_route
+TILE_FINAL = 9_eco
+TOP_FINAL = 8_detail_route
 BLOCK_FLOW = $(MAKE) --no-print-directory -f flow/lib/block.mk
 
 .PHONY: signoff signoff-tile signoff-top flat-timing clone-list final-checks
@@ -102,18 +103,18 @@ flat-timing:
 	bash scripts/flat_timing.sh
 
 clone-list:
-	CLONE_INPUT=build/flow/rtu_tile/$(FINAL_STAGE).v sta -no_init -exit scripts/clone_list.tcl
-	CLONE_INPUT=build/flow/doilyn_rtu/$(FINAL_STAGE).v sta -no_init -exit scripts/clone_list.tcl
+	CLONE_INPUT=build/flow/rtu_tile/$(TILE_FINAL).v sta -no_init -exit scripts/clone_list.tcl
+	CLONE_INPUT=build/flow/doilyn_rtu/$(TOP_FINAL).v sta -no_init -exit scripts/clone_list.tcl
 
 final-checks:
 	@failed=""; \
-	for block in rtu_tile doilyn_rtu; do \
-	  $(BLOCK_FLOW) BLOCK=$$block CHECK_STAGE=$(FINAL_STAGE) check_floorplan || failed="$$failed check_floorplan:$$block"; \
-	  bash scripts/scan_shift.sh $$block $(FINAL_STAGE) || failed="$$failed scan_shift:$$block"; \
-	done; \
-	$(MAKE) --no-print-directory slvt-share CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed slvt-share:rtu_tile"; \
-	CHECK_DB=build/flow/doilyn_rtu/$(FINAL_STAGE).odb openroad -exit -no_init scripts/slvt_share.tcl || failed="$$failed slvt-share:doilyn_rtu"; \
-	$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(FINAL_STAGE) || failed="$$failed stage-report"; \
+	$(BLOCK_FLOW) BLOCK=rtu_tile CHECK_STAGE=$(TILE_FINAL) check_floorplan || failed="$$failed check_floorplan:rtu_tile"; \
+	$(BLOCK_FLOW) BLOCK=doilyn_rtu CHECK_STAGE=$(TOP_FINAL) check_floorplan || failed="$$failed check_floorplan:doilyn_rtu"; \
+	bash scripts/scan_shift.sh rtu_tile $(TILE_FINAL) || failed="$$failed scan_shift:rtu_tile"; \
+	bash scripts/scan_shift.sh doilyn_rtu $(TOP_FINAL) || failed="$$failed scan_shift:doilyn_rtu"; \
+	$(MAKE) --no-print-directory slvt-share CHECK_STAGE=$(TILE_FINAL) || failed="$$failed slvt-share:rtu_tile"; \
+	CHECK_DB=build/flow/doilyn_rtu/$(TOP_FINAL).odb openroad -exit -no_init scripts/slvt_share.tcl || failed="$$failed slvt-share:doilyn_rtu"; \
+	$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(TILE_FINAL) || failed="$$failed stage-report"; \
 	if [ -n "$$failed" ]; then echo "final-checks: failed:$$failed"; exit 1; fi
 
 -include flow/flow.mk

@@ -8,7 +8,8 @@ include flow/$(BLOCK)/config.mk
 
 OUT_DIR := $(BUILD_DIR)/$(BLOCK)
 CHECK_STAGE ?= 5_detail_place
-VIEW_STAGE ?= 8_detail_route
+FINAL_STAGE ?= 9_eco
+VIEW_STAGE ?= $(FINAL_STAGE)
 PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
@@ -25,7 +26,7 @@ LIB := flow/lib
 SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
   $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
-.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route gds views checks check_floorplan picture
+.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route eco gds views checks check_floorplan picture
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_floorplan.odb
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -34,6 +35,7 @@ detail_place: $(OUT_DIR)/5_detail_place.odb
 cts: $(OUT_DIR)/6_cts.odb
 global_route: $(OUT_DIR)/7_global_route.odb
 detail_route: $(OUT_DIR)/8_detail_route.odb
+eco: $(OUT_DIR)/9_eco.odb
 gds: $(OUT_DIR)/final.gds
 picture: $(OUT_DIR)/reports/$(PICTURE)
 views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_typical.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
@@ -74,17 +76,22 @@ $(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route
 $(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/detail_route.tcl
 	$(OPENROAD) $(LIB)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/8_detail_route.log
 
+# ECO
+# Misses on the extracted layout are repaired on the routed database.
+$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(LIB)/eco.tcl
+	$(OPENROAD) $(LIB)/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco.log
+
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.
 # Macros matched by GDS_ALLOW_EMPTY have an abstract only and stay empty.
 CELL_TAGS := $(foreach vt,$(VT_FLAVOURS),$(if $(filter LVT,$(vt)),L,$(if $(filter RVT,$(vt)),R,SL)))
 CELL_LEFS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 CELL_GDS := $(foreach tag,$(CELL_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
-$(OUT_DIR)/final.gds: $(OUT_DIR)/8_detail_route.odb
+$(OUT_DIR)/final.gds: $(OUT_DIR)/$(FINAL_STAGE).odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(OUT_DIR)/klayout.lyt --reference-dir $(OUT_DIR) \
 	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)
-	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT_DIR)/8_detail_route.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(BLOCK) -rd in_def=$(OUT_DIR)/$(FINAL_STAGE).def \
 	  -rd in_files="$(CELL_GDS) $(MACRO_GDS)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(OUT_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/9_gds.log
