@@ -82,7 +82,8 @@ if {$scan_chain_count != [dict get $target chains]} {
 # UTILIZATION
 # Measured on the rows, which the floorplan cuts back around macros and
 # their keep-outs. The starting figure uses the cell area that the floorplan
-# recorded when it sized the core; the total counts taps and repair too.
+# recorded when it sized the core; the total counts taps and repair too,
+# and leaves out fill.
 # Row length under hard placement blockages is not counted.
 set row_area 0.0
 foreach row [$block getRows] {
@@ -110,7 +111,7 @@ foreach row [$block getRows] {
 set total_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![$master isBlock] && ![string match FILLER* [$master getName]]} {
     set total_area [expr {$total_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }

@@ -3,7 +3,7 @@ design = "designs/rtu_tile.json"
 
 [files]
 synth = "build/flow/rtu_tile/1_synth.v"
-odb = "build/flow/rtu_tile/8_detail_route.odb"
+odb = "build/flow/rtu_tile/9_eco.odb"
 gds = "build/flow/rtu_tile/final.gds"
 
 # SCAN

@@ -37,5 +37,6 @@ set hold_margin 6 ;# ps
 set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
+set route_iterations 12 ;# detailed route passes, a routed database within the session
 set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
 set repeater_displacement 64 ;# um, half a tile and a channel

@@ -12,6 +12,11 @@ global_placement -timing_driven -routability_driven -density $place_density \
 # SCAN CHAINS
 source $flow_dir/$block_name/scan.tcl
 
+# PORT BUFFERS
+# Sign-off wants a buffer between every port and its logic, including the
+# scan outputs stitched above.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL AND TIMING REPAIR
 # Setup is repaired on placement parasitics with ideal clocks, before the
 # legalizer, so that sizing and buffering land in legal rows.

@@ -23,8 +23,10 @@ set scan_chain_count 4
 
 # CLOCK TREE AND REPAIR
 set hold_margin 6 ;# ps, the loss in flat timing at the top
+set eco_setup_margin 30 ;# ps, for the gap between the flow's extraction and sign-off's
 
 # PLACEMENT
 set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
+set route_iterations 64
