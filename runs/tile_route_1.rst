@@ -97,7 +97,7 @@ else passing or not applying:
      - 100% and 100%
 
 Our own scripts on the routed tile: the scan shift passes through the four chains of 1,898 flops, the clone list
-finds 34 copies of 19 mode-select registers, SLVT is 1.0% of the cells before the ECO, and the floorplan check
+finds 34 copies of 19 mode-select registers, SLVT is 5.5% of the cells after the ECO (1.0% before it), and the floorplan check
 passes (57.8% at the floorplan, 65.7% with repair). The per-stage slack report fails with a band of 729 ps, since
 the delay stages of the box and triangle pipelines carry operands with no logic between them.
 
