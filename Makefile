@@ -2,10 +2,12 @@ PYTHON ?= python3
 
 .PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench mutants cases
 
+# CI builds the tile through global placement, so the placed-design
+# targets read that stage.
 test:
 	@passed=0; failed=0; \
 	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench mutants flow-ci scan-shift slvt-share; do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
+	  if $(MAKE) --no-print-directory SCAN_STAGE=4_global_place CHECK_STAGE=4_global_place $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
