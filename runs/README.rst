@@ -68,3 +68,19 @@ Runs
      - not finished
      - n/a
      - 7,403 um2
+   * - top_cts_1
+     - clock tree, global route (no overflow); detailed route stopped
+     - -32.9 ps routed before the tree; -476.4 ps after it
+     - -195,928 ps after the tree
+     - -312.0 ps
+     - 0
+     - n/a
+     - 547.8 x 365.0 um
+   * - tile_route_1
+     - GDS and sign-off (one item fails)
+     - +34.6 ps (sign-off, slow)
+     - 0 ps
+     - +2.3 ps (sign-off, fast)
+     - 0
+     - 0
+     - 6,872 um2

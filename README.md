@@ -5,39 +5,41 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![placed top, first run](runs/top_place_1.png)
+![routed tile](runs/tile_route_1.png)
 
-The picture is the top's first placement (`runs/top_place_1.rst`): the SRAM stacks in the west region and the
-4 x 3 tile array at the east, from RTL older than this checkout's.
+The picture is the routed tile, `rtu_tile`, of `runs/tile_route_1.rst` (M5 wiring drawn over the rows).
 
-**Status: not signed off.** The RTL of both levels is complete and passes the sign-off bench on both levels at the
-specified rates and latencies. The tile is placed with setup within 4 ps of the period and has a first clock tree
-(setup met, hold -19 ps, skew 200 ps), but its global route did not finish, so no level is routed and no GDS exists.
-The top is placed on tile views from the tile's global placement, misses its utilization target and overflows
-global route on M6. Gate simulation, coverage and every layout check are still open, as `signoff/pending` lists.
-The RTL is not frozen.
+**Status: not signed off.** The tile is routed, streamed and run through `signoff run signoff/rtu_tile.toml`:
+every check passes or does not apply except one structure item, three ports without a buffer (`signoff/pending`).
+The top is placed with no global-route overflow, but its first clock tree misses the insertion and skew limits
+by far and its detailed route has not finished, so the top has no GDS and no sign-off run. Flat timing across the
+levels has not run. The RTL is not frozen.
 
 ## Targets against results
 
 | target | limit | result | run and commit |
 |---|---|---|---|
-| node latency | at most 21 cycles | 16 cycles | sign-off bench, run `workload` (`FIGURE node_latency`), 07c5f86 |
+| node latency | at most 21 cycles | 16 cycles | sign-off bench, run `workload` (`FIGURE node_latency`), 1c87d24 |
 | triangle latency | at most 40 cycles | 36 cycles | same run (`FIGURE triangle_latency`) |
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20; passes again at 8279d9c | `signoff run --only mutants` of the top, bench of 4e5a0fa |
-| tile setup at the slow corner, 5% OCV, 30 ps uncertainty | WNS no worse than about -47 ps at placement | -3.7 ps after detailed placement, ideal clock | `runs/tile_place_2.rst`, 91e05d1 |
-| tile after the clock tree | setup and hold met | setup +1.6 ps, hold -19.0 ps | `runs/tile_cts_1.rst`, 91e05d1 |
-| clock insertion and skew | at most 595 ps and 100 ps | tile alone: 136 to 335 ps, skew 200 ps | `runs/tile_cts_1.rst` |
-| top setup at the slow corner | same | -137.7 ps after placement, -154.4 ps after global route (overflow 25,343) | `runs/top_place_2.rst`, c7e99f0 RTL |
-| tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 42,573 placed | `runs/tile_synthesis.rst`, `runs/tile_place_2.rst` |
-| starting utilization | tile 58%, top 52% | tile 58.3% at the floorplan; top 7.4% on all rows, 52.1% on the strips of a blockage floorplan that did not place | `runs/tile_place_1.rst`, `runs/top_place_2.rst` |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | `signoff run --only coverage`, 32e5211 |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, 32e5211; the five survivors are explained in `tb/README.rst` |
+| tile setup at the slow corner | met | +34.6 ps | `runs/tile_route_1.rst`, sign-off of the routed tile, 02092ae |
+| tile hold | met | +2.3 ps at the fast corner | same run |
+| tile clock latency and skew | at most 595 ps and 100 ps | 267 ps and 51 ps (tile alone) | same run |
+| tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.16% drop | same run |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured; the top's first tree alone reads 830 to 980 ps | `runs/top_cts_1.rst`, 0b8d863 |
+| top setup at the slow corner | met | -32.9 ps after global route with an ideal clock; -476.4 ps after the first tree | `runs/top_cts_1.rst` |
+| tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,897 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_1.rst` |
+| starting utilization | tile 58%, top 52% | tile 57.8%; top 7.5%, since placement in 52% strips did not converge | `runs/tile_route_1.rst`, `runs/top_cts_1.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| SLVT share | at most 25% of cells | 0.7% (376 of 53,610) in the tile after the clock tree | `make slvt-share CHECK_STAGE=6_cts`, 91e05d1 flow |
-| per-stage slack band in the tile | within 100 ps | 701 ps (-11.8 ps adder stage 1 to +689 ps in delay-line stages) | `make stage-report CHECK_STAGE=6_cts` |
-| IR drop, DRC, LVS, flat timing | see the specification | not measured | no routed database yet |
+| SLVT share | at most 25% of cells | 5.5% of the routed tile (2,597 of 46,896) | `make slvt-share CHECK_STAGE=9_eco`, 02092ae |
+| per-stage slack band in the tile | within 100 ps | 729 ps (delay stages carry operands with no logic) | `make stage-report CHECK_STAGE=8_detail_route` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation; the top's chains are not simulated on a routed top | `scripts/scan_shift.sh rtu_tile 8_detail_route` |
+| IR drop, DRC, LVS of the top, flat timing | see the specification | not measured | the top is not routed |
 
 ## Layout of the repository
 
@@ -64,7 +66,7 @@ Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP
 | command | what it does |
 |---|---|
 | `make test` | model tests, unit tests, the four-state reset check, `signoff run --only lock,design,bench` on both levels, mutants, the flow's CI part (the tile through global placement with its checks and views, `signoff run --early` on the placed tile and on the top's synthesized netlist), and the scan shift simulation of the placed tile |
-| `make tile`, `make top` | the tile through placement with its views, then the top |
-| `make -f flow/lib/block.mk BLOCK=rtu_tile gds` | the tile through clock tree, routing and GDS |
+| `make tile`, `make top` | the tile to GDS with its views, then the top |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. From an empty build folder and an empty HOME it passed (13 targets) in 30 minutes on this machine, at commit 31a991c.
