@@ -22,11 +22,13 @@ if {![dict exists {slow SS fast FF} $corner]} {
 set process [dict get {slow SS fast FF} $corner]
 set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set vt_flavours [setting VT_FLAVOURS {LVT RVT SLVT}]
-set stage [setting STAGE 8_detail_route]
-set top_netlist [setting TOP_NETLIST $root/build/flow/doilyn_rtu/$stage.v]
-set tile_netlist [setting TILE_NETLIST $root/build/flow/rtu_tile/$stage.v]
-set top_spef [setting TOP_SPEF $root/build/flow/doilyn_rtu/$stage.spef]
-set tile_spef [setting TILE_SPEF $root/build/flow/rtu_tile/$stage.spef]
+# Both levels are read as the sign-off runs wrote them: the final netlist
+# and the extracted parasitics of this corner.
+set signoff_dir [setting SIGNOFF_DIR $root/build/signoff]
+set top_netlist [setting TOP_NETLIST $signoff_dir/doilyn_rtu/layout/final.v]
+set tile_netlist [setting TILE_NETLIST $signoff_dir/rtu_tile/layout/final.v]
+set top_spef [setting TOP_SPEF $signoff_dir/doilyn_rtu/parasitics/$process.spef]
+set tile_spef [setting TILE_SPEF $signoff_dir/rtu_tile/parasitics/$process.spef]
 set sdc_file [setting SDC_FILE $root/constraints/doilyn_rtu.func.sdc]
 set no_spef [expr {[setting NO_SPEF 0] ni {0 no false}}]
 set insertion_limit [setting INSERTION_LIMIT 595.0]
