@@ -32,6 +32,9 @@ flow rose from 2.58 M to 3.94 M, and the nets across the cut east of column 0 fe
 Placement
 ---------
 
+.. image:: top_cts_1.png
+   :width: 450
+
 With hard blockages outside the strips at 52% (4,090 um2 on 7,867 um2), global placement did not converge with or
 without timing and routability: overflow fell to 0.49 near iteration 250, then wirelength rose about eight times
 and overflow came back to 0.88 to 0.96. The floorplan now keeps every row, and the starting utilization is 7.5%

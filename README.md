@@ -5,9 +5,10 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed tile](runs/tile_route_1.png)
+![placed top](runs/top_cts_1.png)
 
-The picture is the routed tile, `rtu_tile`, of `runs/tile_route_1.rst` (M5 wiring drawn over the rows).
+The picture is the placed top of `runs/top_cts_1.rst`: the SRAM columns and the top's logic in the west region,
+and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_1.rst`.
 
 **Status: not signed off.** The tile is routed, streamed and run through `signoff run signoff/rtu_tile.toml`:
 every check passes or does not apply except one structure item, three ports without a buffer (`signoff/pending`).
