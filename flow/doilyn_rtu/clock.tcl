@@ -17,7 +17,7 @@ proc clock_buffer {name master input x y} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm Y] connect $output
   return $output
