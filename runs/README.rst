@@ -84,3 +84,11 @@ Runs
      - 0
      - 0
      - 6,872 um2
+   * - top_route_1
+     - GDS and sign-off (fails)
+     - -501.8 ps (flow, slow)
+     - -62,846 ps
+     - -237.3 ps
+     - 0
+     - 0 (router); 42 LVS shorts
+     - 547.8 x 365.0 um

@@ -1,0 +1,52 @@
+Top to GDS, first full run
+==========================
+
+This run routed the clock-tree database of ``runs/top_cts_1.rst`` (global route without repair), streamed it with
+the routed tile of ``runs/tile_route_1.rst``, and ran ``signoff run signoff/doilyn_rtu.toml`` on it. It is the
+dirty first pass that the plan asks for: the clock tree misses its limits, and the run shows what else fails.
+
+Detailed route
+--------------
+
+The first attempt, at five threads beside the tile's own detailed route, was stopped by the kernel for memory
+(27 GB resident) in its second pass. The second, at fourteen threads with the passes held to twelve, reached no
+violations in eight passes and 49 minutes (peak 31.8 GB):
+
+.. code-block:: text
+
+   violations after each pass: 16787 3177 2093 88 16 15 15 0
+   Total wire length = 1569434 um.
+   setup at slow: wns -501.8 ps, tns -62845.5 ps
+   hold: worst slack -237.3 ps
+
+Two faults of older scripts were mended on the routed database before sign-off, since the run started from a
+database made before the fixes: ten nets left behind on the ``scan_out`` ports were renamed (``flow/lib/scan.tcl``
+now does it at stitching), and 25 clock nets that carried the name of their buffer were renamed, since Yosys
+could not read the written netlist (``flow/doilyn_rtu/clock.tcl`` now names them apart). Fill takes 1.6 million
+filler cells, because the top keeps every row of its mostly empty region.
+
+Sign-off
+--------
+
+Equivalence with the synthesized netlist, the bench, coverage and mutants pass at the top. The first items that
+fail on their own:
+
+.. code-block:: text
+
+   fail constant_output: 15 constant outputs not listed under [[allow]] what = "constant_output": res_data[277], ...
+   fail unread_input: 187 unread inputs not listed under [[allow]] what = "unread_input": req_data[192], ...
+   fail shorts: 42 shorts: net21957 to net27063 to net27866 to the inside of u_tile_1_3, bc_lane[87] to net22438 ...
+
+The constant outputs and unread inputs are the result word's zero bits and the request word's unused and reserved
+fields of ``doc/interface.rst``, which need ``[[allow]]`` entries. The shorts run through the inside of the tiles.
+The top reads a tile abstract whose M5 obstruction was cut back to a strip along the pin edge, so its wires can
+meet the tile's own M5 shapes there, and the M1 to M4 obstruction of that abstract (from the tile's placement)
+ends 0.98 um short of the routed tile's east edge. We take these to be the cause; it is not confirmed.
+
+Open
+----
+
+- The clock tree (``runs/top_cts_1.rst``) and with it setup and hold.
+- A tile abstract that keeps the top's wires off the tile's metal while leaving M6 its tracks.
+- ``[[allow]]`` entries for the specified constant outputs and unread inputs.
+- Flat timing across the levels, the top's scan shift on the routed netlist, and the starting utilization.

@@ -10,11 +10,12 @@ returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 
 The picture is the placed top of `runs/top_cts_1.rst`: the SRAM columns and the top's logic in the west region,
 and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_1.rst`.
 
-**Status: not signed off.** The tile is routed, streamed and run through `signoff run signoff/rtu_tile.toml`:
-every check passes or does not apply except one structure item, three ports without a buffer (`signoff/pending`).
-The top is placed with no global-route overflow, but its first clock tree misses the insertion and skew limits
-by far and its detailed route has not finished, so the top has no GDS and no sign-off run. Flat timing across the
-levels has not run. The RTL is not frozen.
+**Status: not signed off.** Both levels are routed, streamed and run through `signoff run`. The tile passes
+every check but one structure item, three ports without a buffer (`runs/tile_route_1.rst`). The top routes without
+violations, and its equivalence, bench, coverage and mutant checks pass, but its first clock tree misses the
+insertion and skew limits by far, so setup and hold fail, and LVS finds 42 shorts through the tiles' metal
+(`runs/top_route_1.rst`). Flat timing across the levels has not run. `signoff/pending` lists every open item.
+The RTL is not frozen.
 
 ## Targets against results
 
@@ -32,7 +33,8 @@ levels has not run. The RTL is not frozen.
 | tile clock latency and skew | at most 595 ps and 100 ps | 267 ps and 51 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.16% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | not measured; the top's first tree alone reads 830 to 980 ps | `runs/top_cts_1.rst`, 0b8d863 |
-| top setup at the slow corner | met | -32.9 ps after global route with an ideal clock; -476.4 ps after the first tree | `runs/top_cts_1.rst` |
+| top setup at the slow corner | met | -32.9 ps after global route with an ideal clock; -501.8 ps routed, on the first tree | `runs/top_cts_1.rst`, `runs/top_route_1.rst` |
+| top detailed route | no violations | 0 after eight passes | `runs/top_route_1.rst`, 0b8d863 flow |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,897 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.5%, since placement in 52% strips did not converge | `runs/tile_route_1.rst`, `runs/top_cts_1.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
@@ -40,7 +42,8 @@ levels has not run. The RTL is not frozen.
 | SLVT share | at most 25% of cells | 5.5% of the routed tile (2,597 of 46,896) | `make slvt-share CHECK_STAGE=9_eco`, 02092ae |
 | per-stage slack band in the tile | within 100 ps | 729 ps (delay stages carry operands with no logic) | `make stage-report CHECK_STAGE=8_detail_route` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation; the top's chains are not simulated on a routed top | `scripts/scan_shift.sh rtu_tile 8_detail_route` |
-| IR drop, DRC, LVS of the top, flat timing | see the specification | not measured | the top is not routed |
+| top LVS | clean | 42 shorts through the tiles' metal | `runs/top_route_1.rst` |
+| flat timing | met | not run | `make flat-timing` reads both sign-off runs |
 
 ## Layout of the repository
 
