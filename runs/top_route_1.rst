@@ -43,10 +43,49 @@ The top reads a tile abstract whose M5 obstruction was cut back to a strip along
 meet the tile's own M5 shapes there, and the M1 to M4 obstruction of that abstract (from the tile's placement)
 ends 0.98 um short of the routed tile's east edge. We take these to be the cause; it is not confirmed.
 
+The whole run ended in SIGNOFF FAIL. Apart from the rows that it no longer needed, the failing items are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Sign-off
+   * - Setup, slow corner
+     - 0
+     - -428.4 ps, 1,139 of 23,262 endpoints (``u_fill.bubble`` to the AXI counters)
+   * - Hold, fast corner
+     - 0
+     - -95.4 ps, 1,759 endpoints (fill beats to the node-box SRAM write data)
+   * - Clock latency, skew, slew
+     - 595 ps, 100 ps, 60 ps
+     - 731 ps, 381 ps, 163 ps
+   * - Slew on signal pins
+     - 320 ps
+     - 107 pins over, worst 1.03 ns on the lane clock gates' test enables
+   * - Port buffers
+     - every port
+     - 114 ports without one
+   * - IR drop
+     - 2%
+     - 2.89% on VDD, 2.97% on VSS, at the triangle ID SRAM
+   * - DRC
+     - 0
+     - 2,488 of V6.S.1-2-3 at the grid's M6 to M7 vias
+   * - LVS
+     - no shorts
+     - 42 shorts
+   * - Tile abstract
+     - the LEF the layout was made with
+     - 11 differences (the top read its cut-back copy)
+
+Router violations were 0, placed cells 48,455 and power 174 mW on the workload.
+
 Open
 ----
 
 - The clock tree (``runs/top_cts_1.rst``) and with it setup and hold.
 - A tile abstract that keeps the top's wires off the tile's metal while leaving M6 its tracks.
-- ``[[allow]]`` entries for the specified constant outputs and unread inputs.
+- ``[[allow]]`` entries for the specified constant outputs and unread inputs, port buffers, and a -cut_pitch on
+  the grid's M6 to M7 connections.
 - Flat timing across the levels, the top's scan shift on the routed netlist, and the starting utilization.
