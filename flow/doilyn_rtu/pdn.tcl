@@ -4,31 +4,50 @@
 # broadcast and result buses.
 
 # A full M5 to M8 via array leaves a landing as tall as the M8 stripe on M6
-# and blocks some 25 M6 tracks at every strap. Each stack is held to two by
-# two cuts, which leaves a landing of about four tracks.
-set stack_limit {-max_rows 2 -max_columns 2}
+# and blocks some 25 M6 tracks at every strap. The V6 cuts of pdngen's
+# default array stand 34 nm apart, against a spacing rule of 45 nm, so every
+# stack through M6 and M7 gets a cut pitch of 78 nm, which leaves room for a
+# single column of cuts on an M5 strap. Each stack is held to four cuts in
+# that column, which leaves a landing of about four tracks.
+set stack_limit {-max_rows 4 -max_columns 2}
+set cut_pitch {-cut_pitch {0.078 0.078}}
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The M5 pitch is a tenth of the tile pitch, with a pair of straps down the
+# middle of each channel, where the repeater bands and clock trunk draw
+# their current.
+set tile_box [[[ord::get_db_block] findInst u_tile_0_0] getBBox]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tile_pitch [expr {[$tile_box getDX] / double($dbu) + $tile_channel}]
+set strap_pitch [format %.3f [expr {$tile_pitch / 10}]]
+set strap_width 0.12
+set strap_spacing 0.072
+set core_west [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+set band_middle [expr {[$tile_box xMin] / double($dbu) - $tile_channel / 2}]
+set pair_west [expr {$band_middle - $strap_width - $strap_spacing / 2}]
+set strap_offset [format %.3f [expr {fmod($pair_west - $core_west, $strap_pitch)}]]
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.752 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} {*}$stack_limit
+add_pdn_connect -grid core -layers {M5 M8} {*}$stack_limit {*}$cut_pitch
 add_pdn_connect -grid core -layers {M8 M9}
 
 # TILES
 # Each tile's M5 straps are its supply pins, reached from the M8 mesh.
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells rtu_tile
-add_pdn_connect -grid tiles -layers {M5 M8} {*}$stack_limit
+add_pdn_connect -grid tiles -layers {M5 M8} {*}$stack_limit {*}$cut_pitch
 
 # SRAMS
 # The SRAMs' supply pins run east-west on M4. M5 straps cross them and
-# reach the M8 mesh.
+# reach the M8 mesh. The SRAMs draw the most current for their area, so
+# their straps are twice as dense and their stacks take full via arrays.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -37,6 +56,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.0
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} {*}$stack_limit
+add_pdn_connect -grid srams -layers {M5 M8} {*}$cut_pitch
