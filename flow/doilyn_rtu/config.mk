@@ -29,12 +29,13 @@ FINAL_STAGE = 8_detail_route
 # layer over the array, with 4 of 9 tracks a gcell. The top reads a copy whose
 # M5 obstruction covers only a strip along the south edge, where the tile's
 # pins are, and the floorplan blocks M5 over the rest of each tile with a
-# routing obstruction of its own, which the router does not derate.
+# routing obstruction of its own, which the router does not derate. The
+# copy's other obstructions cover the whole tile, since the abstract's stop
+# short of its north and east edges.
 TILE_PIN_STRIP = 1.08
-$(TILE_LEF): $(TILE_VIEWS)/rtu_tile.lef flow/doilyn_rtu/config.mk
+$(TILE_LEF): $(TILE_VIEWS)/rtu_tile.lef flow/doilyn_rtu/tile_abstract.py flow/doilyn_rtu/config.mk
 	mkdir -p $(@D)
-	perl -0pe 's/(\n  OBS\n.*?LAYER M5 ;\s+RECT\s+\S+\s+(\S+)\s+\S+\s+)\S+/$$1 . sprintf("%.3f", $$2 + $(TILE_PIN_STRIP))/se' $< > $@
-	grep -A1 'LAYER M5 ;' $@ | tail -n 1
+	python3 flow/doilyn_rtu/tile_abstract.py $< $(TILE_PIN_STRIP) $@
 
 # PLACEMENT REPAIR
 $(TOP_DIR)/4_global_place.odb: flow/lib/top_repair.tcl
