@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tag [vt_tag [lindex $vt_flavours 0]]
 
-# The trunk's stages set the insertion delay of the tiles, so its 16
+# The trunk's stages set the insertion delay of the tiles, so its
 # buffers are SLVT.
 set trunk_master BUFx16f_ASAP7_75t_[vt_tag SLVT]
 set branch_master BUFx12f_ASAP7_75t_[vt_tag SLVT]
@@ -33,6 +33,40 @@ proc mean_arrival {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# The latest rising arrival at the driver of an odb net.
+proc net_arrival {net} {
+  set driver [$net getFirstOutput]
+  set pin [get_pins -of_objects [get_cells [[$driver getInst] getName]] -filter "direction == output"]
+  return [get_property $pin arrival_max_rise]
+}
+
+# The clock tree path of a block's Liberty model, earliest and latest, at the
+# rising edge.
+proc clock_tree_path {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set window {}
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$file has no ${type}_clock_tree_path"
+    }
+    lappend window $value
+  }
+  return $window
+}
+
+# CLOCK GATES
+# The RTL's gates are ICGx1, whose weak output took 60 ps into the root
+# buffer of its subtree. Each gate is made four times as strong.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_$tag]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+  }
 }
 
 # CLOCK SINKS
@@ -66,63 +100,16 @@ dict for {row columns} $tiles {
   }
 }
 
-# REGISTER TREE
-# The builder puts the 102 clock gates on a tree of their own, as it does
-# macros. With its default macro clusters, a leaf net of that tree ran
-# 400 um to a gate's clone at the array and took 412 ps, so the clusters
-# are kept small.
-global_connect
-clock_tree_synthesis -root_buf $register_master \
-  -buf_list [list BUFx4_ASAP7_75t_$tag BUFx6f_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag $register_master] \
-  -sink_clustering_enable -macro_clustering_size 4 -macro_clustering_max_diameter 40
-
-# The builder then matches the two trees with chains of delay buffers. The
-# chain of 48 in front of the AXI clock gate put the AXI registers 800 ps
-# after the core's, so that one is taken out again.
-set chain_buffers {}
-foreach gate [$block getInsts] {
-  if {[string match ICG* [[$gate getMaster] getName]] && [string match *u_axi_clock* [$gate getName]]} {
-    set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
-    while {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
-      lappend chain_buffers [$driver getInst]
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
-  }
-}
-foreach inst $chain_buffers {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-utl::info FLW 30 "Removed [llength $chain_buffers] delay buffers ahead of the AXI clock gate."
-
-# The pin's driver is weak, so a buffer beside the pin takes the wire to the
-# tree's root.
-set core [$block getCoreArea]
-set pin_x [expr {[micron [$core xMin]] + 1.0}]
-set pin_y [expr {[micron [$core yMin]] + 1.0}]
-set tree_roots [$clock_net getITerms]
-set feed_net [clock_buffer clock_register_feed $register_master $clock_net $pin_x $pin_y]
-foreach iterm $tree_roots {
-  $iterm disconnect
-  $iterm connect $feed_net
-}
-set register_root [[$block findInst clock_register_feed] findITerm A]
-
 # TILE TRUNK
-# From the pin east to the foot of the west channel, up the channel to the
-# south channel of the middle row, then one feed for each row. Each row's
-# feed runs east along the row's south channel to a buffer in the channel
-# west of column 2, which drives one buffer west of column 1 and one west of
-# column 3. Each of those drives the clock pins of the two tiles beside it,
-# so every tile pin sits at the same wire length from its row's feed.
+# From the pin east along the south edge to the foot of the west channel,
+# up the channel to the south channel of the middle row, then one feed for
+# each row. Each row's feed runs east along the row's south channel to a
+# buffer in the channel west of column 2, which drives one buffer west of
+# column 1 and one west of column 3. Each of those drives the clock pins of
+# the two tiles beside it, so every tile pin sits at the same wire length
+# from the pin, about 760 um. The buffers stand in the channels' repeater
+# bands, no more than about 150 um apart, since the wire's delay grows with
+# the square of its length.
 set channel_x {}
 set channel_y {}
 dict for {row columns} $tiles {
@@ -134,12 +121,19 @@ dict for {row columns} $tiles {
     }
   }
 }
+set core [$block getCoreArea]
+set pin_x [expr {[micron [$core xMin]] + 1.0}]
+set pin_y [expr {[micron [$core yMin]] + 1.0}]
+set foot_x [dict get $channel_x 0]
+set foot_y [dict get $channel_y 0]
+set middle_row [expr {$tile_rows / 2}]
 
 set root_net [clock_buffer clock_root $trunk_master $clock_net $pin_x $pin_y]
-set foot_net [clock_buffer clock_foot $trunk_master $root_net [dict get $channel_x 0] [dict get $channel_y 0]]
-set middle_row [expr {$tile_rows / 2}]
-set trunk_net [clock_buffer clock_trunk $trunk_master $foot_net \
-  [dict get $channel_x 0] [dict get $channel_y $middle_row]]
+set south_net [clock_buffer clock_south $trunk_master $root_net [expr {($pin_x + $foot_x) / 2}] $foot_y]
+set foot_net [clock_buffer clock_foot $trunk_master $south_net $foot_x $foot_y]
+set trunk_net [clock_buffer clock_trunk $trunk_master $foot_net $foot_x [dict get $channel_y $middle_row]]
+set trunk_nets [list $root_net $south_net $foot_net $trunk_net]
+set spines {}
 
 # The middle row's feed stands beside the trunk buffer, and one more buffer
 # stands in for the 123 um that the other two feeds run.
@@ -147,12 +141,17 @@ dict for {row columns} $tiles {
   set y [dict get $channel_y $row]
   set source $trunk_net
   if {$row == $middle_row} {
-    set source [clock_buffer clock_row${row}_match $branch_master $trunk_net [dict get $channel_x 0] $y]
+    set source [clock_buffer clock_row${row}_match $trunk_master $trunk_net $foot_x $y]
+    lappend trunk_nets $source
   }
-  set feed [clock_buffer clock_row${row}_feed $branch_master $source [dict get $channel_x 0] $y]
-  set spine [clock_buffer clock_row${row}_spine $trunk_master $feed [dict get $channel_x 2] $y]
+  set feed [clock_buffer clock_row${row}_feed $trunk_master $source $foot_x $y]
+  set relay [clock_buffer clock_row${row}_relay $trunk_master $feed [dict get $channel_x 1] $y]
+  set spine [clock_buffer clock_row${row}_spine $trunk_master $relay [dict get $channel_x 2] $y]
+  lappend trunk_nets $feed $relay $spine
+  dict set spines $row [list $feed $relay $spine]
   foreach {west east} {0 1 2 3} {
     set leaf [clock_buffer clock_row${row}_tiles${west}${east} $branch_master $spine [dict get $channel_x $east] $y]
+    lappend trunk_nets $leaf
     foreach column [list $west $east] {
       [dict get $columns $column] connect $leaf
     }
@@ -160,9 +159,373 @@ dict for {row columns} $tiles {
 }
 global_connect
 
+# The trunk's nets take twice the width and spacing, which halves their
+# resistance.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ARRAY TAPS
+# The placer puts the lane and collect registers next to the tiles they
+# serve, across the whole array. Clocked from the pin through the register
+# tree, they came 1.15 ns after it. Each clock gate and register east of the
+# top region hangs instead on the nearest tap, a buffer beside the relay,
+# spine or east leaf of its row's trunk, driven by the net that feeds that
+# buffer. Its subtree then starts a stage or two ahead of the tiles' pins,
+# and the balancing below can delay it.
+set array_west [expr {[micron [[[[dict get $tiles 0 0] getInst] getBBox] xMin]] - $tile_channel}]
+set taps {}
+dict for {row nets} $spines {
+  set y [dict get $channel_y $row]
+  foreach column {1 2 3} net $nets {
+    set tap [clock_buffer clock_row${row}_tap$column $branch_master $net [dict get $channel_x $column] $y]
+    dict set taps $tap [list [expr {round([dict get $channel_x $column] * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+}
+# A clock gate counts by where its registers lie: the collect and lane
+# gates stand west of the array, beside their enables, but clock registers
+# in the channels, and from the register tree their leaves came 700 to
+# 750 ps after the pin. A lane gate's registers span a whole row, and from
+# one tap its leaves still came 560 to 700 ps after it. Such a gate's
+# registers are split by their nearest tap: the gate serves the largest
+# share, and a copy of it, with the same enable and test enable, serves
+# each other share. Every gate stands at its registers' centroid.
+proc nearest_tap {x y} {
+  set best {}
+  dict for {tap location} $::taps {
+    lassign $location tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq {} || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+proc gate_registers {gate} {
+  set registers {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+set tapped 0
+set gate_copies 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT" || ![regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  set registers {}
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [gate_registers $inst]
+  }
+  if {[llength $registers]} {
+    lassign [centroid $registers] x y
+  } else {
+    lassign [$iterm getAvgXY] found x y
+  }
+  if {[micron $x] < $array_west} {
+    continue
+  }
+  if {![llength $registers]} {
+    $iterm disconnect
+    $iterm connect [nearest_tap $x $y]
+    incr tapped
+    continue
+  }
+  set shares {}
+  foreach register $registers {
+    lassign [$register getAvgXY] found register_x register_y
+    dict lappend shares [nearest_tap $register_x $register_y] $register
+  }
+  set shares [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $shares]
+  set copy 0
+  foreach {tap share} $shares {
+    lassign [centroid $share] share_x share_y
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy$copy]
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set output [odb::dbNet_create $block [$inst getName]_copy${copy}_gclk]
+      $output setSigType CLOCK
+      [$gate findITerm GCLK] connect $output
+      foreach register $share {
+        $register disconnect
+        $register connect $output
+      }
+      incr gate_copies
+    }
+    $gate setLocation $share_x $share_y
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] ne "NULL"} {
+      $clock_pin disconnect
+    }
+    $clock_pin connect $tap
+    incr tapped
+    incr copy
+  }
+}
+foreach tap [dict keys $taps] {
+  if {[llength [$tap getITerms]] == 1} {
+    set buffer [[$tap getFirstOutput] getInst]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $tap
+    dict unset taps $tap
+  }
+}
+utl::info FLW 37 "Moved $tapped clock gates and registers in the array onto [dict size $taps] trunk taps, $gate_copies of the gates copies."
+
+# REGISTER TREE
+# A chain of buffers from the pin, no more than about 100 um apart, takes
+# the clock to the middle of the top region's clock gates and registers,
+# and the last one drives them all. The builder makes a tree on that net,
+# on each tap and on every clock gate's output, and matches none of them
+# with another, since the builder's own matching, with chains of delay
+# buffers high in the tree, put the mean register 800 ps after the pin.
+set feed_sinks {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend feed_sinks $iterm
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+}
+set middle_x [micron [expr {$sum_x / [llength $feed_sinks]}]]
+set middle_y [micron [expr {$sum_y / [llength $feed_sinks]}]]
+set feed_net [clock_buffer clock_register_feed $trunk_master $clock_net $pin_x $pin_y]
+set register_root [[$block findInst clock_register_feed] findITerm A]
+set feed_length [expr {abs($middle_x - $pin_x) + abs($middle_y - $pin_y)}]
+set feed_stages [expr {int(ceil($feed_length / 100.0))}]
+for {set stage 1} {$stage <= $feed_stages} {incr stage} {
+  set share [expr {double($stage) / $feed_stages}]
+  set along [expr {$share * $feed_length}]
+  set x [expr {$pin_x + min($along, abs($middle_x - $pin_x)) * ($middle_x < $pin_x ? -1 : 1)}]
+  set y [expr {$pin_y + max(0, $along - abs($middle_x - $pin_x)) * ($middle_y < $pin_y ? -1 : 1)}]
+  set master [expr {$stage == $feed_stages ? $register_master : $trunk_master}]
+  lappend trunk_nets $feed_net
+  assign_ndr -ndr clock_trunk -net [$feed_net getName]
+  set feed_net [clock_buffer clock_register_feed$stage $master $feed_net $x $y]
+}
+foreach iterm $feed_sinks {
+  $iterm disconnect
+  $iterm connect $feed_net
+}
+utl::info FLW 38 [format "Register feed of %d buffers over %.0f um to (%.1f, %.1f)." \
+  [expr {$feed_stages + 1}] $feed_length $middle_x $middle_y]
+
+proc gate_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm GCLK] getNet]
+    }
+  }
+  return $nets
+}
+set tree_nets [list [$feed_net getName]]
+dict for {tap location} $taps {
+  lappend tree_nets [$tap getName]
+}
+foreach net [gate_nets] {
+  lappend tree_nets [$net getName]
+}
+global_connect
+# The builder puts the clock gates on a tree of their own, as it does
+# macros. With its default macro clusters, a leaf net of that tree ran
+# 400 um to a gate's clone at the array and took 412 ps, so the clusters
+# are kept small.
+set tree_options [list -root_buf $register_master -sink_clustering_enable \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40 \
+  -buf_list [list BUFx4_ASAP7_75t_$tag BUFx6f_ASAP7_75t_$tag BUFx8_ASAP7_75t_$tag $register_master]]
+clock_tree_synthesis {*}$tree_options -clk_nets [join $tree_nets " "]
+
+# The builder clones clock gates whose registers lie far apart, and leaves
+# the clones' outputs without a tree, and a second run of the builder stops
+# in its characterization (CTS-0065). Each output that still drives more
+# than a leaf's worth of registers directly gets a tree of two levels: a
+# buffer beside the gate, and one buffer for the registers in each 20 um
+# square.
+set unbuilt {}
+foreach net [gate_nets] {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] <= 16} {
+    continue
+  }
+  lappend unbuilt [$net getName]
+  set gate [[$net getFirstOutput] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  set index [llength $unbuilt]
+  set stem [clock_buffer clock_gate${index}_stem $register_master $net [micron $gate_x] [micron $gate_y]]
+  set squares {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend squares [expr {int([micron $x] / 20)}],[expr {int([micron $y] / 20)}] $iterm
+  }
+  set square_index 0
+  dict for {square members} $squares {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      $iterm disconnect
+    }
+    set leaf [clock_buffer clock_gate${index}_leaf$square_index BUFx8_ASAP7_75t_$tag $stem \
+      [micron [expr {$sum_x / [llength $members]}]] [micron [expr {$sum_y / [llength $members]}]]]
+    foreach iterm $members {
+      $iterm connect $leaf
+    }
+    incr square_index
+  }
+}
+global_connect
+utl::info FLW 39 "Trees of two levels on [llength $unbuilt] clock gate outputs: [join $unbuilt {, }]."
+
+# BALANCING
+# The tiles' flops are clocked within the window that their slow model
+# gives after their clock pins.
+# First a delay line ahead of the register feed or ahead of the trunk brings
+# the middle of that window and the latest of the leaf nets' mean arrivals
+# together (matched at their ninetieth percentile, the latest leaves came
+# 60 ps after the others, past the insertion limit). Then every earlier leaf net gets a chain of delay
+# buffers ahead of its registers, so that its mean arrival meets that time
+# within half a buffer.
+proc leaf_arrivals {} {
+  set arrivals {}
+  foreach inst [$::block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]
+    dict lappend arrivals [$net getName] [get_property $pin arrival_max_rise]
+  }
+  return [dict map {net values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int($share * ([llength $sorted] - 1))}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rtu_tile"] -filter "lib_pin_name == clk"]
+lassign [clock_tree_path [lindex $::env(BLOCK_LIBS_SLOW) 0]] earliest latest
+set middle [expr {($earliest + $latest) / 2.0}]
+set tile_mean [mean_arrival $tile_pins]
+set leaf_late [percentile [dict values [leaf_arrivals]] 1.0]
+utl::info FLW 32 [format "Tile clock pins at %.1f ps, their flops at %.1f ps, latest leaf net at %.1f ps." \
+  $tile_mean [expr {$tile_mean + $middle}] $leaf_late]
+
+if {$leaf_late < $tile_mean + $middle} {
+  set early register
+  set early_root $register_root
+  set sign -1
+} else {
+  set early tile
+  set early_root [[$block findInst clock_root] findITerm A]
+  set sign 1
+}
+lassign [[$early_root getInst] getLocation] root_x root_y
+set stage 0
+while {$sign * ($leaf_late - $tile_mean - $middle) > $delay_step / 2 && $stage < $delay_limit} {
+  $early_root disconnect
+  set delayed [clock_buffer clock_${early}_delay$stage $delay_master $clock_net \
+    [micron $root_x] [micron $root_y]]
+  $early_root connect $delayed
+  set early_root [[[$delayed getFirstOutput] getInst] findITerm A]
+  global_connect
+  estimate_parasitics -placement
+  set tile_mean [mean_arrival $tile_pins]
+  set leaf_late [percentile [dict values [leaf_arrivals]] 1.0]
+  incr stage
+}
+set target [expr {max($tile_mean + $middle, $leaf_late)}]
+utl::info FLW 33 [format "Delay line of %d buffers ahead of the %s tree: tile clock pins at %.1f ps, leaf target %.1f ps." \
+  $stage $early $tile_mean $target]
+
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+  set inserted 0
+  dict for {name mean} [leaf_arrivals] {
+    set count [expr {int(round(($target - $mean) / $delay_step))}]
+    if {$count < 1} {
+      continue
+    }
+    set net [$block findNet $name]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set x [micron [expr {$sum_x / [llength $sinks]}]]
+    set y [micron [expr {$sum_y / [llength $sinks]}]]
+    foreach iterm $sinks {
+      $iterm disconnect
+    }
+    set source $net
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set source [clock_buffer clock_leaf${round}_${inserted}_delay$stage $delay_master $source $x $y]
+    }
+    foreach iterm $sinks {
+      $iterm connect $source
+    }
+    incr inserted
+  }
+  global_connect
+  estimate_parasitics -placement
+  utl::info FLW 35 [format "Balancing round %d: %d leaf nets delayed toward %.1f ps." $round $inserted $target]
+}
+
+set register_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ DFF*"]]
+set register_pins [get_pins -of_objects $register_cells -filter "lib_pin_name == CLK"]
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+set count [llength $arrivals]
+utl::info FLW 34 [format "Register arrivals: first %.1f, tenth percentile %.1f, mean %.1f, ninetieth %.1f, last %.1f ps." \
+  [lindex $arrivals 0] [lindex $arrivals [expr {$count / 10}]] [mean_arrival $register_pins] \
+  [lindex $arrivals [expr {9 * $count / 10}]] [lindex $arrivals end]]
+
 # SRAMS ON THE REGISTER TREE
-# Each SRAM takes the ungated leaf net with a register nearest its clock
-# pin.
+# Each SRAM hangs on the ungated leaf net with a register nearest its clock
+# pin, or on the net above it whose arrival lies closest to sram_clock_lead
+# before that leaf. The SRAM's inputs need 50 ps of hold, which the earlier
+# clock gives to the write data without delay cells, and the read data
+# leave earlier.
 set leaf_nets {}
 set pending [list [$register_root getNet]]
 while {[llength $pending]} {
@@ -184,6 +547,7 @@ while {[llength $pending]} {
     }
   }
 }
+set sram_buffers {}
 foreach iterm $srams {
   lassign [$iterm getAvgXY] found x y
   set best {}
@@ -198,54 +562,42 @@ foreach iterm $srams {
       }
     }
   }
-  $iterm connect $best
-  utl::info FLW 31 [format "[[$iterm getInst] getName] clocked from [$best getName], a register %.1f um away." \
-    [micron $best_distance]]
+  set chain [list $best]
+  set driver [$best getFirstOutput]
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend chain $net
+    }
+  }
+  set target [expr {[net_arrival $best] - $sram_clock_lead - $sram_buffer_delay}]
+  set chosen $best
+  foreach net $chain {
+    if {abs([net_arrival $net] - $target) < abs([net_arrival $chosen] - $target)} {
+      set chosen $net
+    }
+  }
+  # A buffer of its own beside the clock pin: hung directly on a delay
+  # buffer's net, an SRAM's pin slowed that net by 70 ps and the registers
+  # below it with it.
+  set sram_index [lsearch -exact $srams $iterm]
+  set clock_input [clock_buffer clock_sram$sram_index $register_master $chosen \
+    [expr {[micron $x] - 2 * [lindex $macro_halo 0]}] [micron $y]]
+  $iterm connect $clock_input
+  lappend sram_buffers $iterm $chosen $best $best_distance
 }
-
-# DELAY LINE
-# The tiles' flops are clocked tile_clock_latency after their clock pins.
-# The registers' mean arrival and the middle of that window are brought
-# together by buffers between the pin and whichever tree is early.
-set_propagated_clock [all_clocks]
+global_connect
 estimate_parasitics -placement
-report_worst_slack -max
-set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == rtu_tile"] -filter "lib_pin_name == clk"]
-set register_cells [concat [get_cells -filter "ref_name =~ SDF*"] [get_cells -filter "ref_name =~ DFF*"]]
-set register_pins [get_pins -of_objects $register_cells -filter "lib_pin_name == CLK"]
-lassign $tile_clock_latency earliest latest
-set middle [expr {($earliest + $latest) / 2.0}]
-set tile_mean [mean_arrival $tile_pins]
-set register_mean [mean_arrival $register_pins]
-utl::info FLW 32 [format "Tile clock pins at %.1f ps, their flops at %.1f ps, registers at %.1f ps." \
-  $tile_mean [expr {$tile_mean + $middle}] $register_mean]
+foreach {iterm chosen best distance} $sram_buffers {
+  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+  utl::info FLW 31 [format "[[$iterm getInst] getName] clocked at %.1f ps from [$chosen getName], the leaf of a register %.1f um away at %.1f ps." \
+    [get_property $pin arrival_max_rise] [micron $distance] [net_arrival $best]]
+}
 
-if {$register_mean < $tile_mean + $middle} {
-  set early register
-  set early_root $register_root
-  set sign -1
-} else {
-  set early tile
-  set early_root [[$block findInst clock_root] findITerm A]
-  set sign 1
-}
-lassign [[$early_root getInst] getLocation] root_x root_y
-set stage 0
-while {$sign * ($register_mean - $tile_mean - $middle) > $delay_step / 2 && $stage < $delay_limit} {
-  $early_root disconnect
-  set delayed [clock_buffer clock_${early}_delay$stage $delay_master $clock_net \
-    [micron $root_x] [micron $root_y]]
-  $early_root connect $delayed
-  set early_root [[[$delayed getFirstOutput] getInst] findITerm A]
-  global_connect
-  estimate_parasitics -placement
-  set tile_mean [mean_arrival $tile_pins]
-  set register_mean [mean_arrival $register_pins]
-  incr stage
-}
-utl::info FLW 33 [format "Delay line of %d buffers ahead of the %s tree: tile clock pins at %.1f ps, registers at %.1f ps." \
-  $stage $early $tile_mean $register_mean]
-set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
-set count [llength $arrivals]
-utl::info FLW 34 [format "Register arrivals: first %.1f, tenth percentile %.1f, ninetieth %.1f, last %.1f ps." \
-  [lindex $arrivals 0] [lindex $arrivals [expr {$count / 10}]] [lindex $arrivals [expr {9 * $count / 10}]] [lindex $arrivals end]]
+# ELECTRICAL REPAIR
+# The first routed top kept slews of up to 1 ns, on the scan enable of the
+# lane clock gates among others, since no stage after placement repaired
+# them. The design is repaired once more on the built tree.
+estimate_parasitics -placement
+repair_design

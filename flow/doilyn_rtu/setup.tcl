@@ -12,7 +12,7 @@ set tile_channel 8.064 ;# 168 M4 and M5 tracks, so every tile sits on the tracks
 set macro_halo {2.0 2.0}
 set core_utilization 0.52 ;# sizes the logic strips and so the SRAM columns' gap
 set west_strip_share 0.45 ;# of the two logic strips' width
-set repeater_band 1.08 ;# 20 sites down each channel west of a tile column
+set repeater_band 1.08 ;# 20 sites of repeaters down each channel west of a tile column
 set node_box_pattern {u_node_store*}
 
 # ROUTING
@@ -28,10 +28,13 @@ set west_layer M4
 set scan_chain_count 16
 
 # CLOCK TREE
-set tile_clock_latency {203 282} ;# ps, the tile model's clock tree path at the slow corner
 set delay_step 26 ;# ps, one BUFx4 of the delay line
 set delay_limit 40
+set leaf_rounds 2
+set repair_clock_wires 0 ;# the trunk and the register feed place their own repeaters
 set hold_margin 6 ;# ps
+set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
+set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 
 # PLACEMENT
 set place_density 0.65

@@ -8,7 +8,12 @@ set_wire_rc -clock -layer [lindex $clock_layers end]
 # CLOCK TREE
 source $flow_dir/$block_name/clock.tcl
 set_propagated_clock [all_clocks]
-repair_clock_nets
+
+# A block whose clock script places its own repeaters from the pin to the
+# tree sets repair_clock_wires to 0.
+if {![info exists repair_clock_wires] || $repair_clock_wires} {
+  repair_clock_nets
+}
 detailed_placement
 
 # TIMING REPAIR
@@ -17,6 +22,9 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+# The constraints reset the clock wires to the platform's estimate, which
+# the tree was not built for.
+set_wire_rc -clock -layer [lindex $clock_layers end]
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
 detailed_placement
