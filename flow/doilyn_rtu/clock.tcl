@@ -472,6 +472,70 @@ set target [expr {max($tile_mean + $middle, $leaf_late)}]
 utl::info FLW 33 [format "Delay line of %d buffers ahead of the %s tree: tile clock pins at %.1f ps, leaf target %.1f ps." \
   $stage $early $tile_mean $target]
 
+# The delay that every leaf below a clock gate needs goes ahead of the gate.
+# With all of it at the leaves, the gates were clocked up to 200 ps before
+# their registers, and the fill unit's enables from the fill port missed
+# setup at the gates by as much.
+proc subtree_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master]} {
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [lsearch -exact $leaves [$net getName]] < 0} {
+        lappend leaves [$net getName]
+      }
+    }
+  }
+  return $leaves
+}
+set arrivals [leaf_arrivals]
+set delayed_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set latest {}
+  foreach name [subtree_leaves [[$inst findITerm GCLK] getNet]] {
+    if {[dict exists $arrivals $name]} {
+      set mean [dict get $arrivals $name]
+      if {$latest eq {} || $mean > $latest} {
+        set latest $mean
+      }
+    }
+  }
+  if {$latest eq {}} {
+    continue
+  }
+  set count [expr {int(floor(($target - $latest) / $delay_step))}]
+  if {$count < 1} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set source [$clock_pin getNet]
+  $clock_pin disconnect
+  lassign [$inst getLocation] gate_x gate_y
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set source [clock_buffer clock_gate${delayed_gates}_delay$stage $delay_master $source \
+      [micron $gate_x] [micron $gate_y]]
+  }
+  $clock_pin connect $source
+  incr delayed_gates
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 36 "Delay ahead of $delayed_gates clock gates."
+
 for {set round 0} {$round < $leaf_rounds} {incr round} {
   set inserted 0
   dict for {name mean} [leaf_arrivals] {

@@ -35,6 +35,11 @@ set repair_clock_wires 0 ;# the trunk and the register feed place their own repe
 set hold_margin 6 ;# ps
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
+# The AXI outputs are timed against aclk, a generated clock. With both
+# corners loaded they showed hold misses of 104 ps at the fast corner, which
+# a session with the fast corner alone does not show, and their repair cost
+# 60 ps of setup at the slow corner.
+set generated_clock_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}
 
 # PLACEMENT
 set place_density 0.65
