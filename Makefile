@@ -1,12 +1,12 @@
 PYTHON ?= python3
 
-.PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench mutants cases
+.PHONY: test model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit bench coverage mutants cases
 
 # CI builds the tile through global placement, so the placed-design
 # targets read that stage.
 test:
 	@passed=0; failed=0; \
-	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench mutants flow-ci scan-shift slvt-share; do \
+	for target in model-test grant-check fp-units tile-unit grant-unit fill-unit collect-unit axi-unit reset-xcheck bench coverage mutants flow-ci scan-shift slvt-share; do \
 	  if $(MAKE) --no-print-directory SCAN_STAGE=4_global_place CHECK_STAGE=4_global_place $$target; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "$$target: FAIL"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -66,6 +66,12 @@ stage-report:
 bench:
 	signoff run signoff/rtu_tile.toml --only lock,design,bench --out build/signoff/rtu_tile.bench
 	signoff run signoff/doilyn_rtu.toml --only lock,design,bench --out build/signoff/doilyn_rtu.bench
+
+# Line and branch coverage of the bench, on both levels. Since the RTL
+# freeze it runs in CI too.
+coverage:
+	signoff run signoff/rtu_tile.toml --only coverage --out build/signoff/rtu_tile.coverage
+	signoff run signoff/doilyn_rtu.toml --only coverage --out build/signoff/doilyn_rtu.coverage
 
 # The tile is simulated inside the top's bench, so the top's mutant draw covers
 # the tile's modules too.

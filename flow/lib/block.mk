@@ -109,8 +109,10 @@ $(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(LIB)/vi
 
 # PICTURE
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-$(OUT_DIR)/reports/$(PICTURE): $(OUT_DIR)/5_detail_place.odb $(LIB)/picture.py
-	klayout -zz -rd placed_def=$(OUT_DIR)/5_detail_place.def -rd lefs="$(KIT_LEFS) $(MACRO_LEFS)" \
+# PICTURE_STAGE picks the stage, such as the routed one for a run record.
+PICTURE_STAGE ?= 5_detail_place
+$(OUT_DIR)/reports/$(PICTURE): $(OUT_DIR)/$(PICTURE_STAGE).odb $(LIB)/picture.py
+	klayout -zz -rd placed_def=$(OUT_DIR)/$(PICTURE_STAGE).def -rd lefs="$(KIT_LEFS) $(MACRO_LEFS)" \
 	  -rd image=$@ -rd width=600 -r $(LIB)/picture.py
 
 # CHECKS
