@@ -39,12 +39,17 @@ set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # corners loaded they showed hold misses of 104 ps at the fast corner, which
 # a session with the fast corner alone does not show, and their repair cost
 # 60 ps of setup at the slow corner.
+# The AXI inputs, timed against aclk too, read -84.6 ps of hold at the
+# AXI registers after global route with both corners loaded (the fast
+# corner alone: +9 ps and better after the tree).
+set generated_clock_inputs {axi_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}
 set generated_clock_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}
 
 # PLACEMENT
 set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
+set full_reroute 1 ;# the incremental route stopped in repair (GRT-0228)
 set route_iterations 12 ;# detailed route passes, a routed database within the session
 set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
 set repeater_displacement 64 ;# um, half a tile and a channel

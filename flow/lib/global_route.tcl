@@ -16,11 +16,22 @@ estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -corner slow -max]
 set hold_slack [sta::worst_slack -min]
 utl::info FLW 10 [format "global route: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+report_checks -path_delay min -group_path_count 20 -format end
+report_checks -path_delay max -group_path_count 20 -format end
+# At the top, the incremental route stopped in the repair's first pass
+# (GRT-0228, an edge's usage counted as 65534), so a block can set
+# full_reroute to repair on these parasitics and route again from scratch.
 if {$setup_slack < 0 || $hold_slack < 0} {
-  global_route -start_incremental
-  repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+  if {[info exists full_reroute] && $full_reroute} {
+    repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+    detailed_placement
+    global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion_repair.rpt
+  } else {
+    global_route -start_incremental
+    repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_repair.rpt
+  }
 }
 
 # ANTENNAS
