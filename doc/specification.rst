@@ -248,3 +248,15 @@ The first synthesis replaced the plan's sizes. The tile has 40,736 cells at ``MU
 27,000, see ``runs/tile_synthesis.rst``), so its outline is 92.448 x 110.160 um at 58% utilization, and the top is
 547.776 x 365.040 um with 8.064 um channels. The top's own logic is about 4,300 um2 after placement, which fills the
 rows of the top region and the channels to about 7%, far below the 52% target. This is open.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1c87d24, the last commit that changed ``rtl/``. Both levels were rebuilt from it to
+the clock tree (top) and to GDS (tile), and the tile signs off (``runs/tile_route_2.rst``). From the freeze on, a
+change to ``rtl/`` names in its commit message the report line, review finding or failing test that calls for it,
+and CI runs the bench's line and branch coverage on both levels (``make coverage`` in ``make test``).
+
+Two open items may call for such a change: the tile's per-stage slack band (720.5 ps against 100 ps, from the
+operand delay stages) and the fill port's enables into the fill beat clock gates (-115.1 ps at the slow corner on
+the top's second tree, estimated). Neither has been changed yet.

@@ -92,3 +92,19 @@ Runs
      - 0
      - 0 (router); 42 LVS shorts
      - 547.8 x 365.0 um
+   * - tile_route_2
+     - GDS and sign-off (SIGNOFF PASS)
+     - +15.5 ps (sign-off, slow)
+     - 0 ps
+     - +5.9 ps (sign-off, fast)
+     - 0
+     - 0
+     - 6,877 um2
+   * - top_cts_2
+     - clock tree (second design), global route (no overflow); repair stopped, rerun not finished
+     - -22.8 ps placed (ideal clock); -166.6 ps after the tree, two corners; -115.1 ps one corner
+     - -3,717 ps after the tree
+     - +6.0 ps after the tree's repair
+     - 0
+     - n/a
+     - 547.8 x 365.0 um

@@ -5,17 +5,21 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![placed top](runs/top_cts_1.png)
+![placed top](runs/top_cts_2.png)
 
-The picture is the placed top of `runs/top_cts_1.rst`: the SRAM columns and the top's logic in the west region,
-and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_1.rst`.
+The picture is the placed top of `runs/top_cts_2.rst`: the SRAM columns and the top's logic in the west region,
+and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_2.rst`.
 
-**Status: not signed off.** Both levels are routed, streamed and run through `signoff run`. The tile passes
-every check but one structure item, three ports without a buffer (`runs/tile_route_1.rst`). The top routes without
-violations, and its equivalence, bench, coverage and mutant checks pass, but its first clock tree misses the
-insertion and skew limits by far, so setup and hold fail, and LVS finds 42 shorts through the tiles' metal
-(`runs/top_route_1.rst`). Flat timing across the levels has not run. `signoff/pending` lists every open item.
-The RTL is not frozen.
+**Status: the tile is signed off; the top is not.** The tile, rebuilt from an empty build folder, ends its whole
+sign-off run in SIGNOFF PASS (`runs/tile_route_2.rst`, flow of fd12394 and 6da1329). The top was rebuilt with the
+routed tile's views and a second clock-tree design (`runs/top_cts_2.rst`, e47c3e6): estimated with placement
+parasitics, its registers lie at 509 to 614 ps and the tiles' flops at 495 to 568 ps, so the latest registers pass
+the 595 ps insertion limit and the spread is about 119 ps against 100. The top's global-route repair stopped twice
+(a 35-minute hold pass, then GRT-0228 in the incremental route); the stage now reroutes from scratch, and that run,
+the top's detailed route and its sign-off on this tree have not finished. The last sign-off of the top
+(`runs/top_route_1.rst`, first tree) failed timing, clocks, electrical, IR, DRC and LVS; fixes for the structure,
+macro, DRC and LVS items have landed since and are not yet judged. Flat timing across the levels has not run.
+`signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -26,24 +30,26 @@ The RTL is not frozen.
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | `signoff run --only coverage`, 32e5211 |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | `make coverage` (`signoff run --only coverage`), a72533a |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, 32e5211; the five survivors are explained in `tb/README.rst` |
-| tile setup at the slow corner | met | +34.6 ps | `runs/tile_route_1.rst`, sign-off of the routed tile, 02092ae |
-| tile hold | met | +2.3 ps at the fast corner | same run |
-| tile clock latency and skew | at most 595 ps and 100 ps | 267 ps and 51 ps (tile alone) | same run |
-| tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.16% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured; the top's first tree alone reads 830 to 980 ps | `runs/top_cts_1.rst`, 0b8d863 |
-| top setup at the slow corner | met | -32.9 ps after global route with an ideal clock; -501.8 ps routed, on the first tree | `runs/top_cts_1.rst`, `runs/top_route_1.rst` |
-| top detailed route | no violations | 0 after eight passes | `runs/top_route_1.rst`, 0b8d863 flow |
-| tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,897 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_1.rst` |
-| starting utilization | tile 58%, top 52% | tile 57.8%; top 7.5%, since placement in 52% strips did not converge | `runs/tile_route_1.rst`, `runs/top_cts_1.rst` |
+| tile setup at the slow corner | met | +15.5 ps (SIGNOFF PASS) | `runs/tile_route_2.rst`, sign-off of the rebuilt tile, fd12394 and 6da1329 flow |
+| tile hold | met | +5.9 ps at the fast corner | same run |
+| tile clock latency and skew | at most 595 ps and 100 ps | 268.6 ps and 47.8 ps (tile alone) | same run |
+| tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.158% drop | same run |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; estimated on the placed top's second tree: registers 509 to 614 ps, tile flops 495 to 568 ps | `runs/top_cts_2.rst`, e47c3e6 |
+| top setup at the slow corner | met | second tree, one corner loaded, placement RC: -115.1 ps (fill port into the fill beat gates); last sign-off -428.4 ps on the first tree | `runs/top_cts_2.rst`, `runs/top_route_1.rst` |
+| top detailed route | no violations | 0 on the first tree; the second tree's route has not finished | `runs/top_route_1.rst` |
+| tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,978 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_2.rst` |
+| starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| SLVT share | at most 25% of cells | 5.5% of the routed tile (2,597 of 46,896) | `make slvt-share CHECK_STAGE=9_eco`, 02092ae |
-| per-stage slack band in the tile | within 100 ps | 729 ps (delay stages carry operands with no logic) | `make stage-report CHECK_STAGE=8_detail_route` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation; the top's chains are not simulated on a routed top | `scripts/scan_shift.sh rtu_tile 8_detail_route` |
-| top LVS | clean | 42 shorts through the tiles' metal | `runs/top_route_1.rst` |
+| SLVT share | at most 25% of cells | 5.8% of the routed tile (2,727 of 46,977) | `make slvt-share CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
+| per-stage slack band in the tile | within 100 ps | 720.5 ps (operand delay stages keep 570 to 735 ps) | `make stage-report CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation on the routed tile; top: 16 chains of 490 or 491 flops through three tile chains each, stitched, not simulated | `scripts/scan_shift.sh rtu_tile 9_eco`, `scripts/check_floorplan.tcl` |
+| top LVS | clean | 42 shorts on the first tree; the abstract fix is not yet judged | `runs/top_route_1.rst` |
 | flat timing | met | not run | `make flat-timing` reads both sign-off runs |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers listed (PASS); top not run on a routed netlist | `scripts/clone_list.tcl` on `runs/tile_route_2.rst` |
+| full rebuild | `make signoff` from a clean checkout | not run; each level was rebuilt stage by stage from an empty build folder | `runs/tile_route_2.rst`, `runs/top_cts_2.rst` |
 
 ## Layout of the repository
 
@@ -69,8 +75,9 @@ Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP
 
 | command | what it does |
 |---|---|
-| `make test` | model tests, unit tests, the four-state reset check, `signoff run --only lock,design,bench` on both levels, mutants, the flow's CI part (the tile through global placement with its checks and views, `signoff run --early` on the placed tile and on the top's synthesized netlist), and the scan shift simulation of the placed tile |
+| `make test` | model tests, unit tests, the four-state reset check, `signoff run --only lock,design,bench` and `--only coverage` on both levels, mutants, the flow's CI part (the tile through global placement with its checks and views, `signoff run --early` on the placed tile and on the top's synthesized netlist), and the scan shift simulation of the placed tile |
 | `make tile`, `make top` | the tile to GDS with its views, then the top |
+| `make coverage` | the bench's line and branch coverage on both levels (in CI since the RTL freeze) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check); outside CI |
 
-CI runs `.ci/run`, which calls `make test`. From an empty build folder and an empty HOME it passed (13 targets) in 30 minutes on this machine, at commit 31a991c.
+CI runs `.ci/run`, which calls `make test`. From an empty build folder and an empty HOME it passed (13 targets) in 30 minutes on this machine, at commit 31a991c. The coverage target added at the RTL freeze (a72533a) passed on its own in 3.3 minutes; `.ci/run` has not been run in full since.
