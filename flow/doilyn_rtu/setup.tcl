@@ -35,15 +35,12 @@ set repair_clock_wires 0 ;# the trunk and the register feed place their own repe
 set hold_margin 6 ;# ps
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
-# The AXI outputs are timed against aclk, a generated clock. With both
-# corners loaded they showed hold misses of 104 ps at the fast corner, which
-# a session with the fast corner alone does not show, and their repair cost
-# 60 ps of setup at the slow corner.
-# The AXI inputs, timed against aclk too, read -84.6 ps of hold at the
-# AXI registers after global route with both corners loaded (the fast
-# corner alone: +9 ps and better after the tree).
-set generated_clock_inputs {axi_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready s_axi_arvalid s_axi_araddr[*] s_axi_rready}
-set generated_clock_outputs {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid s_axi_rdata[*] s_axi_rresp[*]}
+# aclk, the AXI clock, is a generated clock. With both corners loaded, the
+# AXI outputs read hold misses of 104 ps at the fast corner, and after global
+# route the AXI registers -10 ps before repair and -76 ps after the setup
+# pass; a session with the fast corner alone read +6 ps and better at the
+# tree. Their repair cost setup and ran for over 30 minutes.
+set generated_clocks aclk
 
 # PLACEMENT
 set place_density 0.65

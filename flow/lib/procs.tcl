@@ -54,16 +54,11 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
   }
   # With both corners in one session, a generated clock's latency mixes
-  # them. A block lists in generated_clock_inputs and _outputs the ports
-  # timed against such a clock, whose hold the flow then leaves to
-  # sign-off, which loads one corner at a time.
-  if {[llength $::corners] > 1} {
-    if {[info exists ::generated_clock_inputs]} {
-      set_false_path -hold -from [get_ports $::generated_clock_inputs]
-    }
-    if {[info exists ::generated_clock_outputs]} {
-      set_false_path -hold -to [get_ports $::generated_clock_outputs]
-    }
+  # them. A block lists in generated_clocks the clocks whose captures then
+  # read hold misses that a session with one corner does not show; the flow
+  # leaves their hold to sign-off, which loads one corner at a time.
+  if {[info exists ::generated_clocks] && [llength $::corners] > 1} {
+    set_false_path -hold -to [get_clocks $::generated_clocks]
   }
   source $::platform_dir/setRC.tcl
 }
