@@ -47,6 +47,7 @@ set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
 set full_reroute 1 ;# the incremental route stopped in repair (GRT-0228)
+set route_hold_repair 0 ;# the hold pass on global-route parasitics did not end
 set route_iterations 12 ;# detailed route passes, a routed database within the session
 set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
 set repeater_displacement 64 ;# um, half a tile and a channel

@@ -23,7 +23,14 @@ report_checks -path_delay max -group_path_count 20 -format end
 # full_reroute to repair on these parasitics and route again from scratch.
 if {$setup_slack < 0 || $hold_slack < 0} {
   if {[info exists full_reroute] && $full_reroute} {
-    repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+    # On these parasitics the top's hold pass ran for over 15 minutes on one
+    # thread without ending a pass, twice; route_hold_repair 0 leaves hold
+    # to the tree stage's repair and names the misses at sign-off.
+    if {[info exists route_hold_repair] && !$route_hold_repair} {
+      repair_timing -setup -skip_gate_cloning
+    } else {
+      repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+    }
     detailed_placement
     global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion_repair.rpt
   } else {
