@@ -89,5 +89,19 @@ Global route had no overflow (17.6% of the resources used) and read -195.5 ps of
 both corners loaded. Its repair then ran 35 minutes on one thread in the hold pass, on 1,602 endpoints led by the
 AXI registers' inputs, and was stopped. With the AXI inputs' hold left to sign-off too, the next run's repair
 stopped in the incremental route in its first setup pass (GRT-0228, an edge's usage counted as 65534). The stage
-now repairs on the global-route parasitics and routes again from scratch. That run, its detailed route and the top's sign-off on this tree had not
-finished when this record was written; ``runs/README.rst`` and the README say which figures stand.
+now repairs on the global-route parasitics and routes again from scratch. A third run, with hold to aclk's captures
+left to sign-off (generated_clocks), stalled the same way in the hold pass on the SRAMs' write data (-36.9 ps,
+12.2 ns of negative hold). The fourth (commit e77a850) repairs setup only at this stage:
+
+.. code-block:: text
+
+   [INFO FLW-0010] global route: setup -191.2 ps, hold -36.9 ps
+   [INFO RSZ-0051] Resized 513 instances: 204 up, 0 up match, 0 down, 309 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   stage 7_global_route, 65831 cells
+   setup at slow: wns -178.9 ps, tns -3036.5 ps      (two corners; the AXI ready outputs, see above)
+   hold: worst slack -42.6 ps
+   -143.3  fill_addr[1]   u_fill.g_triangle_beat[1].gate.gate/ENA
+   -143.2  fill_valid     u_fill.g_node_beat[2].gate.gate/ENA
+
+Its detailed route was running when this part was written.
