@@ -59,7 +59,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^SDF[HL]x} [$master getName]]} {
     incr total
-  } elseif {[$master isBlock]} {
+  } elseif {[$master isBlock] && [llength [lsearch -all -glob [lmap mterm [$master getMTerms] {$mterm getName}] scan_in*]]} {
+    # A hardened block with scan ports; the SRAMs have none.
     load_sub_block [$master getName]
     incr total [dict get $sub_totals [$master getName]]
   }
