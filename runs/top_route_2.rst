@@ -29,4 +29,31 @@ misses the flow reports are the AXI ready outputs, timed against aclk, whose lat
 Sign-off
 --------
 
-The sign-off run had not ended when this record was committed.
+``signoff run signoff/doilyn_rtu.toml -j 12`` was started on this layout. When this record was committed (after
+about 50 minutes) these checks had reported; routing, macros, slack, clocks, electrical, levels and record had not
+printed their verdicts, though the lines below from slack, clocks, electrical, ir and drc had been written:
+
+.. code-block:: text
+
+   PASS  size, design, equiv, bench, gatesim, coverage, rtl, placement, mutants, crossings, parasitics,
+         corners, grid, exceptions, constrained, sdc, power
+   FAIL  structure    only because its pending row is no longer needed (removed since)
+   FAIL  lvs          only because its pending row is no longer needed (removed since): no shorts
+   fail setup/func/SS: -0.098867 ns, fill_valid to u_fill.g_triangle_beat[1].gate.gate/ENA; 70 of 23316 endpoints miss
+   fail hold/func/FF: -0.053984 ns, u_broadcast.bc_kind[9]$_DFF_P_/QN to u_tile_2_1/bc_kind; 880 of 23316 endpoints miss
+   fail removal/func/FF: -0.022088 ns, axi_rst_n to u_axi_reset.meta$_DFF_PN1_/SETN; 2 of 4 endpoints miss
+   fail slew/func/SS: 90 pins over; worst _27047_/Y 0.4989 ns (at most 0.32)
+   fail slew/func/TT: 144.15 ps (at most 60), u_collect.first_q[234]$_DFF_P_/CLK; 182 of 7851 pins over   (clock pins)
+   fail drop/VDD: 2.0557 % (at most 2), 14.4 mV at clock_register_feed2 (128.25, 157.95)
+   fail drop/VSS: 2.1037 % (at most 2), 14.7 mV at clkload552 (59.886, 208.98)
+   fail rule/M6.W.2: 77 of 'Max. vertical width of M6 : 640nm' at (90.42, 228.28) ...
+   fail rule/M4.W.3, M5.AUX.3, M5.W.3, M6.W.3, M7.W.3, V7.M7.EN.1: 23, 24, 5, 24, 4 and 12 markers
+
+Against the first tree's sign-off (``runs/top_route_1.rst``): LVS is clean (42 shorts before), the grid's V6
+spacing faults are gone (2,488 before), the drop fell from 2.97% to 2.10%, setup from -428.4 to -98.9 ps and
+hold from -95.4 to -54.0 ps. The remaining DRC markers sit on wide wires (the clock trunk's double-width rule
+gives widths that are even multiples of the minimum, M4.W.3 to M7.W.3) and at the SRAM grid's M6 (M6.W.2); this is
+read from the rules' names and places, not yet checked shape by shape. The clock pins' slew at the typical corner
+(144 ps against 60 on 182 of 7,851 register clock pins, worst in the collect registers) and the latency and skew
+figures of the clocks check were not yet printed. Flat timing, which reads this run's netlist and parasitics, has
+not run.
