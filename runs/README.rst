@@ -108,3 +108,11 @@ Runs
      - 0
      - n/a
      - 547.8 x 365.0 um
+   * - top_route_2
+     - GDS and sign-off (fails; run not finished when recorded)
+     - -98.9 ps (sign-off, slow)
+     - 1,419 ps over 70 endpoints
+     - -54.0 ps (sign-off, fast)
+     - 0
+     - 89 (router); LVS clean; 169 DRC markers in 7 rules
+     - 547.8 x 365.0 um

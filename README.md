@@ -12,14 +12,13 @@ and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is 
 
 **Status: the tile is signed off; the top is not.** The tile, rebuilt from an empty build folder, ends its whole
 sign-off run in SIGNOFF PASS (`runs/tile_route_2.rst`, flow of fd12394 and 6da1329). The top was rebuilt with the
-routed tile's views and a second clock-tree design (`runs/top_cts_2.rst`, e47c3e6): estimated with placement
-parasitics, its registers lie at 509 to 614 ps and the tiles' flops at 495 to 568 ps, so the latest registers pass
-the 595 ps insertion limit and the spread is about 119 ps against 100. The top's global-route repair stopped twice
-(a 35-minute hold pass, then GRT-0228 in the incremental route); the stage now reroutes from scratch, and that run,
-the top's detailed route and its sign-off on this tree have not finished. The last sign-off of the top
-(`runs/top_route_1.rst`, first tree) failed timing, clocks, electrical, IR, DRC and LVS; fixes for the structure,
-macro, DRC and LVS items have landed since and are not yet judged. Flat timing across the levels has not run.
-`signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24 (`doc/specification.rst`).
+routed tile's views and a second clock-tree design (`runs/top_cts_2.rst`), routed with 89 router violations left
+after twelve passes and streamed (`runs/top_route_2.rst`, e77a850). Its sign-off run had, when last read, LVS clean
+and the grid's V6 faults gone, and failed setup (-98.9 ps at SS, the fill port's enables into the fill beat clock
+gates), hold (-54.0 ps at FF), removal at the AXI reset, slew (90 pins; clock pins 144 ps at TT against 60), IR drop
+(2.10% against 2%) and a few DRC rules on wide wires; its clock latency and skew verdicts were not yet printed, and
+flat timing has not run. `signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24
+(`doc/specification.rst`).
 
 ## Targets against results
 
@@ -37,8 +36,8 @@ macro, DRC and LVS items have landed since and are not yet judged. Flat timing a
 | tile clock latency and skew | at most 595 ps and 100 ps | 268.6 ps and 47.8 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.158% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; estimated on the placed top's second tree: registers 509 to 614 ps, tile flops 495 to 568 ps | `runs/top_cts_2.rst`, e47c3e6 |
-| top setup at the slow corner | met | second tree, one corner loaded, placement RC: -115.1 ps (fill port into the fill beat gates); last sign-off -428.4 ps on the first tree | `runs/top_cts_2.rst`, `runs/top_route_1.rst` |
-| top detailed route | no violations | 0 on the first tree; the second tree's route has not finished | `runs/top_route_1.rst` |
+| top setup at the slow corner | met | -98.9 ps (fill port into the fill beat gates, 70 endpoints); hold -54.0 ps at FF | `runs/top_route_2.rst`, sign-off of the second tree, e77a850 |
+| top detailed route | no violations | 89 after twelve passes (second tree); 0 on the first tree | `runs/top_route_2.rst`, `runs/top_route_1.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,978 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_2.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
@@ -46,9 +45,9 @@ macro, DRC and LVS items have landed since and are not yet judged. Flat timing a
 | SLVT share | at most 25% of cells | 5.8% of the routed tile (2,727 of 46,977) | `make slvt-share CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
 | per-stage slack band in the tile | within 100 ps | 720.5 ps (operand delay stages keep 570 to 735 ps) | `make stage-report CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation on the routed tile; top: 16 chains of 490 or 491 flops through three tile chains each, stitched, not simulated | `scripts/scan_shift.sh rtu_tile 9_eco`, `scripts/check_floorplan.tcl` |
-| top LVS | clean | 42 shorts on the first tree; the abstract fix is not yet judged | `runs/top_route_1.rst` |
+| top LVS | clean | clean on the second tree (42 shorts on the first) | `runs/top_route_2.rst` |
 | flat timing | met | not run | `make flat-timing` reads both sign-off runs |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers listed (PASS); top not run on a routed netlist | `scripts/clone_list.tcl` on `runs/tile_route_2.rst` |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) listed; both PASS | `scripts/clone_list.tcl` on the routed netlists |
 | full rebuild | `make signoff` from a clean checkout | not run; each level was rebuilt stage by stage from an empty build folder | `runs/tile_route_2.rst`, `runs/top_cts_2.rst` |
 
 ## Layout of the repository
