@@ -39,6 +39,7 @@ printed their verdicts, though the lines below from slack, clocks, electrical, i
          corners, grid, exceptions, constrained, sdc, power
    FAIL  structure    only because its pending row is no longer needed (removed since)
    FAIL  lvs          only because its pending row is no longer needed (removed since): no shorts
+   FAIL  macros       only because its pending row is no longer needed (removed since)
    fail setup/func/SS: -0.098867 ns, fill_valid to u_fill.g_triangle_beat[1].gate.gate/ENA; 70 of 23316 endpoints miss
    fail hold/func/FF: -0.053984 ns, u_broadcast.bc_kind[9]$_DFF_P_/QN to u_tile_2_1/bc_kind; 880 of 23316 endpoints miss
    fail removal/func/FF: -0.022088 ns, axi_rst_n to u_axi_reset.meta$_DFF_PN1_/SETN; 2 of 4 endpoints miss
