@@ -29,9 +29,7 @@ misses the flow reports are the AXI ready outputs, timed against aclk, whose lat
 Sign-off
 --------
 
-``signoff run signoff/doilyn_rtu.toml -j 12`` was started on this layout. When this record was committed (after
-about 50 minutes) these checks had reported; routing, macros, slack, clocks, electrical, levels and record had not
-printed their verdicts, though the lines below from slack, clocks, electrical, ir and drc had been written:
+``signoff run signoff/doilyn_rtu.toml -j 12`` ran on this layout in about 65 minutes:
 
 .. code-block:: text
 
@@ -58,3 +56,18 @@ read from the rules' names and places, not yet checked shape by shape. The clock
 (144 ps against 60 on 182 of 7,851 register clock pins, worst in the collect registers) and the latency and skew
 figures of the clocks check were not yet printed. Flat timing, which reads this run's netlist and parasitics, has
 not run.
+
+The run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL doilyn_rtu (not signed off): 20 passed; failed: structure, macros, routing, lvs, record;
+     open: ir, drc, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+   fail rules/Rect_Only/M5: 75 ... clock_row0_tiles01_clk at 250.566 10.332 um ...   (routing: the router's 89)
+   fail setup_slack_ns: -0.098867, recorded as -0.42839 (within 0.0187)             (record: better than recorded)
+   figures: clock_latency_ns 0.5317, clock_skew_ns 0.1392, port_skew_ns 0.0458, clock_slew_ps 144.1,
+            hold_slack_ns -0.0912 (removal included), ir_drop_pct 2.104, drc_violations 169
+
+The clock latency (531.7 ps) is within 595 ps and the port skew (45.8 ps) within 46.85 ps; the skew (139.2 ps)
+is not. The router's 89 violations lie on the clock trunk's double-width wires (Rect_Only on M2, M4 and M5, one
+M4 spacing to VDD). structure, macros and lvs failed only on pending rows that are no longer needed, now removed.

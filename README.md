@@ -13,11 +13,11 @@ and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is 
 **Status: the tile is signed off; the top is not.** The tile, rebuilt from an empty build folder, ends its whole
 sign-off run in SIGNOFF PASS (`runs/tile_route_2.rst`, flow of fd12394 and 6da1329). The top was rebuilt with the
 routed tile's views and a second clock-tree design (`runs/top_cts_2.rst`), routed with 89 router violations left
-after twelve passes and streamed (`runs/top_route_2.rst`, e77a850). Its sign-off run had, when last read, LVS clean
-and the grid's V6 faults gone, and failed setup (-98.9 ps at SS, the fill port's enables into the fill beat clock
+after twelve passes and streamed (`runs/top_route_2.rst`, e77a850). Its sign-off run ends in SIGNOFF FAIL: LVS clean,
+the grid's V6 faults gone, clock latency 531.7 ps and port skew 45.8 ps within their limits; it fails setup (-98.9 ps at SS, the fill port's enables into the fill beat clock
 gates), hold (-54.0 ps at FF), removal at the AXI reset, slew (90 pins; clock pins 144 ps at TT against 60), IR drop
-(2.10% against 2%) and a few DRC rules on wide wires; its clock latency and skew verdicts were not yet printed, and
-flat timing has not run. `signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24
+(2.10% against 2%) and a few DRC rules on wide wires; clock skew 139.2 ps against 100, 89 router violations on the
+clock trunk; flat timing has not run. `signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24
 (`doc/specification.rst`).
 
 ## Targets against results
@@ -35,7 +35,7 @@ flat timing has not run. `signoff/pending` lists every open item with its figure
 | tile hold | met | +5.9 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 268.6 ps and 47.8 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.158% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; estimated on the placed top's second tree: registers 509 to 614 ps, tile flops 495 to 568 ps | `runs/top_cts_2.rst`, e47c3e6 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; top sign-off (tiles by their model): latency 531.7 ps, skew 139.2 ps | `runs/top_route_2.rst`, e77a850 |
 | top setup at the slow corner | met | -98.9 ps (fill port into the fill beat gates, 70 endpoints); hold -54.0 ps at FF | `runs/top_route_2.rst`, sign-off of the second tree, e77a850 |
 | top detailed route | no violations | 89 after twelve passes (second tree); 0 on the first tree | `runs/top_route_2.rst`, `runs/top_route_1.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,978 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_2.rst` |
