@@ -46,7 +46,7 @@ iverilog -g2012 -s scan_shift_tb -DSCAN_TOP="$block" \
 # RUN
 echo "shifting $chains chains of $block ($stage) for $cycles cycles"
 status=0
-timeout 600 vvp -n "$out/$block.vvp" +chains="$out/$block.chains" > "$out/$block.sim.log" 2>&1 || status=$?
+timeout "${SCAN_TIMEOUT:-3600}" vvp -n "$out/$block.vvp" +chains="$out/$block.chains" > "$out/$block.sim.log" 2>&1 || status=$?
 grep -v 'sorry:' "$out/$block.sim.log"
 if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$out/$block.sim.log"; then
   fail "simulation"

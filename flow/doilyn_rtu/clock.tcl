@@ -150,18 +150,32 @@ dict for {row columns} $tiles {
   lappend trunk_nets $feed $relay $spine
   dict set spines $row [list $feed $relay $spine]
   foreach {west east} {0 1 2 3} {
-    set leaf [clock_buffer clock_row${row}_tiles${west}${east} $branch_master $spine [dict get $channel_x $east] $y]
-    lappend trunk_nets $leaf
+    set pair [clock_buffer clock_row${row}_tiles${west}${east} $branch_master $spine [dict get $channel_x $east] $y]
+    lappend trunk_nets $pair
+    # Each tile's clock pin, half a tile from the pair's buffer, gets a
+    # buffer of its own in the channel below it. Driven straight from the
+    # pair's buffer over those 52 um, the pins' slew was 169 ps at the fast
+    # corner, which the tile's model turns into 95 ps of hold time at its
+    # inputs (hold misses of up to 54 ps at sign-off).
     foreach column [list $west $east] {
-      [dict get $columns $column] connect $leaf
+      set iterm [dict get $columns $column]
+      lassign [$iterm getAvgXY] found tile_pin_x tile_pin_y
+      # The stub to the pin is a few um of M5 and keeps the default rule.
+      set leaf [clock_buffer clock_row${row}_tile${column} $branch_master $pair [micron $tile_pin_x] $y]
+      $iterm connect $leaf
     }
   }
 }
 global_connect
 
-# The trunk's nets take twice the width and spacing, which halves their
-# resistance.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk's nets take twice the spacing, and three times the width on M6
+# and M7, which cuts their resistance there to a third. At twice the width
+# on every layer, the router left 89 violations at pins and vias on M2, M4
+# and M5 (wide wires there must be rectangles), and sign-off found 56 wire
+# ends on M4 to M7 whose width was an even multiple of the minimum, which
+# the rules forbid (M4.W.3 to M7.W.3), and 24 bends of wide M5. Three times
+# the minimum width is an odd multiple.
+create_ndr -name clock_trunk -spacing *2 -width {M6 0.096 M7 0.096}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -562,9 +576,13 @@ for {set round 0} {$round < $leaf_rounds} {incr round} {
     foreach iterm $sinks {
       $iterm disconnect
     }
+    # The last buffer drives the registers, and as a BUFx4 it gave up to
+    # 144 ps of clock slew at the typical corner on leaves of 19 registers.
+    set last_master [expr {[llength $sinks] > 8 ? $register_master : "BUFx8_ASAP7_75t_$tag"}]
     set source $net
     for {set stage 0} {$stage < $count} {incr stage} {
-      set source [clock_buffer clock_leaf${round}_${inserted}_delay$stage $delay_master $source $x $y]
+      set master [expr {$stage == $count - 1 ? $last_master : $delay_master}]
+      set source [clock_buffer clock_leaf${round}_${inserted}_delay$stage $master $source $x $y]
     }
     foreach iterm $sinks {
       $iterm connect $source

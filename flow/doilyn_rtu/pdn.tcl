@@ -47,7 +47,10 @@ add_pdn_connect -grid tiles -layers {M5 M8} {*}$stack_limit {*}$cut_pitch
 # SRAMS
 # The SRAMs' supply pins run east-west on M4. M5 straps cross them and
 # reach the M8 mesh. The SRAMs draw the most current for their area, so
-# their straps are twice as dense and their stacks take full via arrays.
+# their straps are four times as dense. Full via arrays left M6 landings as
+# tall as the M8 stripe, 77 of them over the limit of 640 nm for a
+# horizontal M6 shape (M6.W.2 at sign-off), so their stacks are held to the
+# core grid's four cuts too.
 set srams {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -58,4 +61,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $srams
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.688 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} {*}$cut_pitch
+add_pdn_connect -grid srams -layers {M5 M8} {*}$stack_limit {*}$cut_pitch

@@ -32,7 +32,10 @@ set delay_step 26 ;# ps, one BUFx4 of the delay line
 set delay_limit 40
 set leaf_rounds 2
 set repair_clock_wires 0 ;# the trunk and the register feed place their own repeaters
-set hold_margin 6 ;# ps
+# ps; with 6, hold at sign-off missed by up to 38 ps on the SRAMs' write
+# data and the fill unit's link registers, where the routed clock came
+# 30 to 45 ps off the tree stage's estimate.
+set hold_margin 20
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the
@@ -48,6 +51,7 @@ set place_padding 0
 set routing_adjustment 0.25
 set full_reroute 1 ;# the incremental route stopped in repair (GRT-0228)
 set route_hold_repair 0 ;# the hold pass on global-route parasitics did not end
+set route_repair_design 1 ;# slew and capacitance on global-route parasitics
 set route_iterations 12 ;# detailed route passes, a routed database within the session
 set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
 set repeater_displacement 64 ;# um, half a tile and a channel

@@ -67,8 +67,11 @@ $(OUT_DIR)/5_detail_place.odb: $(OUT_DIR)/4_global_place.odb $(SETUP) $(LIB)/det
 	$(OPENROAD) $(LIB)/detail_place.tcl 2>&1 | tee $(LOG_DIR)/5_detail_place.log
 
 # CLOCK TREE AND ROUTING
-$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow/$(BLOCK)/clock.tcl
+# A second session, with the fast corner alone, repairs hold to the clocks
+# that the block lists in generated_clocks (none in a block without them).
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow/$(BLOCK)/clock.tcl $(LIB)/generated_hold.tcl
 	$(OPENROAD) $(LIB)/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
+	CORNERS=fast $(OPENROAD) $(LIB)/generated_hold.tcl 2>&1 | tee $(LOG_DIR)/6_cts_generated_hold.log
 
 $(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
 	$(OPENROAD) $(LIB)/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_global_route.log

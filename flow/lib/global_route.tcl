@@ -21,8 +21,15 @@ report_checks -path_delay max -group_path_count 20 -format end
 # At the top, the incremental route stopped in the repair's first pass
 # (GRT-0228, an edge's usage counted as 65534), so a block can set
 # full_reroute to repair on these parasitics and route again from scratch.
-if {$setup_slack < 0 || $hold_slack < 0} {
+# A block can set route_repair_design to repair slew and capacitance on
+# these parasitics too: at the top, the fill data's long nets, whose
+# placement estimate passed, came out at up to 499 ps of slew at sign-off.
+set repair_design_here [expr {[info exists route_repair_design] && $route_repair_design}]
+if {$setup_slack < 0 || $hold_slack < 0 || $repair_design_here} {
   if {[info exists full_reroute] && $full_reroute} {
+    if {$repair_design_here} {
+      repair_design -slew_margin 10 -cap_margin 10
+    }
     # On these parasitics the top's hold pass ran for over 15 minutes on one
     # thread without ending a pass, twice; route_hold_repair 0 leaves hold
     # to the tree stage's repair and names the misses at sign-off.
