@@ -71,3 +71,36 @@ The run ended:
 The clock latency (531.7 ps) is within 595 ps and the port skew (45.8 ps) within 46.85 ps; the skew (139.2 ps)
 is not. The router's 89 violations lie on the clock trunk's double-width wires (Rect_Only on M2, M4 and M5, one
 M4 spacing to VDD). structure, macros and lvs failed only on pending rows that are no longer needed, now removed.
+
+Flat timing
+-----------
+
+``bash scripts/flat_timing.sh`` (four threads, commit 2374368) read this run's sign-off netlist and parasitics and
+the tile's (``runs/tile_route_2.rst``) for all twelve instances, one sta session a corner:
+
+.. code-block:: text
+
+   flat_timing slow: 609639 instances, 12 tiles linked
+   FIGURE setup_wns_slow             -185.4 ps  >= 0.0    FAIL at u_fill.g_triangle_beat[1].gate.gate/ENA
+   FIGURE hold_wns_slow               -35.9 ps  >= 0.0    FAIL at u_axi_reset.meta$_DFF_PN1_/SETN
+   FIGURE clock_insertion_slow        734.9 ps  <= 595.0  FAIL at u_tile_2_0/u_s25[5]$_DFF_P_/CLK
+   FIGURE clock_skew_slow             217.6 ps  <= 100.0  FAIL earliest at u_triangle_store.vertex_sram.macro/clk
+   FIGURE setup_wns_fast              -33.2 ps  >= 0.0    FAIL at u_fill.g_triangle_beat[1].gate.gate/ENA
+   FIGURE hold_wns_fast               -73.3 ps  >= 0.0    FAIL at u_tile_2_1/sel_add1_s0[1]$_DFF_P_/D
+   FIGURE clock_insertion_fast        535.1 ps  <= 595.0  PASS at u_tile_2_0/g_adder[3].adder.valid_s1$_SDFF_PP0_/CLK
+   FIGURE clock_skew_fast             202.5 ps  <= 100.0  FAIL earliest at u_triangle_store.vertex_sram.macro/clk
+
+   clock arrivals, ps        slow: earliest  latest     fast: earliest  latest
+   top (7,857 flops)               517.4     669.6            332.6     471.7
+   u_tile_0_0 .. u_tile_0_3        620.1     685.6            440.4     489.8
+   u_tile_1_0 .. u_tile_1_3        597.5     654.5            413.2     454.8
+   u_tile_2_0 .. u_tile_2_3        660.1     734.9            477.7     535.1
+
+Flat, the tiles' flops come 60 to 200 ps later than the tiles' model put them at the tree stage (540 ps), and the
+third row's latest: the tile clock pins were driven in pairs over 52 um from one buffer, and their slew (169 ps at
+the fast corner on ``u_tile_2_1/clk`` at sign-off) slows each tile's own root. The same slew gives the model's
+95 ps of hold time at the tiles' inputs, so flat hold at the fast corner misses by 73 ps at the broadcast kind
+inputs of ``u_tile_2_1``. The skew's earliest pin is an SRAM clock, which the tree clocks ahead of its registers
+on purpose (``sram_clock_lead``). These findings set the third tree's changes (commit 2374368): one buffer per tile
+clock pin, triple-width trunk wires on M6 and M7 only, a stronger last buffer on each leaf delay chain, and hold to
+aclk repaired in a fast-corner session.
