@@ -34,8 +34,10 @@ set leaf_rounds 2
 set repair_clock_wires 0 ;# the trunk and the register feed place their own repeaters
 # ps; with 6, hold at sign-off missed by up to 38 ps on the SRAMs' write
 # data and the fill unit's link registers, where the routed clock came
-# 30 to 45 ps off the tree stage's estimate.
-set hold_margin 20
+# 30 to 45 ps off the tree stage's estimate. With 20, the repair met its
+# buffer limit (RSZ-0060) at 11,330 buffers on 10,425 endpoints; what this
+# margin leaves is repaired on the routed database (hold_eco.tcl).
+set hold_margin 10
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the

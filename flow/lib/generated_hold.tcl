@@ -1,10 +1,10 @@
 # HOLD TO GENERATED CLOCKS
 # With both corners loaded, a generated clock's latency mixes them, so the
-# tree stage leaves hold to the clocks in generated_clocks unrepaired
-# (read_constraints). This session loads the fast corner alone (CORNERS=fast
-# from the make rule), where their latency is right, and repairs hold only at
-# their captures: hold to every other clock was repaired with both corners
-# loaded and is set aside here. Setup is read at the fast corner only, so the
+# tree stage leaves hold on paths that the clocks in generated_clocks launch
+# or capture unrepaired (read_constraints). This session loads the fast
+# corner alone (CORNERS=fast from the make rule), where their latency is
+# right, and repairs hold on those paths only: hold between the other clocks
+# was repaired with both corners loaded and is set aside here. Setup is read at the fast corner only, so the
 # block's generated clocks are expected to be slow ones (aclk at the top runs
 # at twice the period) and sign-off judges their setup at the slow corner.
 source [file join [file dirname [info script]] load.tcl]
@@ -29,7 +29,7 @@ foreach clock [all_clocks] {
   }
 }
 if {[llength $others]} {
-  set_false_path -hold -to $others
+  set_false_path -hold -from $others -to $others
 }
 utl::info FLW 62 [format "hold to %s at fast, before repair: %.1f ps" [join $generated_clocks ", "] \
   [sta::worst_slack -min]]

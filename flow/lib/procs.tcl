@@ -54,11 +54,14 @@ proc read_constraints {} {
     set_false_path -setup -from [get_ports scan_en]
   }
   # With both corners in one session, a generated clock's latency mixes
-  # them. A block lists in generated_clocks the clocks whose captures then
-  # read hold misses that a session with one corner does not show; the flow
-  # leaves their hold to sign-off, which loads one corner at a time.
+  # them. A block lists in generated_clocks the clocks whose launches and
+  # captures then read hold misses that a session with one corner does not
+  # show (-159 ps from aclk into the core clock at the top's tree); the flow
+  # repairs their hold in a session with the fast corner alone
+  # (generated_hold.tcl), and sign-off loads one corner at a time.
   if {[info exists ::generated_clocks] && [llength $::corners] > 1} {
     set_false_path -hold -to [get_clocks $::generated_clocks]
+    set_false_path -hold -from [get_clocks $::generated_clocks]
   }
   source $::platform_dir/setRC.tcl
 }

@@ -1,0 +1,112 @@
+# HOLD ECO ON THE ROUTED DATABASE
+# The tree stage repairs hold on placement parasitics, and at the top the
+# routed clock then came 30 to 70 ps off that estimate at some registers and
+# tile pins. This stage reads the routed database with its extracted
+# parasitics and puts delay buffers ahead of each input that misses hold at
+# the fast corner, where its setup slack at the slow corner leaves room.
+# Only the new buffers move; the changed nets are routed again.
+source [file join [file dirname [info script]] load.tcl]
+read_db $out_dir/8_detail_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $out_dir/8_detail_route.spef
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+set eco_buffer BUFx2_ASAP7_75t_[vt_tag RVT]
+set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
+set eco_setup_guard [expr {[info exists eco_setup_guard] ? $eco_setup_guard : 40}]
+set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 8}]
+
+proc timing_line {label} {
+  utl::info FLW 70 [format "%s: setup %.1f ps at slow, hold %.1f ps at fast" $label \
+    [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+timing_line "routed"
+
+# Every placed cell is locked, so that legalisation moves only new cells.
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+set changed_nets {}
+set inserted 0
+set short_of_setup {}
+for {set round 0} {$round < $eco_rounds} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $eco_hold_margin]
+  set pins {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  set added 0
+  foreach name $pins {
+    set pin [get_pins $name]
+    if {[get_property $pin slack_max] < $eco_setup_guard} {
+      dict set short_of_setup $name 1
+      continue
+    }
+    set odb_pin [sta::sta_to_db_pin $pin]
+    set odb_net [$odb_pin getNet]
+    lassign [$odb_pin getAvgXY] found x y
+    set buffer_name eco_hold_${round}_$added
+    insert_buffer -buffer_cell $eco_buffer -load_pins [list $pin] -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend changed_nets [$odb_net getName] ${buffer_name}_net
+    incr added
+  }
+  incr inserted $added
+  utl::info FLW 71 [format "round %d: %d buffers; hold %.1f ps at fast, setup %.1f ps at slow" $round $added \
+    [sta::worst_slack -corner fast -min] [sta::worst_slack -corner slow -max]]
+  if {$added == 0} {
+    break
+  }
+}
+utl::info FLW 72 [format "%d hold buffers in all; %d inputs left short of hold where setup had less than %d ps" \
+  $inserted [dict size $short_of_setup] $eco_setup_guard]
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every changed net go, and the incremental route gives them
+# new guides.
+foreach name [lsort -unique $changed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
+
+# FILL AND OUTPUTS
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_stage 9_eco
+write_def $out_dir/9_eco.def
+write_verilog $out_dir/9_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_eco.spef
+timing_line "after the ECO, extracted"
+report_stage 9_eco
