@@ -38,6 +38,9 @@ set repair_clock_wires 0 ;# the trunk and the register feed place their own repe
 # buffer limit (RSZ-0060) at 11,330 buffers on 10,425 endpoints; what this
 # margin leaves is repaired on the routed database (hold_eco.tcl).
 set hold_margin 10
+# With 10, the repair met the limit too (11,330 buffers, 20% of the
+# instances) at -1.5 ps, from a total of -68.7 ns on 4,138 endpoints.
+set hold_buffer_percent 40
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the

@@ -80,9 +80,12 @@ $(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/det
 	$(OPENROAD) $(LIB)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/8_detail_route.log
 
 # ECO
-# Misses on the extracted layout are repaired on the routed database.
-$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(LIB)/eco.tcl
-	$(OPENROAD) $(LIB)/eco.tcl 2>&1 | tee $(LOG_DIR)/9_eco.log
+# Misses on the extracted layout are repaired on the routed database: by
+# threshold swaps alone (eco.tcl), or by hold buffers and a new route of the
+# changed nets (hold_eco.tcl), as the block's ECO_SCRIPT says.
+ECO_SCRIPT ?= $(LIB)/eco.tcl
+$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(ECO_SCRIPT)
+	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
 
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.

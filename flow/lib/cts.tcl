@@ -26,7 +26,13 @@ set_propagated_clock [all_clocks]
 # the tree was not built for.
 set_wire_rc -clock -layer [lindex $clock_layers end]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning
+# A block can raise the resizer's buffer limit (20% of the instances) with
+# hold_buffer_percent.
+set buffer_limit {}
+if {[info exists hold_buffer_percent]} {
+  set buffer_limit [list -max_buffer_percent $hold_buffer_percent]
+}
+repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning {*}$buffer_limit
 detailed_placement
 check_placement -verbose
 
