@@ -45,9 +45,14 @@ iverilog -g2012 -s scan_shift_tb -DSCAN_TOP="$block" \
 
 # RUN
 echo "shifting $chains chains of $block ($stage) for $cycles cycles"
+# The top's 16 chains through twelve tiles took over an hour in Icarus.
+limit=${SCAN_TIMEOUT:-3600}
 status=0
-timeout "${SCAN_TIMEOUT:-3600}" vvp -n "$out/$block.vvp" +chains="$out/$block.chains" > "$out/$block.sim.log" 2>&1 || status=$?
-grep -v 'sorry:' "$out/$block.sim.log"
+timeout "$limit" vvp -n "$out/$block.vvp" +chains="$out/$block.chains" > "$out/$block.sim.log" 2>&1 || status=$?
+grep -v 'sorry:' "$out/$block.sim.log" || true
+if [ "$status" -eq 124 ]; then
+  fail "simulation stopped at the time-out of $limit s"
+fi
 if [ "$status" -ne 0 ] || ! grep -q '^PASS' "$out/$block.sim.log"; then
   fail "simulation"
 fi
