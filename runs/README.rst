@@ -109,10 +109,18 @@ Runs
      - n/a
      - 547.8 x 365.0 um
    * - top_route_2
-     - GDS and sign-off (fails; run not finished when recorded)
+     - GDS and sign-off (SIGNOFF FAIL); flat timing
      - -98.9 ps (sign-off, slow)
      - 1,419 ps over 70 endpoints
      - -54.0 ps (sign-off, fast)
      - 0
      - 89 (router); LVS clean; 169 DRC markers in 7 rules
      - 547.8 x 365.0 um
+   * - top_cts_3
+     - global route
+     - -216.4 ps (estimated; aclk outputs, two-corner artifact); fill enables -141.7 ps
+     - -2,954 ps
+     - -64.1 ps (estimated, two corners)
+     - 0
+     - n/a
+     - 152,836 um2 (72%, tiles and SRAMs included)
