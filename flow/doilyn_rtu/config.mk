@@ -21,7 +21,11 @@ BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
 # The SRAMs have abstracts only and stay empty in the stream.
 MACRO_GDS = $(BUILD_DIR)/rtu_tile/final.gds
 GDS_ALLOW_EMPTY = fakeram.*
-FINAL_STAGE = 8_detail_route
+# ECO
+# Hold misses on the extracted routed top get delay buffers, and the changed
+# nets are routed again (flow/lib/hold_eco.tcl).
+FINAL_STAGE = 9_eco
+ECO_SCRIPT = $(LIB)/hold_eco.tcl
 
 # TILE ABSTRACT
 # The global router takes half the tracks of the layer above any obstruction

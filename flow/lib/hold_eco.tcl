@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
 set changed_nets {}
 set inserted 0
@@ -90,8 +92,9 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
+
+check_antennas -report_file $out_dir/reports/antenna_eco.rpt
 
 # FILL AND OUTPUTS
 set fillers {}
