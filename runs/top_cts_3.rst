@@ -93,3 +93,26 @@ a time, passed them on the second tree). The fill port's enables into the fill b
 miss. The scan hop from a tile's chain into a fill register is new at this stage; its hold buffers are among the
 11,588. Slew still reads up to 441 ps at global route after the repair (``place24899/A``), on the global route
 that follows the repair. Detailed routing started from this database.
+
+Scan shift
+----------
+
+``SCAN_TIMEOUT=14400 bash scripts/scan_shift.sh doilyn_rtu 5_detail_place`` walked the chains of this run's placed
+database and shifted them in Icarus through the top's netlist and twelve copies of the routed tile's netlist
+(``runs/tile_route_2.rst``), every cell mapped to its RVT model; the simulation took 1 hour 41 minutes:
+
+.. code-block:: text
+
+   16 chains hold all 98951 scan flops
+   shifting 16 chains of doilyn_rtu (5_detail_place) for 6697 cycles
+   chain 0: 6184 flops, polarity 0
+   ...
+   chain 15: 6185 flops, polarity 1
+   PASS: 16 chains shifted 6697 cycles
+   scan_shift: PASS
+
+Each chain's measured length and polarity equal those of the chain walk (490 or 491 top flops and three tile
+chains of 1,898 each, 6,184 or 6,185 in all). The chains are stitched at global placement; the later stages add
+clock and hold buffers but do not reorder them. The routed netlist was not simulated here. An earlier attempt on
+the second tree's routed netlist stopped at the script's former one-hour limit without a verdict, which the script
+now reports as a failure of its own.
