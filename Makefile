@@ -86,7 +86,7 @@ cases:
 # the project's own layout scripts on the routed databases. Every step runs,
 # and the target fails if any of them failed.
 TILE_FINAL = 9_eco
-TOP_FINAL = 9_eco
+TOP_FINAL = 8_detail_route
 BLOCK_FLOW = $(MAKE) --no-print-directory -f flow/lib/block.mk
 
 .PHONY: signoff signoff-tile signoff-top flat-timing clone-list final-checks

@@ -23,8 +23,11 @@ MACRO_GDS = $(BUILD_DIR)/rtu_tile/final.gds
 GDS_ALLOW_EMPTY = fakeram.*
 # ECO
 # Hold misses on the extracted routed top get delay buffers, and the changed
-# nets are routed again (flow/lib/hold_eco.tcl).
-FINAL_STAGE = 9_eco
+# nets are routed again (flow/lib/hold_eco.tcl, make eco). On the third tree
+# its detailed route stopped after two passes with DRT-1231, a pin without
+# an access point on a net it had not touched, so the top still ends at the
+# detailed route.
+FINAL_STAGE = 8_detail_route
 ECO_SCRIPT = $(LIB)/hold_eco.tcl
 
 # TILE ABSTRACT
