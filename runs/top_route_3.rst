@@ -24,3 +24,34 @@ Twelve threads, 60.8 minutes, peak 30.7 GB:
 
 The route converged with no violations in seven passes; the second tree's route had stopped at 89, all on the
 trunk's double-width wires, which this tree no longer has.
+
+Hold ECO (stopped)
+------------------
+
+``make eco`` ran ``flow/lib/hold_eco.tcl`` on this routed database with its extracted parasitics (both corners in
+one session, hold to and from aclk set aside): every placed cell locked, BUFx2 (RVT) buffers ahead of each input
+that missed hold by the 10 ps margin at the fast corner, where its setup slack at the slow corner was 40 ps or more,
+one buffer an input a round:
+
+.. code-block:: text
+
+   [INFO FLW-0070] routed: setup -196.5 ps at slow, hold -75.3 ps at fast
+   [INFO FLW-0071] round 0: 1237 buffers; hold -63.8 ps at fast, setup -196.5 ps at slow
+   [INFO FLW-0071] round 1: 382 buffers; hold -52.7 ps at fast
+   ...
+   [INFO FLW-0071] round 7: 3 buffers; hold 10.0 ps at fast, setup -196.5 ps at slow
+   [INFO FLW-0072] 2113 hold buffers in all; 0 inputs left short of hold where setup had less than 40 ps
+
+(The new nets carry no parasitics in that session, so these hold figures are estimates.) Legalisation, the
+incremental global route and the detailed route followed. The route reworked far more than the changed nets:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 13403.     (pass 0, 21 minutes)
+   [INFO DRT-0199]   Number of violations = 5404.      (pass 1, 20 minutes)
+   [ERROR DRT-1231] Pin u_fill.reset_history_q\[23\]$_DFF_P_/SI does not have access point
+   Error: hold_eco.tcl, 95 DRT-1231
+
+The pin's net was not among the changed ones; a new buffer beside it probably took its access. The stage has no
+retry for this yet (destroying the wires of such nets and routing again), so sign-off ran on the database before
+the ECO, and the top's final stage is the detailed route again (``flow/doilyn_rtu/config.mk``).
