@@ -92,7 +92,40 @@ foreach name [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations -verbose 1
+
+# On the top's third tree the route stopped after two passes with DRT-1231,
+# a pin without an access point on a net that the ECO had not touched. That
+# net's wires go too, and the route runs again, at most three times. This
+# retry has not yet run to its end on the top.
+# The router's message goes to the log, not into the Tcl error, so the
+# log is teed into a string.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations \
+      -verbose 1} message]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $routed_log -> inst_name pin_name]} {
+    error $message
+  }
+  regsub -all {\\} $inst_name {} plain_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $plain_name]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $inst_name/$pin_name, which the database does not hold: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  utl::warn FLW 73 "Route stopped at $inst_name/$pin_name; the wires of [$net getName] go, and the route runs again."
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
 
 check_antennas -report_file $out_dir/reports/antenna_eco.rpt
 
