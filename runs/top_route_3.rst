@@ -55,3 +55,35 @@ incremental global route and the detailed route followed. The route reworked far
 The pin's net was not among the changed ones; a new buffer beside it probably took its access. The stage has no
 retry for this yet (destroying the wires of such nets and routing again), so sign-off ran on the database before
 the ECO, and the top's final stage is the detailed route again (``flow/doilyn_rtu/config.mk``).
+
+Flat timing
+-----------
+
+``bash scripts/flat_timing.sh`` (four threads) read this run's sign-off netlist and parasitics (the database before
+the ECO) and the tile's (``runs/tile_route_2.rst``) for all twelve instances:
+
+.. code-block:: text
+
+   flat_timing slow: 612167 instances, 12 tiles linked
+   FIGURE setup_wns_slow             -168.6 ps  >= 0.0    FAIL at u_fill.g_triangle_beat[1].gate.gate/ENA
+   FIGURE hold_wns_slow               -37.8 ps  >= 0.0    FAIL at u_collect.first_q[182]$_DFF_P_/D
+   FIGURE clock_insertion_slow        729.3 ps  <= 595.0  FAIL at u_collect.uv_q[41]$_DFF_P_/CLK
+   FIGURE clock_skew_slow             172.7 ps  <= 100.0  FAIL earliest at u_broadcast.ray_c2[75]$_DFF_P_/CLK
+   FIGURE setup_wns_fast               -2.5 ps  >= 0.0    FAIL at u_fill.g_triangle_beat[1].gate.gate/ENA
+   FIGURE hold_wns_fast               -73.2 ps  >= 0.0    FAIL at u_collect.first_q[231]$_DFF_P_/D
+   FIGURE clock_insertion_fast        516.6 ps  <= 595.0  PASS at u_collect.uv_q[41]$_DFF_P_/CLK
+   FIGURE clock_skew_fast             159.7 ps  <= 100.0  FAIL earliest at u_fill.g_node_beat[3].beat_q[58]$_DFF_P_/CLK
+
+   clock arrivals, ps        slow: earliest  latest     fast: earliest  latest
+   top (7,857 flops)               556.7     729.3            357.0     516.6
+   u_tile_0_0 .. u_tile_0_3        629.6     684.4            444.4     484.4
+   u_tile_1_0 .. u_tile_1_3        601.6     660.6            414.3     457.8
+   u_tile_2_0 .. u_tile_2_3        653.3     711.1            467.1     508.0
+
+Against the second tree (``runs/top_route_2.rst``): the tiles of a row now lie within 7 ps of each other (up to
+23 ps before), the latest tile flop moved from 734.9 to 711.1 ps and the skew from 217.6 to 172.7 ps at the slow
+corner. Three causes remain, read from these arrivals: the rows' feeds differ by about 55 ps (row 1 earliest, row 2
+latest); the tree stage's estimate, with every clock wire at the RC of M7, put the registers at 575 to 621 ps and
+the tiles' flops at about 594 ps, while flat they come 557 to 729 ps and 602 to 711 ps; and the top's own
+registers spread over 173 ps, the collect registers latest. Hold at the fast corner misses by 73 ps inside the
+collect unit, between its registers.
