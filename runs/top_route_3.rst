@@ -87,3 +87,35 @@ latest); the tree stage's estimate, with every clock wire at the RC of M7, put t
 the tiles' flops at about 594 ps, while flat they come 557 to 729 ps and 602 to 711 ps; and the top's own
 registers spread over 173 ps, the collect registers latest. Hold at the fast corner misses by 73 ps inside the
 collect unit, between its registers.
+
+Sign-off
+--------
+
+``signoff run signoff/doilyn_rtu.toml -j 12`` ran on the routed database before the ECO (8_detail_route) and its
+GDS in 69 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL doilyn_rtu (not signed off): 23 passed; failed: routing, drc; open: ir, slack, clocks, electrical, record
+   FAIL  routing   only because its pending row is no longer needed (removed since): 0 router violations
+   FAIL  drc       only because its pending row is no longer needed (removed since): 0 markers in judged rules
+   PASS  lvs, macros, structure, equiv, grid, power, parasitics, corners, exceptions, sdc, constrained, ...
+   fail setup/func/SS: -0.11061 ns, fill_addr[1] to u_fill.g_triangle_beat[1].gate.gate/ENA; 125 of 23317 endpoints miss
+   fail output_setup/func/SS: -0.006132 ns, u_core_reset.rst$_DFF_P_/QN to s_axi_wready; 3 of 333 endpoints miss
+   fail hold/func/FF: -0.073194 ns, u_collect.g_row[31].row[2]$_DFF_P_/QN to u_collect.first_q[231]$_DFF_P_/D; 361 endpoints
+   fail removal/shift/FF: -0.009065 ns, axi_rst_n to u_axi_reset.meta$_DFF_PN1_/SETN   (func mode passes)
+   fail slew/func/SS: 71 pins over; worst place21398/A 0.4748 ns (at most 0.32)
+   fail slew/func/TT: 288.96 ps (at most 60), u_collect.g_tag[13].g_place.place[6]$_DFF_P_/CLK; 78 of 7851 pins over
+   fail port_skew/func/FF/clk: 0.056873 ns (at most 0.04685), u_collect.first_q[122]$_DFF_P_/CLK; 1 of 1930 over
+   fail drop/VDD: 2.2076 % (at most 2), 15.5 mV at clock_register_feed2 (128.25, 160.65)
+   fail drop/VSS: 2.1789 % (at most 2), 15.3 mV at clkbuf_3_6__f_clock_register_feed2_clk_regs (59.724, 211.14)
+   figures: clock_latency_ns 0.5577, clock_skew_ns 0.1643, port_skew_ns 0.0571, clock_slew_ps 289.0,
+            setup_slack_ns -0.1106, hold_slack_ns -0.0732, ir_drop_pct 2.208, drc_violations 0, power_mw 178.43
+
+Against the second tree: routing and DRC are clean (89 router violations and 169 markers before), the removal at
+``axi_rst_n`` passes in the functional mode (-22.1 ps before; the shift mode, which the fast-corner session did
+not read, misses by 9 ps), the hold misses at the tiles' inputs are gone (the worst now lies between collect
+registers), and the latency is 557.7 ps (531.7 before). Setup (fill enables), skew (139.2 to 164.3 ps), the
+collect registers' clock slew (144 to 289 ps), the drop (2.10 to 2.21%) and the data slew are not met; the port
+skew now misses on one collect register. The collect unit's clock gates and their copies carry most of the
+remaining clock and hold misses, which is where the next tree has to look.
