@@ -124,3 +124,11 @@ Runs
      - 0
      - n/a
      - 152,836 um2 (72%, tiles and SRAMs included)
+   * - top_route_3
+     - GDS and sign-off (SIGNOFF FAIL); flat timing; hold ECO stopped in its route
+     - -110.6 ps (sign-off, slow); flat -168.6 ps
+     - 1,917 ps over 125 endpoints
+     - -73.2 ps (sign-off, fast)
+     - 0
+     - 0 (router); LVS clean; 0 DRC markers in judged rules
+     - 547.8 x 365.0 um

@@ -5,20 +5,22 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![placed top](runs/top_cts_2.png)
+![routed top](runs/top_route_3.png)
 
-The picture is the placed top of `runs/top_cts_2.rst`: the SRAM columns and the top's logic in the west region,
+The picture is the routed top of `runs/top_route_3.rst`: the SRAM columns and the top's logic in the west region,
 and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_2.rst`.
 
 **Status: the tile is signed off; the top is not.** The tile, rebuilt from an empty build folder, ends its whole
-sign-off run in SIGNOFF PASS (`runs/tile_route_2.rst`, flow of fd12394 and 6da1329). The top was rebuilt with the
-routed tile's views and a second clock-tree design (`runs/top_cts_2.rst`), routed with 89 router violations left
-after twelve passes and streamed (`runs/top_route_2.rst`, e77a850). Its sign-off run ends in SIGNOFF FAIL: LVS clean,
-the grid's V6 faults gone, clock latency 531.7 ps and port skew 45.8 ps within their limits; it fails setup (-98.9 ps at SS, the fill port's enables into the fill beat clock
-gates), hold (-54.0 ps at FF), removal at the AXI reset, slew (90 pins; clock pins 144 ps at TT against 60), IR drop
-(2.10% against 2%) and a few DRC rules on wide wires; clock skew 139.2 ps against 100, 89 router violations on the
-clock trunk; flat timing has not run. `signoff/pending` lists every open item with its figure. The RTL is frozen at 1c87d24
-(`doc/specification.rst`).
+sign-off run in SIGNOFF PASS (`runs/tile_route_2.rst`, flow of fd12394 and 6da1329). The top, on its third clock-tree
+design (`runs/top_cts_3.rst`, flow of 2374368 and 071da87), routed with no violations and ends its sign-off run in
+SIGNOFF FAIL (`runs/top_route_3.rst`): routing, DRC and LVS are clean and the clock latency is 557.7 ps against 595;
+it misses setup (-110.6 ps at SS, the fill port's enables into the fill beat clock gates), hold (-73.2 ps at FF,
+between collect registers), removal at the AXI reset in shift mode (-9.1 ps), clock skew (164.3 ps against 100),
+clock-pin slew (289 ps at TT against 60), port skew on one register (56.9 ps against 46.85), data slew (71 pins) and
+the IR drop (2.21% against 2%). Flat timing across both levels misses too (insertion 729.3 ps at the slow corner,
+skew 172.7 ps). The hold ECO on the routed top (`flow/lib/hold_eco.tcl`) placed 2,113 buffers and stopped in its
+route (DRT-1231). The top's 16 scan chains shift in simulation on its placed netlist. `signoff/pending` lists every
+open item with its figure. The RTL is frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -35,19 +37,19 @@ clock trunk; flat timing has not run. `signoff/pending` lists every open item wi
 | tile hold | met | +5.9 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 268.6 ps and 47.8 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.158% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | not measured flat; top sign-off (tiles by their model): latency 531.7 ps, skew 139.2 ps | `runs/top_route_2.rst`, e77a850 |
-| top setup at the slow corner | met | -98.9 ps (fill port into the fill beat gates, 70 endpoints); hold -54.0 ps at FF | `runs/top_route_2.rst`, sign-off of the second tree, e77a850 |
-| top detailed route | no violations | 89 after twelve passes (second tree); 0 on the first tree | `runs/top_route_2.rst`, `runs/top_route_1.rst` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 729.3 ps and 172.7 ps at the slow corner, 516.6 ps and 159.7 ps at the fast; top sign-off (tiles by their model): latency 557.7 ps, skew 164.3 ps | `runs/top_route_3.rst`, `make flat-timing`, 071da87 |
+| top setup at the slow corner | met | -110.6 ps (fill port into the fill beat gates, 125 endpoints); hold -73.2 ps at FF (collect registers) | `runs/top_route_3.rst`, sign-off of the third tree, 071da87 |
+| top detailed route | no violations | 0 after seven passes (third tree); 89 on the second | `runs/top_route_3.rst`, `runs/top_route_2.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,978 placed and routed | `runs/tile_synthesis.rst`, `runs/tile_route_2.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| SLVT share | at most 25% of cells | 5.8% of the routed tile (2,727 of 46,977) | `make slvt-share CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
+| SLVT share | at most 25% of cells | tile: 5.8% of the routed tile (2,727 of 46,977); top: 1.6% of the routed top's own cells (763 of 48,392) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/tile_route_2.rst`, `runs/top_route_3.rst` |
 | per-stage slack band in the tile | within 100 ps | 720.5 ps (operand delay stages keep 570 to 735 ps) | `make stage-report CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift in simulation on the routed tile; top: 16 chains of 490 or 491 flops through three tile chains each, stitched, not simulated | `scripts/scan_shift.sh rtu_tile 9_eco`, `scripts/check_floorplan.tcl` |
-| top LVS | clean | clean on the second tree (42 shorts on the first) | `runs/top_route_2.rst` |
-| flat timing | met | not run | `make flat-timing` reads both sign-off runs |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) listed; both PASS | `scripts/clone_list.tcl` on the routed netlists |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,184 or 6,185 flops (490 or 491 top flops and three tile chains each) shift on the third tree's placed netlist; the routed top netlist not simulated | `scripts/scan_shift.sh`, `runs/tile_route_2.rst`, `runs/top_cts_3.rst` |
+| top LVS and DRC | clean | both clean on the third tree (LVS clean and 169 DRC markers on the second) | `runs/top_route_3.rst` |
+| flat timing | met | setup -168.6 ps slow, hold -73.2 ps fast | `runs/top_route_3.rst`, `make flat-timing` |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the third tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists |
 | full rebuild | `make signoff` from a clean checkout | not run; each level was rebuilt stage by stage from an empty build folder | `runs/tile_route_2.rst`, `runs/top_cts_2.rst` |
 
 ## Layout of the repository
