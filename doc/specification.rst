@@ -258,5 +258,5 @@ change to ``rtl/`` names in its commit message the report line, review finding o
 and CI runs the bench's line and branch coverage on both levels (``make coverage`` in ``make test``).
 
 Two open items may call for such a change: the tile's per-stage slack band (720.5 ps against 100 ps, from the
-operand delay stages) and the fill port's enables into the fill beat clock gates (-115.1 ps at the slow corner on
-the top's second tree, estimated). Neither has been changed yet.
+operand delay stages) and the fill port's enables into the fill beat clock gates (-110.6 ps at the slow corner at
+the sign-off of the top's third tree, ``runs/top_route_3.rst``). Neither has been changed yet.

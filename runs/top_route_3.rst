@@ -119,3 +119,13 @@ registers), and the latency is 557.7 ps (531.7 before). Setup (fill enables), sk
 collect registers' clock slew (144 to 289 ps), the drop (2.10 to 2.21%) and the data slew are not met; the port
 skew now misses on one collect register. The collect unit's clock gates and their copies carry most of the
 remaining clock and hold misses, which is where the next tree has to look.
+
+Project checks on the routed top
+--------------------------------
+
+.. code-block:: text
+
+   CLONE_INPUT=build/flow/doilyn_rtu/8_detail_route.v sta -no_init -exit scripts/clone_list.tcl
+   broadcast_kind 12 flops, 1 original, 11 clones; tile_reset 12, 1, 11       clone_list: PASS
+   CHECK_DB=build/flow/doilyn_rtu/8_detail_route.odb openroad -exit -no_init scripts/slvt_share.tcl
+   SLVT 763 of 48392 standard cells, 1.6%                                       PASS
