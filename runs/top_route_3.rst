@@ -129,3 +129,16 @@ Project checks on the routed top
    broadcast_kind 12 flops, 1 original, 11 clones; tile_reset 12, 1, 11       clone_list: PASS
    CHECK_DB=build/flow/doilyn_rtu/8_detail_route.odb openroad -exit -no_init scripts/slvt_share.tcl
    SLVT 763 of 48392 standard cells, 1.6%                                       PASS
+
+Scan shift on the routed netlist
+--------------------------------
+
+``SCAN_TIMEOUT=10800 bash scripts/scan_shift.sh doilyn_rtu 8_detail_route`` on this run's routed database (before
+the ECO), with the routed tile's netlist in all twelve instances:
+
+.. code-block:: text
+
+   16 chains hold all 98951 scan flops
+   shifting 16 chains of doilyn_rtu (8_detail_route) for 6697 cycles
+   PASS: 16 chains shifted 6697 cycles
+   scan_shift: PASS

@@ -19,7 +19,7 @@ between collect registers), removal at the AXI reset in shift mode (-9.1 ps), cl
 clock-pin slew (289 ps at TT against 60), port skew on one register (56.9 ps against 46.85), data slew (71 pins) and
 the IR drop (2.21% against 2%). Flat timing across both levels misses too (insertion 729.3 ps at the slow corner,
 skew 172.7 ps). The hold ECO on the routed top (`flow/lib/hold_eco.tcl`) placed 2,113 buffers and stopped in its
-route (DRT-1231). The top's 16 scan chains shift in simulation on its placed netlist. `signoff/pending` lists every
+route (DRT-1231). The top's 16 scan chains shift in simulation on its placed and routed netlists. `signoff/pending` lists every
 open item with its figure. The RTL is frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
@@ -46,7 +46,7 @@ open item with its figure. The RTL is frozen at 1c87d24 (`doc/specification.rst`
 | outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
 | SLVT share | at most 25% of cells | tile: 5.8% of the routed tile (2,727 of 46,977); top: 1.6% of the routed top's own cells (763 of 48,392) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/tile_route_2.rst`, `runs/top_route_3.rst` |
 | per-stage slack band in the tile | within 100 ps | 720.5 ps (operand delay stages keep 570 to 735 ps) | `make stage-report CHECK_STAGE=9_eco`, `runs/tile_route_2.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,184 or 6,185 flops (490 or 491 top flops and three tile chains each) shift on the third tree's placed netlist; the routed top netlist not simulated | `scripts/scan_shift.sh`, `runs/tile_route_2.rst`, `runs/top_cts_3.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,184 or 6,185 flops (490 or 491 top flops and three tile chains each) shift on the third tree's placed and routed netlists | `scripts/scan_shift.sh`, `runs/tile_route_2.rst`, `runs/top_cts_3.rst`, `runs/top_route_3.rst` |
 | top LVS and DRC | clean | both clean on the third tree (LVS clean and 169 DRC markers on the second) | `runs/top_route_3.rst` |
 | flat timing | met | setup -168.6 ps slow, hold -73.2 ps fast | `runs/top_route_3.rst`, `make flat-timing` |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the third tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists |
