@@ -83,22 +83,95 @@ cases:
 
 # FULL SIGN-OFF
 # Both levels from their sources to GDS, the sign-off command on each, and
-# the project's own layout scripts on the routed databases. Every step runs,
-# and the target fails if any of them failed.
+# the project's own layout scripts on the routed databases. The steps run side
+# by side where their inputs allow (make -j), every step runs whatever another
+# step gave, and the target fails if any of them failed or could not run. Each
+# step leaves its exit code in build/signoff_steps, and a step without one
+# counts as failed.
 TILE_FINAL = 9_eco
 TOP_FINAL = 8_detail_route
 BLOCK_FLOW = $(MAKE) --no-print-directory -f flow/lib/block.mk
+STEPS_DIR = build/signoff_steps
+SIGNOFF_JOBS ?= 6
+# Threads: the top's flow and its sign-off take 12, the tile's sign-off the
+# three left while the top's flow runs.
+TOP_CORES ?= 12
+TILE_SIGNOFF_CORES ?= 3
+TOP_SIGNOFF_CORES ?= 12
+TOP_SCAN_TIMEOUT ?= 10800
 
-.PHONY: signoff signoff-tile signoff-top flat-timing clone-list final-checks
+SIGNOFF_STEPS = tile-layout top-layout signoff-tile signoff-top flat-timing \
+  clone-list-tile clone-list-top floorplan-tile floorplan-top scan-shift-tile \
+  scan-shift-top slvt-share-tile slvt-share-top stage-report-tile reset-xcheck
+
+# $(call step,NAME,COMMAND) runs COMMAND and keeps its exit code. A layout
+# step that fails stops the steps that read its layout; any other step lets
+# the rest go on.
+step = mkdir -p $(STEPS_DIR); ( $(2) ); code=$$?; echo $$code > $(STEPS_DIR)/$(1); \
+  if [ $$code -ne 0 ]; then echo "$(1): FAIL (exit code $$code)"; else echo "$(1): PASS"; fi
+
+.PHONY: signoff signoff-steps $(addprefix step-,$(SIGNOFF_STEPS)) signoff-tile signoff-top flat-timing clone-list
 
 signoff:
+	@rm -rf $(STEPS_DIR)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps || true
 	@failed=""; \
-	for target in signoff-tile signoff-top flat-timing clone-list final-checks reset-xcheck; do \
-	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	for s in $(SIGNOFF_STEPS); do \
+	  test "$$(cat $(STEPS_DIR)/$$s 2>/dev/null)" = 0 || failed="$$failed $$s"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
+
+step-tile-layout:
+	@$(call step,tile-layout,$(BLOCK_FLOW) BLOCK=rtu_tile gds views); exit $$code
+
+step-top-layout: step-tile-layout
+	@$(call step,top-layout,$(BLOCK_FLOW) BLOCK=doilyn_rtu NUM_CORES=$(TOP_CORES) gds); exit $$code
+
+step-signoff-tile: step-tile-layout
+	@$(call step,signoff-tile,signoff run signoff/rtu_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/rtu_tile)
+
+step-signoff-top: step-top-layout
+	@$(call step,signoff-top,signoff run signoff/doilyn_rtu.toml -j $(TOP_SIGNOFF_CORES) --out build/signoff/doilyn_rtu)
+
+# Flat timing reads both sign-off runs' netlists and parasitics.
+step-flat-timing: step-signoff-tile step-signoff-top
+	@$(call step,flat-timing,bash scripts/flat_timing.sh)
+
+step-clone-list-tile: step-tile-layout
+	@$(call step,clone-list-tile,CLONE_INPUT=build/flow/rtu_tile/$(TILE_FINAL).v sta -no_init -exit scripts/clone_list.tcl)
+
+step-clone-list-top: step-top-layout
+	@$(call step,clone-list-top,CLONE_INPUT=build/flow/doilyn_rtu/$(TOP_FINAL).v sta -no_init -exit scripts/clone_list.tcl)
+
+step-floorplan-tile: step-tile-layout
+	@$(call step,floorplan-tile,$(BLOCK_FLOW) BLOCK=rtu_tile CHECK_STAGE=$(TILE_FINAL) check_floorplan)
+
+step-floorplan-top: step-top-layout
+	@$(call step,floorplan-top,$(BLOCK_FLOW) BLOCK=doilyn_rtu CHECK_STAGE=$(TOP_FINAL) check_floorplan)
+
+step-scan-shift-tile: step-tile-layout
+	@$(call step,scan-shift-tile,bash scripts/scan_shift.sh rtu_tile $(TILE_FINAL))
+
+# The top's shift simulation takes close to two hours.
+step-scan-shift-top: step-top-layout
+	@$(call step,scan-shift-top,SCAN_TIMEOUT=$(TOP_SCAN_TIMEOUT) bash scripts/scan_shift.sh doilyn_rtu $(TOP_FINAL))
+
+step-slvt-share-tile: step-tile-layout
+	@$(call step,slvt-share-tile,$(MAKE) --no-print-directory slvt-share CHECK_STAGE=$(TILE_FINAL))
+
+step-slvt-share-top: step-top-layout
+	@$(call step,slvt-share-top,CHECK_DB=build/flow/doilyn_rtu/$(TOP_FINAL).odb openroad -exit -no_init scripts/slvt_share.tcl)
+
+step-stage-report-tile: step-tile-layout
+	@$(call step,stage-report-tile,$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(TILE_FINAL))
+
+step-reset-xcheck:
+	@$(call step,reset-xcheck,bash scripts/reset_xcheck.sh)
+
+# Single steps, one after the other, for use by hand.
 signoff-tile:
 	$(BLOCK_FLOW) BLOCK=rtu_tile gds views
 	signoff run signoff/rtu_tile.toml --out build/signoff/rtu_tile
@@ -113,16 +186,5 @@ flat-timing:
 clone-list:
 	CLONE_INPUT=build/flow/rtu_tile/$(TILE_FINAL).v sta -no_init -exit scripts/clone_list.tcl
 	CLONE_INPUT=build/flow/doilyn_rtu/$(TOP_FINAL).v sta -no_init -exit scripts/clone_list.tcl
-
-final-checks:
-	@failed=""; \
-	$(BLOCK_FLOW) BLOCK=rtu_tile CHECK_STAGE=$(TILE_FINAL) check_floorplan || failed="$$failed check_floorplan:rtu_tile"; \
-	$(BLOCK_FLOW) BLOCK=doilyn_rtu CHECK_STAGE=$(TOP_FINAL) check_floorplan || failed="$$failed check_floorplan:doilyn_rtu"; \
-	bash scripts/scan_shift.sh rtu_tile $(TILE_FINAL) || failed="$$failed scan_shift:rtu_tile"; \
-	bash scripts/scan_shift.sh doilyn_rtu $(TOP_FINAL) || failed="$$failed scan_shift:doilyn_rtu"; \
-	$(MAKE) --no-print-directory slvt-share CHECK_STAGE=$(TILE_FINAL) || failed="$$failed slvt-share:rtu_tile"; \
-	CHECK_DB=build/flow/doilyn_rtu/$(TOP_FINAL).odb openroad -exit -no_init scripts/slvt_share.tcl || failed="$$failed slvt-share:doilyn_rtu"; \
-	$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(TILE_FINAL) || failed="$$failed stage-report"; \
-	if [ -n "$$failed" ]; then echo "final-checks: failed:$$failed"; exit 1; fi
 
 -include flow/flow.mk
