@@ -1,6 +1,9 @@
 VERILOG_FILES = rtl/rtu_pkg.sv $(filter-out rtl/rtu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FILE = constraints/doilyn_rtu.func.sdc
 MODE_SDC_FILES = constraints/doilyn_rtu.func.sdc constraints/doilyn_rtu.shift.sdc
+# Hold from the AXI ports is repaired under the shift constraints too
+# (flow/lib/mode_hold.tcl).
+MODE_HOLD_SDC = constraints/doilyn_rtu.shift.sdc
 CLOCK_PERIOD_PS = 937
 
 SYNTH_VT = LVT

@@ -49,6 +49,11 @@ set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # pass; a session with the fast corner alone read +6 ps and better at the
 # tree. Their repair cost setup and ran for over 30 minutes.
 set generated_clocks aclk
+# In shift mode aclk is clk, and the AXI ports are budgeted to clk's mean
+# arrival, not aclk's: the third tree's sign-off read removal -9.1 ps at FF
+# from axi_rst_n there (flow/lib/mode_hold.tcl). Their functional setup
+# budget is 750 ps of aclk's 1874, which leaves room for hold delay.
+set mode_hold_ports {axi_rst_n s_axi_*}
 
 # PLACEMENT
 set place_density 0.65

@@ -68,10 +68,13 @@ $(OUT_DIR)/5_detail_place.odb: $(OUT_DIR)/4_global_place.odb $(SETUP) $(LIB)/det
 
 # CLOCK TREE AND ROUTING
 # A second session, with the fast corner alone, repairs hold to the clocks
-# that the block lists in generated_clocks (none in a block without them).
-$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow/$(BLOCK)/clock.tcl $(LIB)/generated_hold.tcl
+# that the block lists in generated_clocks (none in a block without them),
+# and a third, where the block names another mode's constraints in
+# MODE_HOLD_SDC, repairs hold from the ports in its mode_hold_ports there.
+$(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow/$(BLOCK)/clock.tcl $(LIB)/generated_hold.tcl $(LIB)/mode_hold.tcl $(MODE_HOLD_SDC)
 	$(OPENROAD) $(LIB)/cts.tcl 2>&1 | tee $(LOG_DIR)/6_cts.log
 	CORNERS=fast $(OPENROAD) $(LIB)/generated_hold.tcl 2>&1 | tee $(LOG_DIR)/6_cts_generated_hold.log
+	$(if $(MODE_HOLD_SDC),CORNERS=fast MODE_HOLD_SDC=$(MODE_HOLD_SDC) $(OPENROAD) $(LIB)/mode_hold.tcl 2>&1 | tee $(LOG_DIR)/6_cts_mode_hold.log)
 
 $(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
 	$(OPENROAD) $(LIB)/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_global_route.log
