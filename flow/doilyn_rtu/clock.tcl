@@ -401,8 +401,23 @@ foreach net [gate_nets] {
     lassign [$iterm getAvgXY] found x y
     dict lappend squares [expr {int([micron $x] / 20)}],[expr {int([micron $y] / 20)}] $iterm
   }
-  set square_index 0
+  # A square can hold far more registers than a BUFx8 drives within the
+  # clock slew limit (60 ps at TT): the third tree's sign-off read 289 ps on
+  # collect registers. Each square's registers are split, west to east,
+  # into groups of at most 16, each with a buffer of its own.
+  set groups {}
   dict for {square members} $squares {
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}
+    }}} $members]
+    set parts [expr {int(ceil([llength $members] / 16.0))}]
+    set size [expr {int(ceil([llength $members] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      dict set groups $square,$part [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    }
+  }
+  set square_index 0
+  dict for {square members} $groups {
     set sum_x 0
     set sum_y 0
     foreach iterm $members {

@@ -31,6 +31,39 @@ set strap_offset [format %.3f [expr {fmod($pair_west - $core_west, $strap_pitch)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+# The rows end at each SRAM column's halo, so the cells there draw their
+# current along the rails from one side only: the third tree's sign-off
+# read its worst drop (2.21% on VDD, 2.18% on VSS, against 2%) at clock
+# buffers by those row ends. One more pair of straps runs down each side of
+# each SRAM column, just outside its halo, unless a strap of the pitch
+# above already lies within a micron of it.
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set edge_pairs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] / double($dbu) - [lindex $macro_halo 0] - 0.5 - $pair_width}]
+  set east [expr {[$box xMax] / double($dbu) + [lindex $macro_halo 0] + 0.5}]
+  foreach pair [list $west $east] {
+    set pair [format %.3f $pair]
+    if {$pair ni $edge_pairs} {
+      lappend edge_pairs $pair
+    }
+  }
+}
+set edge_straps 0
+foreach pair $edge_pairs {
+  set from_pitch [expr {fmod($pair - $pair_west + 100 * $strap_pitch, $strap_pitch)}]
+  if {$from_pitch < 1.0 + $pair_width || $strap_pitch - $from_pitch < 1.0 + $pair_width} {
+    continue
+  }
+  add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
+    -offset [format %.3f [expr {$pair - $core_west}]] -number_of_straps 1
+  incr edge_straps
+}
+utl::info FLW 90 "M5 strap pairs beside the SRAM columns: $edge_straps of [llength $edge_pairs] edges."
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 
