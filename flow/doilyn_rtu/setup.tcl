@@ -41,6 +41,7 @@ set hold_margin 10
 # With 10, the repair met the limit too (11,330 buffers, 20% of the
 # instances) at -1.5 ps, from a total of -68.7 ns on 4,138 endpoints.
 set hold_buffer_percent 40
+set legalise_window 100 ;# um, after the tree's repair (flow/lib/cts.tcl)
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the

@@ -33,7 +33,16 @@ if {[info exists hold_buffer_percent]} {
   set buffer_limit [list -max_buffer_percent $hold_buffer_percent]
 }
 repair_timing -setup -hold -hold_margin $hold_margin -skip_gate_cloning {*}$buffer_limit
-detailed_placement
+# At the top, 13,641 hold buffers left 28 registers of the strip between the
+# SRAM columns without a free site in the legaliser's default window of
+# about 27 um (DPL-0036). They then get a window of legalise_window um.
+if {[catch {detailed_placement} message]} {
+  if {![info exists legalise_window]} {
+    error $message
+  }
+  utl::warn FLW 41 "Legalisation after repair failed, retried within $legalise_window um: $message"
+  detailed_placement -max_displacement $legalise_window
+}
 check_placement -verbose
 
 report_stage 6_cts
