@@ -132,3 +132,11 @@ Runs
      - 0
      - 0 (router); LVS clean; 0 DRC markers in judged rules
      - 547.8 x 365.0 um
+   * - top_cts_4
+     - tree stage (fill stage and split clock leaves, branch ``fill-stage``)
+     - -182.3 ps (flow, AXI ready outputs); from the fill port +52.2 ps
+     - 789.5 ps
+     - 10.0 ps (flow margin)
+     - not routed
+     - not routed
+     - 68,065 cells
