@@ -127,16 +127,40 @@ module rtu_fill
     clear_q <= (rst || clear_q) && keep_beats;
   end
 
-  // NODE BEATS
-  logic [NODE_LAST_BEAT:0][127:0] node_beat;
+  // FILL STAGE
+  // Beats pass this register before the beat registers, so that no fill port reaches a clock gate enable. Its
+  // clock follows fill_ready, which is low from the cycle after a last beat until the entry is written, so the
+  // last beat stays here and needs no beat register of its own.
+  logic [NODE_LAST_BEAT-1:0]     stage_load_node_q;
+  logic [TRIANGLE_LAST_BEAT-1:0] stage_load_triangle_q;
+  logic                          clk_stage;
+  logic [127:0]                  stage_data_q;
 
-  for (genvar b = 0; b <= NODE_LAST_BEAT; b++) begin : g_node_beat
+  always_ff @(posedge clk) begin
+    stage_load_node_q <= load_node[NODE_LAST_BEAT-1:0];
+    stage_load_triangle_q <= load_triangle[TRIANGLE_LAST_BEAT-1:0];
+  end
+
+  rtu_clock_gate gate_stage (
+    .clk         (clk),
+    .enable      (fill_ready),
+    .test_enable (scan_en),
+    .clk_gated   (clk_stage)
+  );
+
+  always_ff @(posedge clk_stage)
+    stage_data_q <= fill_data;
+
+  // NODE BEATS
+  logic [NODE_LAST_BEAT-1:0][127:0] node_beat;
+
+  for (genvar b = 0; b < NODE_LAST_BEAT; b++) begin : g_node_beat
     logic         clk_beat;
     logic [127:0] beat_q;
 
     rtu_clock_gate gate (
       .clk         (clk),
-      .enable      (load_node[b] || beat_clear),
+      .enable      (stage_load_node_q[b] || beat_clear),
       .test_enable (scan_en),
       .clk_gated   (clk_beat)
     );
@@ -145,24 +169,22 @@ module rtu_fill
       if (beat_clear)
         beat_q <= '0;
       else
-        beat_q <= fill_data;
+        beat_q <= stage_data_q;
     end
 
     assign node_beat[b] = beat_q;
   end
 
-  assign box_write_data = node_beat[NODE_LAST_BEAT-1:0];
+  assign box_write_data = node_beat;
 
   // TRIANGLE BEATS
-  for (genvar b = 0; b <= TRIANGLE_LAST_BEAT; b++) begin : g_triangle_beat
-    localparam int WIDTH = (b == TRIANGLE_LAST_BEAT) ? 64 : 128;
-
-    logic             clk_beat;
-    logic [WIDTH-1:0] beat_q;
+  for (genvar b = 0; b < TRIANGLE_LAST_BEAT; b++) begin : g_triangle_beat
+    logic         clk_beat;
+    logic [127:0] beat_q;
 
     rtu_clock_gate gate (
       .clk         (clk),
-      .enable      (load_triangle[b] || beat_clear),
+      .enable      (stage_load_triangle_q[b] || beat_clear),
       .test_enable (scan_en),
       .clk_gated   (clk_beat)
     );
@@ -171,11 +193,13 @@ module rtu_fill
       if (beat_clear)
         beat_q <= '0;
       else
-        beat_q <= fill_data[WIDTH-1:0];
+        beat_q <= stage_data_q;
     end
 
-    assign triangle_write_data[128*b +: WIDTH] = beat_q;
+    assign triangle_write_data[128*b +: 128] = beat_q;
   end
+
+  assign triangle_write_data[319:256] = stage_data_q[63:0];
 
   // LINK QUEUE
   logic [QUEUE_SLOTS-1:0] slot_valid_q;
@@ -226,7 +250,7 @@ module rtu_fill
 
     always_ff @(posedge clk_slot) begin
       index_q <= pending_index_q;
-      link_q <= node_beat[NODE_LAST_BEAT];
+      link_q <= stage_data_q;
     end
 
     assign slot_index[s] = index_q;
