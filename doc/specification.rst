@@ -208,6 +208,39 @@ The links are read 13 cycles after the boxes, so the link word is written exactl
 three-entry queue. A request therefore sees either the old or the new node, never a mix. ``fill_ready`` is low while a
 complete entry waits, while the queue is full and during a core reset.
 
+The fill inputs arrive 470 ps into the cycle, and the clock gates of the beat registers sit above their registers in
+the tree and are clocked earlier, so a gate enable decoded from the port in the same cycle cannot be met. The fill
+port is therefore registered in a fill stage ahead of the beat registers, and no fill input reaches a clock gate
+enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Contents
+   * - ``stage_data_q``
+     - 128
+     - gated by ``fill_ready``
+     - ``fill_data`` of the last cycle in which ``fill_ready`` was high
+   * - ``stage_load_node_q``
+     - 6
+     - every cycle
+     - node beats 0 to 5 accepted in the cycle before
+   * - ``stage_load_triangle_q``
+     - 2
+     - every cycle
+     - triangle beats 0 and 1 accepted in the cycle before
+
+A beat accepted in cycle t is loaded into its beat register at the end of cycle t + 1, and the gate enables come from
+``stage_load_node_q`` and ``stage_load_triangle_q``. The last beat of an entry (node beat 6, triangle beat 2) has no
+beat register. It stays in ``stage_data_q`` because ``fill_ready`` is low from the cycle after it until the entry is
+written, and the store write and the link queue take it from there. Whether a beat completes an entry is still
+decoded from the ports, into the write sequencer's flops. The cycles seen at the ports are those of the design
+without the stage: ``fill_ready``, the write cycle, the link write, the holds and bubbles and the core
+reset behaviour are unchanged.
+
 Clocks, resets and test
 -----------------------
 
@@ -252,11 +285,13 @@ rows of the top region and the channels to about 7%, far below the 52% target. T
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1c87d24, the last commit that changed ``rtl/``. Both levels were rebuilt from it to
-the clock tree (top) and to GDS (tile), and the tile signs off (``runs/tile_route_2.rst``). From the freeze on, a
-change to ``rtl/`` names in its commit message the report line, review finding or failing test that calls for it,
-and CI runs the bench's line and branch coverage on both levels (``make coverage`` in ``make test``).
+The RTL was frozen at commit 1c87d24. Both levels were rebuilt from it to the clock tree (top) and to GDS (tile),
+and the tile signs off (``runs/tile_route_2.rst``). From the freeze on, a change to ``rtl/`` names in its commit
+message the report line, review finding or failing test that calls for it, and CI runs the bench's line and branch
+coverage on both levels (``make coverage`` in ``make test``).
 
-Two open items may call for such a change: the tile's per-stage slack band (720.5 ps against 100 ps, from the
-operand delay stages) and the fill port's enables into the fill beat clock gates (-110.6 ps at the slow corner at
-the sign-off of the top's third tree, ``runs/top_route_3.rst``). Neither has been changed yet.
+Two open items could call for such a change. The fill port's enables into the fill beat clock gates (-110.6 ps at
+the slow corner at the sign-off of the top's third tree, ``runs/top_route_3.rst``) led to the fill stage (see
+Stores and fill), which changes only ``rtl/rtu_fill.sv`` and so leaves the tile as it is. The top has
+not been laid out from that commit yet. The tile's per-stage slack band (720.5 ps against 100 ps, from the operand
+delay stages) has not been changed.
