@@ -252,8 +252,25 @@ foreach iterm [$clock_net getITerms] {
   } else {
     lassign [$iterm getAvgXY] found x y
   }
+  # A gate in the top region keeps its registers there, and those that the
+  # placer put in the array get copies of it on their nearest taps: the
+  # rebuilt top's tree, clocked from the top region, left leaves of the
+  # collect gates 100 to 145 um across with up to 310 ps of clock slew.
+  set keep_registers {}
   if {[micron $x] < $array_west} {
-    continue
+    set array_registers {}
+    foreach register $registers {
+      lassign [$register getAvgXY] found register_x register_y
+      if {[micron $register_x] < $array_west} {
+        lappend keep_registers $register
+      } else {
+        lappend array_registers $register
+      }
+    }
+    if {![llength $array_registers]} {
+      continue
+    }
+    set registers $array_registers
   }
   if {![llength $registers]} {
     $iterm disconnect
@@ -267,7 +284,7 @@ foreach iterm [$clock_net getITerms] {
     dict lappend shares [nearest_tap $register_x $register_y] $register
   }
   set shares [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $shares]
-  set copy 0
+  set copy [expr {[llength $keep_registers] ? 1 : 0}]
   foreach {tap share} $shares {
     lassign [centroid $share] share_x share_y
     if {$copy == 0} {
@@ -436,6 +453,73 @@ foreach net [gate_nets] {
 }
 global_connect
 utl::info FLW 39 "Trees of two levels on [llength $unbuilt] clock gate outputs: [join $unbuilt {, }]."
+
+# WIDE LEAVES
+# The builder gives a small net a single leaf, however far apart its
+# registers lie: in the array, the registers along a tile row's channel
+# came on leaves 100 um long, with clock slews of 85 to 155 ps at the slow
+# corner before routing (60 ps at TT is the limit). Every leaf whose
+# driver and registers span more than wide_leaf um gets a BUFx8 for the
+# registers in each 20 um square, at most 16 to a buffer.
+set split_leaves 0
+foreach net [$block getNets] {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  # The driver counts too, since the builder leaves some leaf buffers at a
+  # branch point tens of um from their registers.
+  set box_xs $xs
+  set box_ys $ys
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found x y
+    lappend box_xs $x
+    lappend box_ys $y
+  }
+  set span [micron [expr {max([tcl::mathfunc::max {*}$box_xs] - [tcl::mathfunc::min {*}$box_xs], \
+    [tcl::mathfunc::max {*}$box_ys] - [tcl::mathfunc::min {*}$box_ys])}]]
+  if {$span <= $wide_leaf} {
+    continue
+  }
+  set squares {}
+  foreach iterm $registers x $xs y $ys {
+    dict lappend squares [expr {int([micron $x] / 20)}],[expr {int([micron $y] / 20)}] $iterm
+  }
+  set part_index 0
+  dict for {square members} $squares {
+    set parts [expr {int(ceil([llength $members] / 16.0))}]
+    set size [expr {int(ceil([llength $members] / double($parts)))}]
+    for {set part 0} {$part < $parts} {incr part} {
+      set group [lrange $members [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+      lassign [centroid $group] group_x group_y
+      foreach iterm $group {
+        $iterm disconnect
+      }
+      set leaf [clock_buffer clock_wide${split_leaves}_$part_index BUFx8_ASAP7_75t_$tag $net \
+        [micron $group_x] [micron $group_y]]
+      foreach iterm $group {
+        $iterm connect $leaf
+      }
+      incr part_index
+    }
+  }
+  incr split_leaves
+}
+global_connect
+utl::info FLW 42 "Leaves over $wide_leaf um split by 20 um squares: $split_leaves."
 
 # BALANCING
 # The tiles' flops are clocked within the window that their slow model

@@ -31,6 +31,7 @@ set scan_chain_count 16
 set delay_step 26 ;# ps, one BUFx4 of the delay line
 set delay_limit 40
 set leaf_rounds 2
+set wide_leaf 40 ;# um, widest leaf the tree keeps whole
 set repair_clock_wires 0 ;# the trunk and the register feed place their own repeaters
 # ps; with 6, hold at sign-off missed by up to 38 ps on the SRAMs' write
 # data and the fill unit's link registers, where the routed clock came
