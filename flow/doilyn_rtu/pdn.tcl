@@ -34,21 +34,38 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
 # The rows end at each SRAM column's halo, so the cells there draw their
 # current along the rails from one side only: the third tree's sign-off
 # read its worst drop (2.21% on VDD, 2.18% on VSS, against 2%) at clock
-# buffers by those row ends. One more pair of straps runs down each side of
-# each SRAM column, just outside its halo, unless a strap of the pitch
-# above already lies within a micron of it.
+# buffers by the outer row ends of both columns. One more pair of straps
+# runs down the outer side of each SRAM, just outside its halo, unless a
+# strap of the pitch above already lies within a micron of it. The strip
+# between the columns gets none: with pairs there too, the top's detailed
+# route still had 1,772 violations after six passes (20 after five before).
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
-set edge_pairs {}
+set sram_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   }
-  set box [$inst getBBox]
-  set west [expr {[$box xMin] / double($dbu) - [lindex $macro_halo 0] - 0.5 - $pair_width}]
-  set east [expr {[$box xMax] / double($dbu) + [lindex $macro_halo 0] + 0.5}]
-  foreach pair [list $west $east] {
+}
+set edge_pairs {}
+foreach box $sram_boxes {
+  lassign $box sram_west sram_east
+  set west [expr {$sram_west - [lindex $macro_halo 0] - 0.5 - $pair_width}]
+  set east [expr {$sram_east + [lindex $macro_halo 0] + 0.5}]
+  set west_open 1
+  set east_open 1
+  foreach other $sram_boxes {
+    lassign $other other_west other_east
+    if {$other_east < $west && $other_east > $west - 15.0} {
+      set west_open 0
+    }
+    if {$other_west > $east + $pair_width && $other_west < $east + $pair_width + 15.0} {
+      set east_open 0
+    }
+  }
+  foreach pair [list $west $east] open [list $west_open $east_open] {
     set pair [format %.3f $pair]
-    if {$pair ni $edge_pairs} {
+    if {$open && $pair ni $edge_pairs} {
       lappend edge_pairs $pair
     }
   }
@@ -63,7 +80,7 @@ foreach pair $edge_pairs {
     -offset [format %.3f [expr {$pair - $core_west}]] -number_of_straps 1
   incr edge_straps
 }
-utl::info FLW 90 "M5 strap pairs beside the SRAM columns: $edge_straps of [llength $edge_pairs] edges."
+utl::info FLW 90 "M5 strap pairs on the outer sides of the SRAMs: $edge_straps of [llength $edge_pairs]."
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 
