@@ -140,3 +140,11 @@ Runs
      - not routed
      - not routed
      - 68,065 cells
+   * - signoff_full_1
+     - ``make signoff`` from an empty build folder: tile to GDS and SIGNOFF PASS; top stopped in its detailed route
+     - tile +29.8 ps (sign-off); top -212.9 ps (flow, global route)
+     - tile 0
+     - tile +3.3 ps (sign-off)
+     - 0 (top global route)
+     - tile 0; top 1,772 router violations after six passes
+     - tile 6,806.8 um2 of cells
