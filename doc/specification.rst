@@ -292,6 +292,6 @@ coverage on both levels (``make coverage`` in ``make test``).
 
 Two open items could call for such a change. The fill port's enables into the fill beat clock gates (-110.6 ps at
 the slow corner at the sign-off of the top's third tree, ``runs/top_route_3.rst``) led to the fill stage (see
-Stores and fill), which changes only ``rtl/rtu_fill.sv`` and so leaves the tile as it is. The top has
-not been laid out from that commit yet. The tile's per-stage slack band (720.5 ps against 100 ps, from the operand
-delay stages) has not been changed.
+Stores and fill), which changes only ``rtl/rtu_fill.sv`` and so leaves the tile as it is. The top has not been
+routed with it yet (``runs/top_cts_4.rst`` takes it to the tree stage). The tile's per-stage slack band (714.4 ps
+against 100 ps in ``runs/signoff_full_1.rst``, from the operand delay stages) has not been changed.
