@@ -148,3 +148,11 @@ Runs
      - 0 (top global route)
      - tile 0; top 1,772 router violations after six passes
      - tile 6,806.8 um2 of cells
+   * - top_route_4
+     - global route (fill stage, split clock leaves, outer straps); detailed route started
+     - -186.4 ps (flow, AXI ready outputs); -54.4 ps otherwise
+     - 1,093 ps
+     - -42.6 ps (flow estimate, not repaired at the route)
+     - 0
+     - not routed
+     - 69,707 cells
