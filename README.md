@@ -22,7 +22,9 @@ against 100), clock-pin slew (289 ps at TT against 60), port skew on one registe
 (71 pins) and the IR drop (2.21% against 2%), with flat timing missing too (insertion 729.3 ps at the slow corner,
 skew 172.7 ps). The fill stage (an RTL change for the fill enables, with the bench, coverage and mutants passing unchanged) and a
 split of wide clock leaves, merged after that run (b78443e), remove the fill enable miss and every register clock
-pin over 50 ps at the tree stage (`runs/top_cts_4.rst`); the top has not been routed with them yet. `signoff/pending` lists every open item with its
+pin over 50 ps at the tree stage (`runs/top_cts_4.rst`). Rebuilt with them and with the extra SRAM straps on the
+outer sides only, the top reaches global route with no overflow and setup at -54.4 ps aside from the AXI ready
+outputs (`runs/top_route_4.rst`); it has not been routed in detail or signed off with them yet. `signoff/pending` lists every open item with its
 figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
