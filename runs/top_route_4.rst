@@ -59,5 +59,13 @@ figure there is the flow's estimate, which the route stage does not repair (``ro
 Detailed route
 --------------
 
-The detailed route was started at twelve threads from this global route; its outcome is not part of this record
-yet. Nothing of this run has been signed off.
+Twelve threads, 63.7 minutes, peak 30.1 GB; the route converged (the full run's stopped at 1,772 after six passes):
+
+.. code-block:: text
+
+   violations after each pass: 17843 2889 1892 110 41 11 2 2 0
+   Total wire length = 1657480 um.   [INFO ANT-0002] Found 0 net violations.
+   setup at slow: wns -166.7 ps (AXI ready outputs, both corners in one session); next 20.3 ps, req_data[422] to req_ready
+   hold: worst slack -78.9 ps (flow, both corners)
+
+No GDS was streamed and nothing of this run has been signed off; sign-off and flat timing are the next step.
