@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/flow/doilyn_rtu/1_synth.v"
-odb = "build/flow/doilyn_rtu/8_detail_route.odb"
+odb = "build/flow/doilyn_rtu/9_eco.odb"
 gds = "build/flow/doilyn_rtu/final.gds"
 
 # SCAN

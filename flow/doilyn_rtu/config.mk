@@ -25,12 +25,13 @@ BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
 MACRO_GDS = $(BUILD_DIR)/rtu_tile/final.gds
 GDS_ALLOW_EMPTY = fakeram.*
 # ECO
-# Hold misses on the extracted routed top get delay buffers, and the changed
-# nets are routed again (flow/lib/hold_eco.tcl, make eco). On the third tree
-# its detailed route stopped after two passes with DRT-1231, a pin without
-# an access point on a net it had not touched, so the top still ends at the
-# detailed route.
-FINAL_STAGE = 8_detail_route
+# Misses on the extracted routed top are repaired on the routed database:
+# slew, setup by threshold swaps and hold by delay buffers, and the changed
+# nets are routed again (flow/lib/hold_eco.tcl). On the third tree its
+# detailed route stopped after two passes with DRT-1231, a pin without an
+# access point on a net it had not touched; the stage now destroys that
+# net's wires and routes again.
+FINAL_STAGE = 9_eco
 ECO_SCRIPT = $(LIB)/hold_eco.tcl
 
 # TILE ABSTRACT

@@ -10,44 +10,8 @@ read_spef $out_dir/8_detail_route.spef
 # footprint and pins, so placement and wires stay as they are.
 utl::info FLW 40 [format "routed: setup %.1f ps at slow, hold %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
-# The resizer's own swap crashes here with SPEF loaded, so the cells on
-# each missing path are moved one flavour faster by hand, worst path first.
-proc faster_master {master} {
-  foreach {from to} {_L _SL _R _L} {
-    if {[regsub "${from}\$" $master $to faster] && [llength [get_lib_cells -quiet $faster]]} {
-      return $faster
-    }
-  }
-  return {}
-}
-for {set round 0} {$round < 8} {incr round} {
-  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $eco_setup_margin]
-  set swapped 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output"} {
-        continue
-      }
-      set inst [get_cells -of_objects $pin]
-      set master [get_property $inst ref_name]
-      if {[regexp {^(SDF|DFF|ICG)} $master]} {
-        continue
-      }
-      set faster [faster_master $master]
-      if {$faster ne {}} {
-        replace_cell $inst $faster
-        incr swapped
-      }
-    }
-  }
-  utl::info FLW 42 [format "round %d: %d cells swapped, setup %.1f ps at slow" $round $swapped \
-    [sta::worst_slack -corner slow -max]]
-  if {$swapped == 0} {
-    break
-  }
-}
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_setup $eco_setup_margin
 utl::info FLW 41 [format "after the swap: setup %.1f ps at slow, hold %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 
@@ -108,7 +72,7 @@ write_stage 9_eco
 write_def $out_dir/9_eco.def
 write_verilog $out_dir/9_eco.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/9_eco.spef
+source [file join [file dirname [info script]] extract.tcl]
+extract_routed $out_dir/9_eco.spef
+read_spef $out_dir/9_eco.spef
 report_stage 9_eco

@@ -1,16 +1,22 @@
-# HOLD ECO ON THE ROUTED DATABASE
+# ECO ON THE ROUTED DATABASE
 # The tree stage repairs hold on placement parasitics, and at the top the
 # routed clock then came 30 to 70 ps off that estimate at some registers and
-# tile pins. This stage reads the routed database with its extracted
-# parasitics and puts delay buffers ahead of each input that misses hold at
-# the fast corner, where its setup slack at the slow corner leaves room.
-# Only the new buffers move; the changed nets are routed again.
+# tile pins. This stage reads the routed database, extracts it with the
+# vias' resistance (extract.tcl), and repairs in turn: slew and capacitance
+# (the fourth tree's sign-off found 80 pins over 320 ps at SS on long
+# broadcast and lane nets), setup by threshold swaps (vt_swap.tcl), and hold,
+# by delay buffers ahead of each input that misses hold at the fast corner
+# where its setup slack at the slow corner leaves room. Only new and resized
+# cells move; the changed nets are routed again.
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] extract.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
 read_db $out_dir/8_detail_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $out_dir/8_detail_route.spef
+extract_routed $out_dir/9_eco_input.spef
+read_spef $out_dir/9_eco_input.spef
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -18,6 +24,8 @@ set eco_buffer BUFx2_ASAP7_75t_[vt_tag RVT]
 set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10}]
 set eco_setup_guard [expr {[info exists eco_setup_guard] ? $eco_setup_guard : 40}]
 set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 8}]
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 20}]
+set eco_repair_design [expr {[info exists eco_repair_design] ? $eco_repair_design : 1}]
 
 proc timing_line {label} {
   utl::info FLW 70 [format "%s: setup %.1f ps at slow, hold %.1f ps at fast" $label \
@@ -35,9 +43,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Each cell's master is kept, so that new and resized cells, whose nets
+# change, are found after the repairs.
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} size
+  return $size
+}
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
+
+# ELECTRICAL AND SETUP
+if {$eco_repair_design} {
+  repair_design -max_wire_length $max_wire_length
+  timing_line "after repair_design"
+}
+swap_setup $eco_setup_margin
+timing_line "after the threshold swaps"
+
+# HOLD
 set changed_nets {}
 set inserted 0
 set short_of_setup {}
@@ -76,6 +105,42 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 }
 utl::info FLW 72 [format "%d hold buffers in all; %d inputs left short of hold where setup had less than %d ps" \
   $inserted [dict size $short_of_setup] $eco_setup_guard]
+
+# The nets of every new cell and of every cell whose size changed; a swap
+# of flavour alone keeps the footprint and the wires. A resized cell is
+# unlocked, since it can overlap its neighbours.
+set new_cells 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters_before $name]} {
+    set before [dict get $masters_before $name]
+    dict unset masters_before $name
+    if {[footprint $before] eq [footprint $master]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+    incr resized
+  } else {
+    incr new_cells
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend changed_nets [$net getName]
+    }
+  }
+}
+# A cell that the repairs removed leaves its nets joined to others that
+# are already counted or unknown here, so none may go.
+if {[dict size $masters_before]} {
+  error "[dict size $masters_before] cells went in the repairs, first [lindex [dict keys $masters_before] 0]"
+}
+utl::info FLW 74 [format "%d new cells and %d resized; %d nets to route again" $new_cells $resized \
+  [llength [lsort -unique $changed_nets]]]
 
 detailed_placement
 foreach inst $locked {
@@ -141,8 +206,7 @@ check_placement
 write_stage 9_eco
 write_def $out_dir/9_eco.def
 write_verilog $out_dir/9_eco.v
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/9_eco.spef
+extract_routed $out_dir/9_eco.spef
+read_spef $out_dir/9_eco.spef
 timing_line "after the ECO, extracted"
 report_stage 9_eco
