@@ -68,4 +68,62 @@ Twelve threads, 63.7 minutes, peak 30.1 GB; the route converged (the full run's 
    setup at slow: wns -166.7 ps (AXI ready outputs, both corners in one session); next 20.3 ps, req_data[422] to req_ready
    hold: worst slack -78.9 ps (flow, both corners)
 
-No GDS was streamed and nothing of this run has been signed off; sign-off and flat timing are the next step.
+Sign-off of the detailed route
+------------------------------
+
+``make signoff`` (commit 863136f) ran on the build folder that held this run's stages and the tile of
+``runs/signoff_full_1.rst``, so it streamed the GDS (a minute) and ran the steps; it did not rebuild from an
+empty folder. ``signoff run signoff/doilyn_rtu.toml -j 12`` on 8_detail_route took 64 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL doilyn_rtu (not signed off): 25 passed; failed: ir; open: slack, clocks, electrical, record
+   fail setup/func/SS: -0.043502 ns, u_broadcast.bc_ray[77]$_DFF_P_/QN to u_tile_2_3/bc_ray[77]; 4 of 23210 endpoints miss
+   fail hold/func/FF: -0.061365 ns, u_collect.g_tag[12].g_place.place[11]$_DFF_P_/QN to u_collect.g_tag[13].g_place.place[11]$_DFF_P_/D; 272 of 23210 endpoints miss
+   fail removal/shift/FF: -0.011867 ns, axi_rst_n to u_axi_reset.meta$_DFF_PN1_/SETN; 2 of 4 endpoints miss
+   fail port_skew/func/FF/clk: 0.054005 ns (at most 0.04685), u_collect.first_q[68]$_DFF_P_/CLK at 0.3994, mean 0.3454
+   fail slew/func/SS: 80 pins over; worst place25080/A 0.4966 ns (at most 0.32)
+   drop/VDD 1.6421 % (at most 2); drop/VSS 1.9876 % (at most 2)     (the ir row in signoff/pending was stale: "remove the row")
+   clock slew 40.981 ps at TT (at most 60), 0 of 7795 pins over; latency 537.0 ps at SS
+   PASS drc, lvs, routing, macros, grid, power, exceptions, constrained, sdc
+
+Against the third tree's sign-off (``runs/top_route_3.rst``) the setup miss fell from -110.6 to -43.5 ps, the
+clock-pin slew from 289 to 41 ps, the drop from 2.21% to 1.99%, and hold from -73.2 to -61.4 ps; the port skew
+is on the same collect register. The record items fail because the recorded figures are still the first tree's.
+
+The same ``make signoff`` ran the top's own steps: the clone list passes, SLVT is 0.7% (359 of 49,740 standard
+cells), the floorplan check fails on its utilization alone (7.6% against 52%), and the tile's steps and the reset
+X-check pass. Flat timing (``scripts/flat_timing.sh``, both levels' sign-off netlists and parasitics):
+
+.. code-block:: text
+
+   FIGURE setup_wns_slow             -175.3 ps  >= 0.0    FAIL at u_tile_2_3/tlo_x_s7[23]$_DFF_P_/SI   (from scan_in[15])
+   FIGURE hold_wns_slow               -47.7 ps  >= 0.0    FAIL at u_broadcast.bc_ray[139]$_DFF_P_/D
+   FIGURE clock_insertion_slow        694.2 ps  <= 595.0  FAIL at u_tile_0_1/u_s25[5]$_DFF_P_/CLK
+   FIGURE clock_skew_slow             155.6 ps  <= 100.0  FAIL earliest at u_collect.res_data[14]$_DFF_P_/CLK
+   FIGURE setup_wns_fast               11.4 ps  >= 0.0    PASS
+   FIGURE hold_wns_fast               -61.4 ps  >= 0.0    FAIL at u_collect.g_tag[13].g_place.place[11]$_DFF_P_/D
+   FIGURE clock_insertion_fast        492.7 ps  <= 595.0  PASS
+   FIGURE clock_skew_fast             159.2 ps  <= 100.0  FAIL earliest at u_collect.g_id[18].id[11]$_DFF_P_/CLK
+
+   clock arrivals at slow, ps     earliest  latest
+   top (7,801 flops)                 538.7     672.5
+   tiles, twelve instances           629.7     694.2      (each tile within 52 ps; the rows now within 13 ps)
+
+The top's scan shift simulation (``scripts/scan_shift.sh`` on the routed netlist) passed: 16 chains of 6,180 to 6,185
+flops shifted 6,693 cycles. ``make signoff`` ended with ``signoff: failed or not run: signoff-top flat-timing
+floorplan-top stage-report-tile``; its other eleven steps passed, the tile's sign-off among them (SIGNOFF PASS, its
+recorded figures matched).
+
+The flat figures take the constraints' late derate (5%) on every arrival. The rows' feeds no longer differ (55 ps on
+the third tree). Two causes were read from the reports:
+
+- The trunk's stages of 100 to 123 um took 46 to 57 ps each at SS at sign-off (``clock_trunk`` 51.7, ``clock_row2_relay``
+  47.4, ``clock_row2_tiles23`` 57.4 ps), against 19 to 24 ps for its short ones: the routed trunk ran on M4 and M5 at
+  the minimum width (read from the routed DEF), not on the wide M6 and M7 of its rule. The tile pins came at
+  362 ps at SS, the tree stage's estimate to a picosecond.
+- The flow's own report after the route timed the routed top without wire parasitics: its session extracted the
+  SPEF but never read it back (``flow/lib/finish.tcl``), so the "+20.3 ps aside from the AXI ready outputs" of
+  the detailed route above is a figure without wires. Sign-off read -43.5 ps on the paths into the far tile.
+
+Both are taken up in the flow after this run (the stage reports read the SPEF back; the top's clock layers).

@@ -33,6 +33,7 @@ GDS_ALLOW_EMPTY = fakeram.*
 # net's wires and routes again.
 FINAL_STAGE = 9_eco
 ECO_SCRIPT = $(LIB)/hold_eco.tcl
+ECO_ROUTE_SCRIPT = $(LIB)/eco_route.tcl
 
 # TILE ABSTRACT
 # The global router takes half the tracks of the layer above any obstruction

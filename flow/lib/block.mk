@@ -79,17 +79,18 @@ $(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow
 $(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
 	$(OPENROAD) $(LIB)/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_global_route.log
 
-$(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/detail_route.tcl $(LIB)/finish.tcl $(LIB)/extract.tcl
+$(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/detail_route.tcl $(LIB)/finish.tcl
 	$(OPENROAD) $(LIB)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/8_detail_route.log
 
 # ECO
 # Misses on the extracted layout are repaired on the routed database: by
 # threshold swaps alone (eco.tcl), or by slew repair, swaps and hold buffers
-# with a new route of the changed nets (hold_eco.tcl), as the block's
-# ECO_SCRIPT says.
+# with a new route of the changed nets (hold_eco.tcl, then the session of
+# ECO_ROUTE_SCRIPT), as the block's ECO_SCRIPT says.
 ECO_SCRIPT ?= $(LIB)/eco.tcl
-$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(ECO_SCRIPT) $(LIB)/vt_swap.tcl $(LIB)/extract.tcl
+$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl
 	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
+	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco_route.log)
 
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.

@@ -72,7 +72,8 @@ write_stage 9_eco
 write_def $out_dir/9_eco.def
 write_verilog $out_dir/9_eco.v
 
-source [file join [file dirname [info script]] extract.tcl]
-extract_routed $out_dir/9_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_eco.spef
 read_spef $out_dir/9_eco.spef
 report_stage 9_eco

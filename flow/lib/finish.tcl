@@ -16,7 +16,8 @@ write_def $out_dir/8_detail_route.def
 write_verilog $out_dir/8_detail_route.v
 
 # PARASITICS
-source [file join [file dirname [info script]] extract.tcl]
-extract_routed $out_dir/8_detail_route.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_detail_route.spef
 read_spef $out_dir/8_detail_route.spef
 report_stage 8_detail_route

@@ -1,22 +1,24 @@
 # ECO ON THE ROUTED DATABASE
 # The tree stage repairs hold on placement parasitics, and at the top the
 # routed clock then came 30 to 70 ps off that estimate at some registers and
-# tile pins. This stage reads the routed database, extracts it with the
-# vias' resistance (extract.tcl), and repairs in turn: slew and capacitance
-# (the fourth tree's sign-off found 80 pins over 320 ps at SS on long
-# broadcast and lane nets), setup by threshold swaps (vt_swap.tcl), and hold,
-# by delay buffers ahead of each input that misses hold at the fast corner
-# where its setup slack at the slow corner leaves room. Only new and resized
-# cells move; the changed nets are routed again.
+# tile pins. This stage reads the routed database with its extracted
+# parasitics (finish.tcl) and repairs in turn: slew and
+# capacitance (the fourth tree's sign-off found 80 pins over 320 ps at SS on
+# long broadcast and lane nets), setup by threshold swaps (vt_swap.tcl), and
+# hold, by delay buffers ahead of each input that misses hold at the fast
+# corner where its setup slack at the slow corner leaves room. Only new and
+# resized cells move. The changed nets get new guides here, and
+# eco_route.tcl routes them in a session of its own, without the parasitics,
+# which with the router took the session to 32 GB. The database is not
+# extracted here: extraction drops the router's patches from the wires, and
+# the route then began with 580,047 violations.
 source [file join [file dirname [info script]] load.tcl]
-source [file join [file dirname [info script]] extract.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 read_db $out_dir/8_detail_route.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_routed $out_dir/9_eco_input.spef
-read_spef $out_dir/9_eco_input.spef
+read_spef $out_dir/8_detail_route.spef
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -158,55 +160,5 @@ foreach name [lsort -unique $changed_nets] {
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
-# On the top's third tree the route stopped after two passes with DRT-1231,
-# a pin without an access point on a net that the ECO had not touched. That
-# net's wires go too, and the route runs again, at most three times. This
-# retry has not yet run to its end on the top.
-# The router's message goes to the log, not into the Tcl error, so the
-# log is teed into a string.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations \
-      -verbose 1} message]
-  set routed_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $routed_log -> inst_name pin_name]} {
-    error $message
-  }
-  regsub -all {\\} $inst_name {} plain_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $plain_name]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $inst_name/$pin_name, which the database does not hold: $message"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  utl::warn FLW 73 "Route stopped at $inst_name/$pin_name; the wires of [$net getName] go, and the route runs again."
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
-
-check_antennas -report_file $out_dir/reports/antenna_eco.rpt
-
-# FILL AND OUTPUTS
-set fillers {}
-foreach vt $vt_flavours {
-  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-write_stage 9_eco
-write_def $out_dir/9_eco.def
-write_verilog $out_dir/9_eco.v
-extract_routed $out_dir/9_eco.spef
-read_spef $out_dir/9_eco.spef
-timing_line "after the ECO, extracted"
-report_stage 9_eco
+utl::info FLW 75 [format "%d hold buffers and %d cells in all; the changed nets have new guides" $inserted $new_cells]
+write_db $out_dir/9_eco_placed.odb

@@ -1,0 +1,66 @@
+# ECO ROUTE
+# Routes the nets that hold_eco.tcl changed (9_eco_placed.odb, with their new
+# guides), fills, and writes the final stage with its parasitics.
+source [file join [file dirname [info script]] load.tcl]
+read_db $out_dir/9_eco_placed.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+
+# On the top's third tree the route stopped after two passes with DRT-1231,
+# a pin without an access point on a net that the ECO had not touched. That
+# net's wires go too, and the route runs again, at most three times.
+# The router's message goes to the log, not into the Tcl error, so the
+# log is teed into a string.
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations \
+      -verbose 1} message]
+  set routed_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $routed_log -> inst_name pin_name]} {
+    error $message
+  }
+  regsub -all {\\} $inst_name {} plain_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $plain_name]
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $inst_name/$pin_name, which the database does not hold: $message"
+  }
+  set net [[$inst findITerm $pin_name] getNet]
+  utl::warn FLW 73 "Route stopped at $inst_name/$pin_name; the wires of [$net getName] go, and the route runs again."
+  global_route -start_incremental
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+}
+
+check_antennas -report_file $out_dir/reports/antenna_eco.rpt
+
+# FILL AND OUTPUTS
+set fillers {}
+foreach vt $vt_flavours {
+  lappend fillers FILLER_ASAP7_75t_[vt_tag $vt] FILLERxp5_ASAP7_75t_[vt_tag $vt]
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+write_stage 9_eco
+write_def $out_dir/9_eco.def
+write_verilog $out_dir/9_eco.v
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/9_eco.spef
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $out_dir/9_eco.spef
+utl::info FLW 70 [format "after the ECO, extracted: setup %.1f ps at slow, hold %.1f ps at fast" \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+report_stage 9_eco
