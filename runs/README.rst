@@ -149,10 +149,10 @@ Runs
      - tile 0; top 1,772 router violations after six passes
      - tile 6,806.8 um2 of cells
    * - top_route_4
-     - global route (fill stage, split clock leaves, outer straps); detailed route started
-     - -186.4 ps (flow, AXI ready outputs); -54.4 ps otherwise
-     - 1,093 ps
-     - -42.6 ps (flow estimate, not repaired at the route)
+     - detailed route and sign-off (fill stage, split clock leaves, outer straps): SIGNOFF FAIL
+     - -43.5 ps (sign-off, SS); flat -175.3 ps
+     - 83.6 ps over 4 endpoints (sign-off)
+     - -61.4 ps (sign-off, FF, 272 endpoints); removal -11.9 ps in shift
      - 0
-     - not routed
-     - 69,707 cells
+     - 0 router violations; DRC and LVS pass
+     - 7,292.5 um2 of top cells
