@@ -156,3 +156,19 @@ Runs
      - 0
      - 0 router violations; DRC and LVS pass
      - 7,292.5 um2 of top cells
+   * - top_route_4_eco
+     - ECO on the routed top (slew, swaps, 2,029 hold buffers) and sign-off: SIGNOFF FAIL, routing fails
+     - -96.5 ps (sign-off, SS)
+     - 455.7 ps over 13 endpoints (sign-off)
+     - -23.8 ps (sign-off, FF, 2 endpoints); -14.8 ps in shift
+     - n/a
+     - 25 spacing violations on M6 and M7 at sign-off; 1 router violation
+     - 7,505.1 um2 of top cells
+   * - top_cts_5
+     - global route (SLVT tile tree, M6/M7 clock layers, branch clk-latency)
+     - -184.5 ps (flow, AXI ready outputs); -137.7 ps otherwise
+     - 5,329 ps (flow)
+     - -32.6 ps (flow estimate)
+     - 0 after 30 extra iterations
+     - not routed
+     - 64,954 cells

@@ -127,3 +127,42 @@ the third tree). Two causes were read from the reports:
   the detailed route above is a figure without wires. Sign-off read -43.5 ps on the paths into the far tile.
 
 Both are taken up in the flow after this run (the stage reports read the SPEF back; the top's clock layers).
+
+ECO on the routed database
+--------------------------
+
+``make eco`` (flow of 6a232bd, six threads) ran ``flow/lib/hold_eco.tcl`` and then ``flow/lib/eco_route.tcl`` on
+8_detail_route. A first attempt extracted the database in the ECO session, which drops the router's patches, and
+its route began with 580,047 violations at 10% of the first pass; it was stopped. One before that was stopped by
+the machine's memory (32 GB in one session with a tile route beside it). The run that finished:
+
+.. code-block:: text
+
+   [INFO FLW-0070] routed: setup -180.9 ps at slow, hold -66.8 ps at fast          (AXI ready outputs in setup)
+   [INFO RSZ-0038] Inserted 785 buffers in 790 nets.                                (repair_design, 58 slew violations, 746 long wires)
+   [INFO FLW-0042] round 0: 51 cells swapped
+   [INFO FLW-0072] 2029 hold buffers in all; 1 inputs left short of hold where setup had less than 40 ps
+   [INFO FLW-0074] 2814 new cells and 9 resized; 7068 nets to route again
+   route: 12 passes, 1 h 44 min, peak 29.6 GB; 1 violation left (M2 spacing, VDD and clock_row2_tiles01_clk); 0 antenna
+   [INFO FLW-0070] after the ECO, extracted: setup -181.3 ps at slow, hold -25.6 ps at fast
+
+``signoff run signoff/doilyn_rtu.toml -j 12`` on 9_eco (72 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL doilyn_rtu (not signed off): 25 passed; failed: routing; open: slack, clocks, electrical, record
+   fail rules/Metal_Spacing/M6: 24, rules/Metal_Spacing/M7: 1 (trunk nets such as clock_row1_relay_clk beside new ECO nets)
+   fail setup/func/SS: -0.096477 ns, u_broadcast.bc_ray[208]$_DFF_P_/QN to u_tile_2_3/bc_ray[208]; 13 of 23210 endpoints miss
+   fail hold/func/FF: -0.023782 ns, u_broadcast.bc_ray[146]$_DFF_P_/QN to u_tile_1_0/bc_ray[146]; 2 of 23210 endpoints miss
+   fail hold/shift/TT: -0.01478 ns, s_axi_wdata[3] to u_axi.w_data[3]$_DFFE_PP_/D; 28 endpoints
+   fail removal/shift/FF: -0.010655 ns, axi_rst_n to u_axi_reset.meta$_DFF_PN1_/SETN
+   fail port_skew/func/FF/clk: 0.055151 ns (at most 0.04685), u_collect.first_q[68]$_DFF_P_/CLK
+   fail slew/func/SS: 60 pins over; worst place21585/A 0.6744 ns (at most 0.32)
+   PASS drc, lvs, ir, macros, grid, power, exceptions, constrained, sdc
+
+Against the route before the ECO: functional hold went from 272 endpoints and -61.4 ps to 2 endpoints and
+-23.8 ps, and the slew misses from 80 to 60 pins; setup into the far tile went from -43.5 ps on 4 endpoints to
+-96.5 ps on 13, hold under the shift constraints from the AXI write data appeared (-14.8 ps at TT), and the route
+broke spacing on M6 and M7 beside the trunk's nets, whose double spacing the ECO route did not keep to. The ECO
+repairs in a session with both corners loaded, where the AXI ready outputs read -181 ps of setup that sign-off does
+not see; its setup guard of 40 ps did not hold the far tile's paths. Flat timing was not run on the ECO's result.

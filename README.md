@@ -10,22 +10,20 @@ returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 
 The picture is the routed top of `runs/top_route_3.rst`: the SRAM columns and the top's logic in the west region,
 and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_2.rst`.
 
-**Status: the tile is signed off; the top is not.** The first `make signoff` from an empty build folder
-(`runs/signoff_full_1.rst`, flow of 76d555f, RTL of the freeze) rebuilt the tile, which ends its sign-off in
-SIGNOFF PASS with its new figures recorded (setup +29.8 ps, hold +3.3 ps), and ran the tile's own checks. The top's
-detailed route in that run converged far more slowly than on the third tree (1,910 violations after five passes,
-20 before); `runs/signoff_full_1.rst` gives where it ended. The last complete top sign-off is still that of the third
-tree (`runs/top_route_3.rst`, flow of 2374368 and 071da87): SIGNOFF FAIL with routing, DRC and LVS clean and a
-latency of 557.7 ps, missing setup (-110.6 ps at SS, the fill port's enables into the fill beat clock gates), hold
-(-73.2 ps at FF, between collect registers), removal at the AXI reset in shift mode (-9.1 ps), clock skew (164.3 ps
-against 100), clock-pin slew (289 ps at TT against 60), port skew on one register (56.9 ps against 46.85), data slew
-(71 pins) and the IR drop (2.21% against 2%), with flat timing missing too (insertion 729.3 ps at the slow corner,
-skew 172.7 ps). The fill stage (an RTL change for the fill enables, with the bench, coverage and mutants passing unchanged) and a
-split of wide clock leaves, merged after that run (b78443e), remove the fill enable miss and every register clock
-pin over 50 ps at the tree stage (`runs/top_cts_4.rst`). Rebuilt with them and with the extra SRAM straps on the
-outer sides only, the top reaches global route with no overflow and setup at -54.4 ps aside from the AXI ready
-outputs (`runs/top_route_4.rst`); it has not been routed in detail or signed off with them yet. `signoff/pending` lists every open item with its
-figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
+**Status: the tile is signed off; the top is not.** The tile of `runs/signoff_full_1.rst` (first `make signoff` from
+an empty build folder, flow of 76d555f) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +29.8 ps,
+hold +3.3 ps, latency 269.2 ps), and passed again in the incremental `make signoff` of `runs/top_route_4.rst`. The
+top's fourth tree (fill stage, split clock leaves, outer SRAM straps; `runs/top_route_4.rst`, flow of 3d9c41f) is
+routed with 0 router violations and signed off as routed: SIGNOFF FAIL with DRC, LVS, routing and the IR drop (1.99%)
+passing and clock slew (41 ps) and latency (537 ps) inside their limits, missing setup (-43.5 ps at SS, four paths
+into the far tile), hold (-61.4 ps at FF, 272 endpoints), removal at the AXI reset in shift mode (-11.9 ps), port skew
+on one collect register (54.0 ps against 46.85) and data slew (80 pins). Its flat timing misses insertion (694.2 ps
+at the slow corner against 595) and skew (155.6 ps against 100); its scan chains shift. The ECO on that routed
+database (slew repair, swaps, 2,029 hold buffers; same record) cut the hold misses to two endpoints (-23.8 ps) but
+lost setup (-96.5 ps) and broke spacing beside the trunk on M6 and M7, so that run fails routing too. A tile with a
+faster tree (ICGx4 gates, SLVT buffers: latency 219.0 ps at sign-off against 269.2) and a top with M6 and M7 as its
+clock layers were carried to global route only (`runs/top_cts_5.rst`, branch `clk-latency`). `signoff/pending` lists
+every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -42,20 +40,20 @@ figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | tile hold | met | +3.3 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 269.2 ps and 47.7 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.160% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 729.3 ps and 172.7 ps at the slow corner, 516.6 ps and 159.7 ps at the fast; top sign-off (tiles by their model): latency 557.7 ps, skew 164.3 ps | `runs/top_route_3.rst`, `make flat-timing`, 071da87 |
-| top setup at the slow corner | met | -110.6 ps (fill port into the fill beat gates, 125 endpoints); hold -73.2 ps at FF (collect registers) | `runs/top_route_3.rst`, sign-off of the third tree, 071da87 |
-| top detailed route | no violations | 0 after seven passes (third tree); 89 on the second | `runs/top_route_3.rst`, `runs/top_route_2.rst` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 694.2 ps and 155.6 ps at the slow corner, 492.7 ps and 159.2 ps at the fast (with the constraints' 5% late derate); top sign-off (tiles by their model): latency 537.0 ps | `runs/top_route_4.rst`, `scripts/flat_timing.sh`, 863136f |
+| top setup at the slow corner | met | -43.5 ps as routed (4 paths into the far tile), -96.5 ps after the ECO; hold -61.4 ps at FF as routed (272 endpoints), -23.8 ps after the ECO (2) | `runs/top_route_4.rst`, sign-off of 8_detail_route and of 9_eco, 863136f and 6a232bd |
+| top detailed route | no violations | 0 after nine passes (fourth tree); after the ECO 1 at the router and 25 spacing violations at sign-off | `runs/top_route_4.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
-| outline | 1.5 to 1 | 547.8 x 365.0 um | `runs/top_place_1.rst` |
-| SLVT share | at most 25% of cells | tile: 5.6% of the routed tile (2,594 of 46,008, `runs/signoff_full_1.rst`); top: 1.6% of the routed top's own cells (763 of 48,392) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/tile_route_2.rst`, `runs/top_route_3.rst` |
+| outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
+| SLVT share | at most 25% of cells | tile: 5.6% of the routed tile (2,594 of 46,008, `runs/signoff_full_1.rst`); top: 0.7% of the routed top's standard cells (359 of 49,740, fourth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_4.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile (`runs/signoff_full_1.rst`); top: 16 chains of 6,184 or 6,185 flops (490 or 491 top flops and three tile chains each) shift on the third tree's placed and routed netlists | `scripts/scan_shift.sh`, `runs/tile_route_2.rst`, `runs/top_cts_3.rst`, `runs/top_route_3.rst` |
-| top LVS and DRC | clean | both clean on the third tree (LVS clean and 169 DRC markers on the second) | `runs/top_route_3.rst` |
-| flat timing | met | setup -168.6 ps slow, hold -73.2 ps fast | `runs/top_route_3.rst`, `make flat-timing` |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers (`runs/signoff_full_1.rst`); top: 22 clones (broadcast kind and tile reset, 11 each) on the third tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists |
-| full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`) with its own checks; the top's detailed route did not converge (1,772 violations after six passes) and was stopped, so the top's steps did not run | `runs/signoff_full_1.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fourth tree's routed netlist | `scripts/scan_shift.sh`, `runs/top_route_4.rst` |
+| top LVS and DRC | clean | both pass on the fourth tree, before and after the ECO | `runs/top_route_4.rst` |
+| flat timing | met | setup -175.3 ps slow (scan_in[15] into tile 2_3), hold -61.4 ps fast | `runs/top_route_4.rst`, `make flat-timing` on the sign-off of 8_detail_route |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
+| full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
