@@ -56,6 +56,9 @@ set generated_clocks aclk
 # from axi_rst_n there (flow/lib/mode_hold.tcl). Their functional setup
 # budget is 750 ps of aclk's 1874, which leaves room for hold delay.
 set mode_hold_ports {axi_rst_n s_axi_*}
+# The fourth tree left +10.9 ps from them at the tree stage and read removal
+# -11.9 ps at FF from axi_rst_n in shift mode at sign-off.
+set mode_hold_margin 30
 
 # PLACEMENT
 set place_density 0.65

@@ -66,8 +66,11 @@ set before [sta::worst_slack -min]
 utl::info FLW 84 [format "hold from %d listed ports at fast under %s, before repair: %.1f ps" \
   [llength $ports] [file tail $::env(MODE_HOLD_SDC)] $before]
 report_checks -path_delay min -group_path_count 5 -format end
-if {$before < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin -skip_gate_cloning
+# A block can give these ports a margin of their own (mode_hold_margin), for
+# what routing takes from the estimate.
+set margin [expr {[info exists mode_hold_margin] ? $mode_hold_margin : $hold_margin}]
+if {$before < $margin} {
+  repair_timing -hold -hold_margin $margin -skip_gate_cloning
   detailed_placement
   check_placement -verbose
 }
