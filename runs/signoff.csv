@@ -37,15 +37,15 @@ rtu_tile,bench_spacing2_rate,1
 rtu_tile,bench_spacing5_rate,1
 rtu_tile,bench_triangle_latency,36
 rtu_tile,bench_triangle_rate,1
-rtu_tile,cell_area_um2,6806.83
+rtu_tile,cell_area_um2,6761.49
 rtu_tile,core_area_um2,10529.3
 rtu_tile,die_area_um2,10979.1
 rtu_tile,excepted_endpoints,0
 rtu_tile,exceptions,2
-rtu_tile,hold_slack_ns,0.003253
+rtu_tile,hold_slack_ns,0.004036
 rtu_tile,period_ns,0.937
-rtu_tile,power_mw,8.29094
-rtu_tile,setup_slack_ns,0.029791
+rtu_tile,power_mw,8.68282
+rtu_tile,setup_slack_ns,0.025372
 rtu_tile,synth_cells,40736
 rtu_tile,timed_endpoints,30608
-rtu_tile,wire_length_um,265019
+rtu_tile,wire_length_um,259721
