@@ -24,7 +24,15 @@ Tile
    ECO (threshold swaps): setup 20.4 ps, hold 6.0 ps (flow, extracted)
    slow view, clock tree path: 141.4 to 200.9 ps   (the signed-off tile's: 189.4 to 252.6 ps)
 
-The sign-off of this tile is recorded in ``runs/README.rst`` once it has run.
+``signoff run signoff/rtu_tile.toml -j 3`` on this tile: SIGNOFF FAIL on its record alone (power 8.68 mW, recorded
+8.29 mW), then with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   setup +25.4 ps, hold +4.0 ps, latency 219.0 ps, skew 50.9 ps, port skew 18.4 ps, clock slew 29.3 ps, drop 0.173%
+   cell area 6,761.5 um2, wire 259,720 um, power 8.68 mW (8.29 mW with the LVT tree)
+   SLVT 3,803 of 45,350 standard cells, 8.4% (scripts/slvt_share.tcl)
 
 Top, tree stage and global route
 --------------------------------

@@ -10,9 +10,10 @@ returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 
 The picture is the routed top of `runs/top_route_3.rst`: the SRAM columns and the top's logic in the west region,
 and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_2.rst`.
 
-**Status: the tile is signed off; the top is not.** The tile of `runs/signoff_full_1.rst` (first `make signoff` from
-an empty build folder, flow of 76d555f) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +29.8 ps,
-hold +3.3 ps, latency 269.2 ps), and passed again in the incremental `make signoff` of `runs/top_route_4.rst`. The
+**Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
+`runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
+latency 219.0 ps). The tile before it (`runs/signoff_full_1.rst`, first `make signoff` from an empty build folder,
+flow of 76d555f; latency 269.2 ps) passed too, and is the one inside the top's fourth tree. The
 top's fourth tree (fill stage, split clock leaves, outer SRAM straps; `runs/top_route_4.rst`, flow of 3d9c41f) is
 routed with 0 router violations and signed off as routed: SIGNOFF FAIL with DRC, LVS, routing and the IR drop (1.99%)
 passing and clock slew (41 ps) and latency (537 ps) inside their limits, missing setup (-43.5 ps at SS, four paths
@@ -20,9 +21,9 @@ into the far tile), hold (-61.4 ps at FF, 272 endpoints), removal at the AXI res
 on one collect register (54.0 ps against 46.85) and data slew (80 pins). Its flat timing misses insertion (694.2 ps
 at the slow corner against 595) and skew (155.6 ps against 100); its scan chains shift. The ECO on that routed
 database (slew repair, swaps, 2,029 hold buffers; same record) cut the hold misses to two endpoints (-23.8 ps) but
-lost setup (-96.5 ps) and broke spacing beside the trunk on M6 and M7, so that run fails routing too. A tile with a
-faster tree (ICGx4 gates, SLVT buffers: latency 219.0 ps at sign-off against 269.2) and a top with M6 and M7 as its
-clock layers were carried to global route only (`runs/top_cts_5.rst`, branch `clk-latency`). `signoff/pending` lists
+lost setup (-96.5 ps) and broke spacing beside the trunk on M6 and M7, so that run fails routing too. A top with the faster
+tile and with M6 and M7 as its clock layers was carried to global route only (`runs/top_cts_5.rst`; the clock
+layers are on the branch `clk-latency`, not on main). `signoff/pending` lists
 every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
@@ -36,10 +37,10 @@ every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specificati
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | `make coverage` (`signoff run --only coverage`), a72533a |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, 32e5211; the five survivors are explained in `tb/README.rst` |
-| tile setup at the slow corner | met | +29.8 ps (SIGNOFF PASS, figures recorded) | `runs/signoff_full_1.rst`, `make signoff` from an empty build folder, flow of 76d555f |
-| tile hold | met | +3.3 ps at the fast corner | same run |
-| tile clock latency and skew | at most 595 ps and 100 ps | 269.2 ps and 47.7 ps (tile alone) | same run |
-| tile DRC, routing, IR drop | clean, 1% drop | 0 DRC and router violations, 0.160% drop | same run |
+| tile setup at the slow corner | met | +25.4 ps (SIGNOFF PASS, figures recorded) | `runs/top_cts_5.rst`, tile of 9293781 (ICGx4 gates, SLVT clock buffers), eight threads; before it +29.8 ps (`runs/signoff_full_1.rst`, 76d555f) |
+| tile hold | met | +4.0 ps at the fast corner | same run |
+| tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
+| tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 694.2 ps and 155.6 ps at the slow corner, 492.7 ps and 159.2 ps at the fast (with the constraints' 5% late derate); top sign-off (tiles by their model): latency 537.0 ps | `runs/top_route_4.rst`, `scripts/flat_timing.sh`, 863136f |
 | top setup at the slow corner | met | -43.5 ps as routed (4 paths into the far tile), -96.5 ps after the ECO; hold -61.4 ps at FF as routed (272 endpoints), -23.8 ps after the ECO (2) | `runs/top_route_4.rst`, sign-off of 8_detail_route and of 9_eco, 863136f and 6a232bd |
 | top detailed route | no violations | 0 after nine passes (fourth tree); after the ECO 1 at the router and 25 spacing violations at sign-off | `runs/top_route_4.rst` |
@@ -47,7 +48,7 @@ every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specificati
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 5.6% of the routed tile (2,594 of 46,008, `runs/signoff_full_1.rst`); top: 0.7% of the routed top's standard cells (359 of 49,740, fourth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_4.rst` |
+| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 0.7% of the routed top's standard cells (359 of 49,740, fourth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_4.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fourth tree's routed netlist | `scripts/scan_shift.sh`, `runs/top_route_4.rst` |
 | top LVS and DRC | clean | both pass on the fourth tree, before and after the ECO | `runs/top_route_4.rst` |
