@@ -59,5 +59,5 @@ two trunks apart. Which of the changes, if any, caused the extra wire and the se
 session; the top was not routed in detail, and its clock figures are estimates only.
 
 A detailed route of this run was started at the end of the session (twelve threads) for its routed clock figures.
-Its first pass took 35 minutes and left 15,708 violations (the fourth tree's: 17,843), and it was stopped there,
+Its first pass took 26 minutes and left 15,708 violations (the fourth tree's: 17,843), and it was stopped there,
 since the remaining passes could not end within the session; nothing of it is kept.
