@@ -58,6 +58,13 @@ set_input_delay {*}$outside -max 360 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_output_delay {*}$outside -max 420 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+# In functional operation scan_en is held at 0 (MODE above), so every scan
+# flop takes D, and scan_in, which reaches only the scan inputs (SI) of the
+# chains' first flops, in the top or in a tile, changes no register. Its
+# setup paths are false in this mode; scripts/flat_timing.tcl fails if
+# scan_in reaches any other endpoint or a flop whose SE is not held at 0.
+# Shift mode times them at its own period, and hold stays timed here.
+set_false_path -setup -from [get_ports scan_in[*]]
 
 # AXI4-LITE
 set axi_outside [at_mean_arrival aclk]

@@ -185,6 +185,41 @@ if {[llength [get_clocks -quiet clk]] == 0} {
   fail "the SDC declares no clock clk"
 }
 
+# SCAN INPUTS
+# The functional constraints make the setup paths from scan_in false: there
+# scan_en is held at 0, every scan flop takes D, and scan_in reaches only
+# scan inputs. That is checked here on the flat netlist, both levels: every
+# endpoint that a (still timed) hold path from scan_in reaches must be the
+# SI pin of a flop whose SE pin the case analysis holds at 0. SCAN_PORTS
+# names other ports for a test of this check.
+set scan_ports [get_ports -quiet [setting SCAN_PORTS {scan_in[*]}]]
+if {![llength $scan_ports]} {
+  fail "no scan input ports"
+}
+set scan_endpoints {}
+foreach path [find_timing_paths -from $scan_ports -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  lappend scan_endpoints [get_property $path endpoint]
+}
+if {![llength $scan_endpoints]} {
+  fail "no timed path from the scan inputs"
+}
+set wrong {}
+foreach pin $scan_endpoints {
+  set name [get_full_name $pin]
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    lappend wrong "$name is no scan input"
+    continue
+  }
+  set enable [get_pins -quiet [file dirname $name]/SE]
+  if {![llength $enable] || [sta::pin_sim_logic_value $enable] ne "0"} {
+    lappend wrong "$name: its SE is not held at 0"
+  }
+}
+if {[llength $wrong]} {
+  fail "the scan inputs' false setup paths are true: [join [lrange $wrong 0 4] {; }]"
+}
+puts "flat_timing $corner: [llength $scan_endpoints] endpoints of [llength $scan_ports] scan inputs, each an SI pin with SE held at 0"
+
 # FIGURES
 set verdicts {}
 proc figure {name value limit sense {where ""}} {
