@@ -2,9 +2,14 @@ include = "signoff/doilyn_rtu.limits.toml"
 design = "designs/doilyn_rtu.json"
 patience = 4
 
+# The stage signed off: the ECO's database, or with -D stage=8_detail_route
+# the routed database before it (its GDS from make FINAL_STAGE=8_detail_route gds).
+[vars]
+stage = "9_eco"
+
 [files]
 synth = "build/flow/doilyn_rtu/1_synth.v"
-odb = "build/flow/doilyn_rtu/9_eco.odb"
+odb = "build/flow/doilyn_rtu/$stage.odb"
 gds = "build/flow/doilyn_rtu/final.gds"
 
 # SCAN
