@@ -168,14 +168,15 @@ dict for {row columns} $tiles {
 }
 global_connect
 
-# The trunk's nets take twice the spacing, and three times the width on M6
-# and M7, which cuts their resistance there to a third. At twice the width
-# on every layer, the router left 89 violations at pins and vias on M2, M4
-# and M5 (wide wires there must be rectangles), and sign-off found 56 wire
-# ends on M4 to M7 whose width was an even multiple of the minimum, which
-# the rules forbid (M4.W.3 to M7.W.3), and 24 bends of wide M5. Three times
-# the minimum width is an odd multiple.
-create_ndr -name clock_trunk -spacing *2 -width {M6 0.096 M7 0.096}
+# The trunk's nets take twice the spacing. They run on M6 and M7, the clock
+# layers (setup.tcl), at the minimum width: the tree stage estimates every
+# clock wire at the RC of M7's minimum width, and the balancing below trusts
+# that estimate, so a wider trunk would come earlier at the tiles than the
+# top's registers balanced to it. Wider trunks had other costs too: at
+# twice the width on every layer, the router left 89 violations at pins and
+# vias on M2, M4 and M5, and sign-off found wire ends whose width was an even
+# multiple of the minimum (M4.W.3 to M7.W.3) and bends of wide M5.
+create_ndr -name clock_trunk -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -775,6 +776,24 @@ foreach {iterm chosen best distance} $sram_buffers {
   utl::info FLW 31 [format "[[$iterm getInst] getName] clocked at %.1f ps from [$chosen getName], the leaf of a register %.1f um away at %.1f ps." \
     [get_property $pin arrival_max_rise] [micron $distance] [net_arrival $best]]
 }
+
+# CLOCK LAYERS
+# The global router puts a clock net that drives no register on the clock
+# layers (M6 and M7, setup.tcl) and a leaf on the signal layers. Only the
+# trunk is to run on M6 and M7: the register tree's upper levels, the taps'
+# subtrees and the delay chains, on them too, lie over the top region where
+# the broadcast and the SRAM buses run on M6 and M7. Every clock net
+# outside the trunk is therefore routed as a signal net. Timing follows the
+# clock network that the constraints define, not this type.
+set trunk_names [lmap net $trunk_nets {$net getName}]
+set retyped 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [lsearch -exact $trunk_names [$net getName]] < 0} {
+    $net setSigType SIGNAL
+    incr retyped
+  }
+}
+utl::info FLW 43 "[llength $trunk_names] trunk nets keep the clock type, $retyped other clock nets take the signal type."
 
 # ELECTRICAL REPAIR
 # The first routed top kept slews of up to 1 ns, on the scan enable of the

@@ -17,7 +17,14 @@ set node_box_pattern {u_node_store*}
 
 # ROUTING
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+# The global router routes a clock net that drives registers (a leaf) on the
+# signal layers, as the fourth tree's routed leaves show (M1 to M3), and
+# every other clock net, the trunk among them, on these. With M4 to M7, that
+# tree's trunk ran on M4 and M5, and its stages of 100 to 123 um took 46 to
+# 57 ps each at the slow corner at sign-off, against 19 to 24 ps for its
+# short ones. M6 and M7 have 60% of their resistance per um (setRC.tcl), and
+# the tree stage estimates clock wires at M7's.
+set clock_layers {M6 M7}
 set supply_layer M9
 
 # PINS
