@@ -21,6 +21,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
 
+# SCAN INPUTS IN FUNCTIONAL MODE
+# The functional SDC makes setup from scan_in false, which makes scan_in an
+# asynchronous input there. With scan_en held at 0, scan_in reaches only the
+# SI pins of the chains' first flops, whose muxes select D, so no register
+# takes it; scripts/flat_timing.tcl fails if it reaches anything else.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*_*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so the chains' first flops take D and never scan_in (checked on the flat netlist by scripts/flat_timing.tcl)"
+
 # UNUSED PORT BITS
 # The interface fixes these bits: result bits above the children or the
 # triangle fields read 0, and every AXI response is OKAY.
