@@ -172,3 +172,11 @@ Runs
      - 0 after 30 extra iterations
      - not routed
      - 64,954 cells
+   * - top_route_5
+     - detailed route and sign-off (SLVT-tree tile, trunk alone on M6 and M7): SIGNOFF FAIL
+     - -74.5 ps (sign-off, SS); flat -74.5 ps
+     - 695.8 ps over 28 endpoints (sign-off)
+     - -37.4 ps (sign-off, FF, 96 endpoints); flat -45.9 ps fast
+     - 0 after 17 extra iterations
+     - 0 router violations; DRC, LVS and routing pass
+     - 7,371.5 um2 of top cells

@@ -121,7 +121,9 @@ the third tree). Two causes were read from the reports:
 - The trunk's stages of 100 to 123 um took 46 to 57 ps each at SS at sign-off (``clock_trunk`` 51.7, ``clock_row2_relay``
   47.4, ``clock_row2_tiles23`` 57.4 ps), against 19 to 24 ps for its short ones: the routed trunk ran on M4 and M5 at
   the minimum width (read from the routed DEF), not on the wide M6 and M7 of its rule. The tile pins came at
-  362 ps at SS, the tree stage's estimate to a picosecond.
+  362 ps at SS, the tree stage's estimate to a picosecond. (Correction, ``runs/top_route_5.rst``: a comparison with
+  the same sign-off parasitics read the tile pins at 416 to 428 ps, 60 to 70 ps after the estimate; the 362 ps
+  figure does not hold.)
 - The flow's own report after the route timed the routed top without wire parasitics: its session extracted the
   SPEF but never read it back (``flow/lib/finish.tcl``), so the "+20.3 ps aside from the AXI ready outputs" of
   the detailed route above is a figure without wires. Sign-off read -43.5 ps on the paths into the far tile.

@@ -5,26 +5,27 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_3.png)
+![routed top](runs/top_route_5.png)
 
-The picture is the routed top of `runs/top_route_3.rst`: the SRAM columns and the top's logic in the west region,
-and the 4 x 3 tile array at the east with its 8 um channels. The routed tile is pictured in `runs/tile_route_2.rst`.
+The picture is the routed top of `runs/top_route_5.rst`: the SRAM columns and the top's logic in the west region,
+and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the broadcast. The routed
+tile is pictured in `runs/tile_route_2.rst`.
 
 **Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
 `runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
-latency 219.0 ps). The tile before it (`runs/signoff_full_1.rst`, first `make signoff` from an empty build folder,
-flow of 76d555f; latency 269.2 ps) passed too, and is the one inside the top's fourth tree. The
-top's fourth tree (fill stage, split clock leaves, outer SRAM straps; `runs/top_route_4.rst`, flow of 3d9c41f) is
-routed with 0 router violations and signed off as routed: SIGNOFF FAIL with DRC, LVS, routing and the IR drop (1.99%)
-passing and clock slew (41 ps) and latency (537 ps) inside their limits, missing setup (-43.5 ps at SS, four paths
-into the far tile), hold (-61.4 ps at FF, 272 endpoints), removal at the AXI reset in shift mode (-11.9 ps), port skew
-on one collect register (54.0 ps against 46.85) and data slew (80 pins). Its flat timing misses insertion (694.2 ps
-at the slow corner against 595) and skew (155.6 ps against 100); its scan chains shift. The ECO on that routed
-database (slew repair, swaps, 2,029 hold buffers; same record) cut the hold misses to two endpoints (-23.8 ps) but
-lost setup (-96.5 ps) and broke spacing beside the trunk on M6 and M7, so that run fails routing too. A top with the faster
-tile and with M6 and M7 as its clock layers was carried to global route only (`runs/top_cts_5.rst`; the clock
-layers are on the branch `clk-latency`, not on main). `signoff/pending` lists
-every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
+latency 219.0 ps). The top's fifth tree (`runs/top_route_5.rst`) is built on that tile with the trunk alone on M6
+and M7 (flow of d26c1b7; its tree and global route ran before bd37058's SDC change, its detailed route after). It
+is routed with 0 router violations and signed off as routed (`signoff run ... -D stage=8_detail_route`): SIGNOFF
+FAIL, with DRC, LVS, routing and the clocks check passing (latency 480.5 ps, skew 92.7 ps, port skew 41.4 ps against
+46.85, clock slew 53.2 ps), and missing setup (-74.5 ps at SS, 28 endpoints in the collect unit), hold (-37.4 ps at
+FF, 96 endpoints), the AXI ready outputs' setup (-18.9 ps), the VSS drop (2.08% against 2%) and data slew (62 pins,
+worst on the core reset's net); the crossings item that the run also failed (scan_in, made asynchronous by the new
+false path) passes with the configuration of 817b241 (`--only crossings` on the same database). Flat timing: insertion 640.6 ps at
+the slow corner against 595 and skew 155.2 ps against 100; the tiles of rows 0 and 1 end at 588.3 ps, and row 2's
+trunk, which leaves its channel, puts that row 52 ps later (694.2 ps and 155.6 ps on the fourth tree,
+`runs/top_route_4.rst`). The ECO stage has not run on the fifth tree; on the fourth it cut hold misses to two
+endpoints but lost setup and broke spacing beside the trunk. `signoff/pending` lists every open item with its
+figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -41,18 +42,18 @@ every open item with its figure. The RTL was frozen at 1c87d24 (`doc/specificati
 | tile hold | met | +4.0 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 694.2 ps and 155.6 ps at the slow corner, 492.7 ps and 159.2 ps at the fast (with the constraints' 5% late derate); top sign-off (tiles by their model): latency 537.0 ps | `runs/top_route_4.rst`, `scripts/flat_timing.sh`, 863136f |
-| top setup at the slow corner | met | -43.5 ps as routed (4 paths into the far tile), -96.5 ps after the ECO; hold -61.4 ps at FF as routed (272 endpoints), -23.8 ps after the ECO (2) | `runs/top_route_4.rst`, sign-off of 8_detail_route and of 9_eco, 863136f and 6a232bd |
-| top detailed route | no violations | 0 after nine passes (fourth tree); after the ECO 1 at the router and 25 spacing violations at sign-off | `runs/top_route_4.rst` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | 640.6 ps and 155.2 ps at the slow corner, 465.4 ps and 171.4 ps at the fast (with the constraints' 5% late derate); rows 0 and 1 of tiles end at 588.3 ps; top sign-off (tiles by their model): latency 480.5 ps, skew 92.7 ps | `runs/top_route_5.rst`, `scripts/flat_timing.sh` of bd37058 |
+| top setup at the slow corner | met | -74.5 ps as routed (28 endpoints in the collect unit); hold -37.4 ps at FF (96 endpoints); fourth tree: -43.5 ps and -61.4 ps as routed, -96.5 ps and -23.8 ps after its ECO | `runs/top_route_5.rst` (sign-off of 8_detail_route, configuration of d02100f), `runs/top_route_4.rst` |
+| top detailed route | no violations | 0 after eight passes, routing check passes (fifth tree); fourth tree after its ECO: 1 at the router and 25 spacing violations at sign-off | `runs/top_route_5.rst`, `runs/top_route_4.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 0.7% of the routed top's standard cells (359 of 49,740, fourth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_4.rst` |
+| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 1.8% of the routed top's standard cells (903 of 48,979, fifth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_5.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fourth tree's routed netlist | `scripts/scan_shift.sh`, `runs/top_route_4.rst` |
-| top LVS and DRC | clean | both pass on the fourth tree, before and after the ECO | `runs/top_route_4.rst` |
-| flat timing | met | setup -175.3 ps slow (scan_in[15] into tile 2_3), hold -61.4 ps fast | `runs/top_route_4.rst`, `make flat-timing` on the sign-off of 8_detail_route |
+| top LVS and DRC | clean | both pass on the fifth tree as routed, and on the fourth before and after its ECO | `runs/top_route_5.rst`, `runs/top_route_4.rst` |
+| flat timing | met | setup -74.5 ps slow (collect), hold -45.9 ps fast (into tile 2_0); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_5.rst`, `scripts/flat_timing.sh` on the sign-off of 8_detail_route |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
 | full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
