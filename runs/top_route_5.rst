@@ -92,8 +92,11 @@ takes about twice its row-0 twin (``clock_row2_feed`` to ``clock_row2_relay`` 42
 spine 31.9 against 21.0; spine to the pair buffers 32.8 against 18.6): the routed DEF shows those nets leaving the
 row's channel (y 250) for M6 tracks 16 to 28 um south of it, over the tiles of row 1, and coming back up on M7. Row
 1's nets leave their channel by about 18 um too, at no measurable cost, and row 0's run along the die's south edge.
-The channels' M6 tracks next to a tile's south edge are halved by the global router above the abstract's M5 pin
-strip (``TILE_PIN_STRIP``), which is a likely cause; it was not confirmed here.
+The cause is open. The channels are not markedly fuller in row 2: M6 wire between x = 250 and 460 um within
+each channel's 8 um band of the routed DEF (scratch count) is 13,433 um on 1,286 nets in row 2's channel,
+12,281 um on 1,094 nets in row 1's and 12,048 um on 433 nets along row 0, against some 26,000 um of tracks. The
+trunk's double spacing needs three free tracks over each 100 um run, which the many short M6 pieces at the tiles'
+south-edge pins may break; that was not tested.
 
 Sign-off of the detailed route
 ------------------------------
