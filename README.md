@@ -86,4 +86,5 @@ Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP
 | `make coverage` | the bench's line and branch coverage on both levels (in CI since the RTL freeze) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check); outside CI |
 
-CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0) in 40 minutes on this machine at commit ea7df75, coverage and mutants included.
+CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0)
+in 33 minutes on this machine at commit cee9dc7, coverage and mutants included (40 minutes at ea7df75 before).
