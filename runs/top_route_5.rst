@@ -167,6 +167,13 @@ and the check above proves it on this netlist. With the pins' arrivals from the 
 of rows 0 and 1 come 140 to 195 ps after their pins at slow, derate included, inside the model's window of 141.4 to
 200.9 ps.
 
+Scan shift
+----------
+
+``scripts/scan_shift.sh doilyn_rtu 8_detail_route`` on this run's routed netlist (after the tile's, on its routed
+netlist): ``16 chains hold all 98895 scan flops``, ``PASS: 16 chains shifted 6693 cycles``, ``scan_shift: PASS``.
+The SLVT share of the routed top is 1.8% (``scripts/slvt_share.tcl``: SLVT 903 of 48979 standard cells).
+
 What follows
 ------------
 

@@ -51,7 +51,7 @@ figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
 | SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 1.8% of the routed top's standard cells (903 of 48,979, fifth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_5.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fourth tree's routed netlist | `scripts/scan_shift.sh`, `runs/top_route_4.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fifth tree's routed netlist (and on the fourth's) | `scripts/scan_shift.sh`, `runs/top_route_5.rst`, `runs/top_route_4.rst` |
 | top LVS and DRC | clean | both pass on the fifth tree as routed, and on the fourth before and after its ECO | `runs/top_route_5.rst`, `runs/top_route_4.rst` |
 | flat timing | met | setup -74.5 ps slow (collect), hold -45.9 ps fast (into tile 2_0); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_5.rst`, `scripts/flat_timing.sh` on the sign-off of 8_detail_route |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
