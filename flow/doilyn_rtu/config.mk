@@ -32,6 +32,9 @@ GDS_ALLOW_EMPTY = fakeram.*
 # access point on a net it had not touched; the stage now destroys that
 # net's wires and routes again.
 FINAL_STAGE = 9_eco
+# The trunk's nets that the global router took out of their channels get
+# new guides along them and a new route (flow/doilyn_rtu/trunk_guides.tcl).
+GUIDE_SCRIPT = flow/doilyn_rtu/trunk_guides.tcl
 ECO_SCRIPT = $(LIB)/hold_eco.tcl
 ECO_ROUTE_SCRIPT = $(LIB)/eco_route.tcl
 

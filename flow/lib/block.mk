@@ -76,11 +76,26 @@ $(OUT_DIR)/6_cts.odb: $(OUT_DIR)/5_detail_place.odb $(SETUP) $(LIB)/cts.tcl flow
 	CORNERS=fast $(OPENROAD) $(LIB)/generated_hold.tcl 2>&1 | tee $(LOG_DIR)/6_cts_generated_hold.log
 	$(if $(MODE_HOLD_SDC),CORNERS=fast MODE_HOLD_SDC=$(MODE_HOLD_SDC) $(OPENROAD) $(LIB)/mode_hold.tcl 2>&1 | tee $(LOG_DIR)/6_cts_mode_hold.log)
 
-$(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl
+$(OUT_DIR)/7_global_route.odb: $(OUT_DIR)/6_cts.odb $(SETUP) $(LIB)/global_route.tcl $(GUIDE_SCRIPT)
 	$(OPENROAD) $(LIB)/global_route.tcl 2>&1 | tee $(LOG_DIR)/7_global_route.log
 
 $(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/detail_route.tcl $(LIB)/finish.tcl
 	$(OPENROAD) $(LIB)/detail_route.tcl 2>&1 | tee $(LOG_DIR)/8_detail_route.log
+
+# TRUNK ROUTE
+# A block with a GUIDE_SCRIPT gives the clock nets that strayed from where
+# it wants them new guides and a new route on the routed database
+# (flow/lib/trunk_route.tcl), and its ECO starts from that stage. The
+# global route stage applies the same guides ahead of the first route.
+ifdef GUIDE_SCRIPT
+export GUIDE_SCRIPT
+ECO_SOURCE := 8_trunk
+$(OUT_DIR)/8_trunk.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(LIB)/trunk_route.tcl $(GUIDE_SCRIPT)
+	$(OPENROAD) $(LIB)/trunk_route.tcl 2>&1 | tee $(LOG_DIR)/8_trunk.log
+else
+ECO_SOURCE := 8_detail_route
+endif
+export ECO_SOURCE
 
 # ECO
 # Misses on the extracted layout are repaired on the routed database: by
@@ -88,7 +103,7 @@ $(OUT_DIR)/8_detail_route.odb: $(OUT_DIR)/7_global_route.odb $(SETUP) $(LIB)/det
 # with a new route of the changed nets (hold_eco.tcl, then the session of
 # ECO_ROUTE_SCRIPT), as the block's ECO_SCRIPT says.
 ECO_SCRIPT ?= $(LIB)/eco.tcl
-$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/8_detail_route.odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl
+$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl
 	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
 	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco_route.log)
 

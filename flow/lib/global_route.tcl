@@ -55,4 +55,10 @@ check_antennas -report_file $out_dir/reports/global_route_antennas.rpt
 
 estimate_parasitics -global_routing
 report_stage 7_global_route
+# A block's GUIDE_SCRIPT gives the clock nets that strayed new guides
+# (flow/lib/trunk_route.tcl), which the detailed router keeps to.
+if {[info exists ::env(GUIDE_SCRIPT)]} {
+  source $::env(GUIDE_SCRIPT)
+  channel_guides
+}
 write_stage 7_global_route

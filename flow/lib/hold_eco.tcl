@@ -14,11 +14,12 @@
 # the route then began with 580,047 violations.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
-read_db $out_dir/8_detail_route.odb
+set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_detail_route"}]
+read_db $out_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $out_dir/8_detail_route.spef
+read_spef $out_dir/$source_stage.spef
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -27,6 +28,7 @@ set eco_hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 10
 set eco_setup_guard [expr {[info exists eco_setup_guard] ? $eco_setup_guard : 40}]
 set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 8}]
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 20}]
+set eco_size_passes [expr {[info exists eco_size_passes] ? $eco_size_passes : 100}]
 set eco_repair_design [expr {[info exists eco_repair_design] ? $eco_repair_design : 1}]
 
 proc timing_line {label} {
@@ -65,10 +67,35 @@ if {$eco_repair_design} {
   repair_design -max_wire_length $max_wire_length
   timing_line "after repair_design"
 }
-swap_setup $eco_setup_margin
+swap_setup $eco_setup_margin skipped_path
 timing_line "after the threshold swaps"
+# Where the swaps leave a path short, its drivers are upsized: on the
+# fifth tree, BUFx3 and BUFx5 cells of the placer's repeater chains drove
+# 34 to 39 fF of routed wire into the collect unit's first_q registers at
+# 117 to 142 ps a stage. The resizer's own upsizing keeps a move only where
+# it helps; outside an incremental route it crashed (in the router's
+# callback on swapMaster). Doubling the drive of every cell on each short
+# path, tried first, took the worst slack from -74.5 to -158 ps, since the
+# larger inputs loaded the nets before them.
+if {$eco_size_passes > 0} {
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -max_passes $eco_size_passes \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+    -skip_last_gasp
+  timing_line "after upsizing"
+}
 
 # HOLD
+# A buffer goes ahead of an input only where its setup slack at the slow
+# corner leaves room. The slack is read at that corner alone: the pin's
+# own slack is the worst over both corners, where the AXI registers read
+# the mixed latency of the generated clock aclk.
+proc setup_slack_slow {pin} {
+  set path [find_timing_paths -path_delay max -corner slow -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {$path eq {}} {
+    return 1e9
+  }
+  return [get_property [lindex $path 0] slack]
+}
 set changed_nets {}
 set inserted 0
 set short_of_setup {}
@@ -85,7 +112,7 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   set added 0
   foreach name $pins {
     set pin [get_pins $name]
-    if {[get_property $pin slack_max] < $eco_setup_guard} {
+    if {[setup_slack_slow $pin] < $eco_setup_guard} {
       dict set short_of_setup $name 1
       continue
     }
