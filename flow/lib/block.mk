@@ -101,11 +101,14 @@ export ECO_SOURCE
 # Misses on the extracted layout are repaired on the routed database: by
 # threshold swaps alone (eco.tcl), or by slew repair, swaps and hold buffers
 # with a new route of the changed nets (hold_eco.tcl, then the session of
-# ECO_ROUTE_SCRIPT), as the block's ECO_SCRIPT says.
+# ECO_ROUTE_SCRIPT, and eco_reroute.tcl where that route left violations),
+# as the block's ECO_SCRIPT says.
 ECO_SCRIPT ?= $(LIB)/eco.tcl
-$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl
+$(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl \
+  $(if $(ECO_ROUTE_SCRIPT),$(LIB)/eco_reroute.tcl)
 	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
 	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco_route.log)
+	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/9_eco_reroute.log)
 
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.

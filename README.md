@@ -23,9 +23,15 @@ worst on the core reset's net); the crossings item that the run also failed (sca
 false path) passes with the configuration of 817b241 (`--only crossings` on the same database). Flat timing: insertion 640.6 ps at
 the slow corner against 595 and skew 155.2 ps against 100; the tiles of rows 0 and 1 end at 588.3 ps, and row 2's
 trunk, which leaves its channel, puts that row 52 ps later (694.2 ps and 155.6 ps on the fourth tree,
-`runs/top_route_4.rst`). The ECO stage has not run on the fifth tree; on the fourth it cut hold misses to two
-endpoints but lost setup and broke spacing beside the trunk. `signoff/pending` lists every open item with its
-figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
+`runs/top_route_4.rst`). On that routed database the flow of 093a836 then ran two stages (`runs/top_route_6.rst`):
+a trunk route, which gave the ten trunk nets that had left their channels comb guides along them and routed them
+again (0 violations), and the ECO (791 slew buffers, 144 threshold swaps, 23 upsized cells, 1,315 hold buffers). In
+their channels the trunk nets weave round the supply stacks' M6 landings, so row 1's tile pins came 35 to 50 ps
+later and row 2's 10 ps earlier (latest tile pin 423 ps against 427). The ECO's route left 1,599 violations, which a
+second route in a session of its own took to 0 (now `flow/lib/eco_reroute.tcl`); in the flow's report the collect
+unit's misses are gone and hold is met (+6.9 ps at fast), with the broadcast into three tiles (-74.6 ps) and the
+core reset into the fill unit (-53.5 ps) left. The ECO's database has not been signed off yet. `signoff/pending`
+lists every open item with its figure from the last sign-off (the fifth tree as routed). The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
