@@ -181,10 +181,10 @@ Runs
      - 0 router violations; DRC, LVS and routing pass
      - 7,371.5 um2 of top cells
    * - top_route_6
-     - trunk route along comb guides and ECO on the fifth tree (flow of 093a836); not signed off yet
-     - -74.6 ps (flow, core clock; AXI ready outputs -174.6 ps in the two-corner session)
+     - trunk route along comb guides, ECO and sign-off of 9_eco (flow of 1be4c76): SIGNOFF OPEN
+     - -74.6 ps (sign-off, SS)
+     - 745.2 ps over 29 endpoints (sign-off)
+     - +8.7 ps (sign-off, FF), met
      - n/a
-     - +6.9 ps (flow, fast)
-     - n/a
-     - trunk route 0; ECO route 1,599, then 0 after a second route
-     - 2,106 cells added by the ECO
+     - ECO route 1,599, then 0 after a second route; DRC, LVS and routing pass
+     - 7,531.4 um2 of top cells

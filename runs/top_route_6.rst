@@ -108,8 +108,29 @@ sign-off's 28 misses. Their cause was not analysed in this run.
 Sign-off
 --------
 
-``make gds`` and ``signoff run signoff/doilyn_rtu.toml -j 12`` on 9_eco were started after the second route; their
-result is added below when the run ends.
+``make gds`` (9_eco) and ``signoff run signoff/doilyn_rtu.toml -j 12`` (configuration of d02100f and 817b241,
+pending list of the fifth tree), 57 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN doilyn_rtu (not signed off): 26 passed; open: ir, slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+   fail setup/func/SS: -0.074591 ns, u_broadcast.g_lane[2].lane[147]$_DFF_P_/QN to u_tile_1_2/bc_lane[147]; 29 of 23197 endpoints miss
+   fail output_setup/func/SS: -0.019306 ns, u_core_reset.rst$_DFF_P_/QN to s_axi_awready; 3 of 333 endpoints miss
+   fail slew/func/SS: 20 pins over; worst place23284/A 0.3865 ns (at most 0.32); TT: 5 pins, 0.3329 ns
+   fail drop/VSS: 2.0814 % (at most 2), 14.6 mV at u_tile_2_0 (198, 311.544)
+   fail record: setup, hold, cell area, power, wire length, exceptions and excepted endpoints against the first tree's
+   figures: setup -74.6 ps SS (+30.3 TT, +58.9 FF); hold +8.7 ps FF (+13.2 TT, +22.0 SS); shift mode met at every corner;
+            clock latency 480.7 ps, skew 77.0 ps, port skew 45.0 ps (at most 46.85), clock slew 54.4 ps;
+            power 186.4 mW, cell area 7531.4 um2, wire 1,982,886 um
+   PASS drc, lvs, routing, clocks, crossings, placement, macros, grid, power, parasitics, corners, exceptions,
+        constrained, sdc, levels, goals, bench, coverage, gatesim, mutants, equiv, rtl, design, structure, size, lock
+
+Every item that is not met lies under a pending row, so the verdict is OPEN rather than FAIL, for the first time at
+the top. Against the fifth tree as routed: hold is met in both modes at every corner (was -37.4 ps on 96 endpoints at
+FF and -32.1 ps at SS), the collect unit's setup misses and the slew on the core reset's net are gone (slew misses
+from 62 pins to 20, worst from 759.6 to 386.5 ps), DRC, LVS and routing still pass after 2,106 new cells, and the
+clock figures held (port skew 45.0 ps against 41.4, inside 46.85). The worst setup moved to the broadcast into the
+tiles (-74.6 ps, 29 endpoints); the AXI ready outputs stay at -19.3 ps, since the ECO leaves port paths alone.
 
 What follows
 ------------

@@ -5,9 +5,9 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_5.png)
+![routed top](runs/top_route_6.png)
 
-The picture is the routed top of `runs/top_route_5.rst`: the SRAM columns and the top's logic in the west region,
+The picture is the routed top after its ECO (`runs/top_route_6.rst`): the SRAM columns and the top's logic in the west region,
 and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the broadcast. The routed
 tile is pictured in `runs/tile_route_2.rst`.
 
@@ -23,15 +23,18 @@ worst on the core reset's net); the crossings item that the run also failed (sca
 false path) passes with the configuration of 817b241 (`--only crossings` on the same database). Flat timing: insertion 640.6 ps at
 the slow corner against 595 and skew 155.2 ps against 100; the tiles of rows 0 and 1 end at 588.3 ps, and row 2's
 trunk, which leaves its channel, puts that row 52 ps later (694.2 ps and 155.6 ps on the fourth tree,
-`runs/top_route_4.rst`). On that routed database the flow of 093a836 then ran two stages (`runs/top_route_6.rst`):
-a trunk route, which gave the ten trunk nets that had left their channels comb guides along them and routed them
-again (0 violations), and the ECO (791 slew buffers, 144 threshold swaps, 23 upsized cells, 1,315 hold buffers). In
-their channels the trunk nets weave round the supply stacks' M6 landings, so row 1's tile pins came 35 to 50 ps
-later and row 2's 10 ps earlier (latest tile pin 423 ps against 427). The ECO's route left 1,599 violations, which a
-second route in a session of its own took to 0 (now `flow/lib/eco_reroute.tcl`); in the flow's report the collect
-unit's misses are gone and hold is met (+6.9 ps at fast), with the broadcast into three tiles (-74.6 ps) and the
-core reset into the fill unit (-53.5 ps) left. The ECO's database has not been signed off yet. `signoff/pending`
-lists every open item with its figure from the last sign-off (the fifth tree as routed). The RTL was frozen at 1c87d24 (`doc/specification.rst`).
+`runs/top_route_4.rst`). On that routed database the flow of 093a836 and 1be4c76 then ran two stages
+(`runs/top_route_6.rst`): a trunk route, which gave the ten trunk nets that had left their channels comb guides
+along them and routed them again (0 violations), and the ECO (791 slew buffers, 144 threshold swaps, 23 upsized
+cells, 1,315 hold buffers; its route's 1,599 violations went to 0 in a second route, now
+`flow/lib/eco_reroute.tcl`). In their channels the trunk nets weave round the supply stacks' M6 landings, so row
+1's tile pins came 35 to 50 ps later and row 2's 10 ps earlier (latest tile pin 423 ps against 427). Sign-off of the
+ECO's database (`signoff run signoff/doilyn_rtu.toml`, stage 9_eco): **SIGNOFF OPEN**, the first time at the top that
+every unmet item lies under a pending row: 26 checks pass (DRC, LVS, routing, clocks with latency 480.7 ps, skew
+77.0 ps and port skew 45.0 ps against 46.85); hold is met (+8.7 ps at FF); open are setup (-74.6 ps at SS, 29
+endpoints, broadcast into three tiles and the core reset into the fill unit), the AXI ready outputs (-19.3 ps),
+slew (20 pins, worst 386.5 ps), the VSS drop (2.08% against 2%) and the record. `signoff/pending` lists every open
+item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -49,8 +52,8 @@ lists every open item with its figure from the last sign-off (the fifth tree as 
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | 640.6 ps and 155.2 ps at the slow corner, 465.4 ps and 171.4 ps at the fast (with the constraints' 5% late derate); rows 0 and 1 of tiles end at 588.3 ps; top sign-off (tiles by their model): latency 480.5 ps, skew 92.7 ps | `runs/top_route_5.rst`, `scripts/flat_timing.sh` of bd37058 |
-| top setup at the slow corner | met | -74.5 ps as routed (28 endpoints in the collect unit); hold -37.4 ps at FF (96 endpoints); fourth tree: -43.5 ps and -61.4 ps as routed, -96.5 ps and -23.8 ps after its ECO | `runs/top_route_5.rst` (sign-off of 8_detail_route, configuration of d02100f), `runs/top_route_4.rst` |
-| top detailed route | no violations | 0 after eight passes, routing check passes (fifth tree); fourth tree after its ECO: 1 at the router and 25 spacing violations at sign-off | `runs/top_route_5.rst`, `runs/top_route_4.rst` |
+| top setup at the slow corner | met | -74.6 ps after the ECO (29 endpoints, broadcast into tiles 1_2, 0_2 and 2_3 and the core reset into the fill unit); hold +8.7 ps at FF, met; as routed before the ECO -74.5 ps and -37.4 ps (96 endpoints) | `runs/top_route_6.rst` (sign-off of 9_eco, flow of 1be4c76), `runs/top_route_5.rst` |
+| top detailed route | no violations | 0 after the ECO's second route; DRC, LVS and the routing check pass on 9_eco (fifth tree with its trunk route and ECO) | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
@@ -58,7 +61,7 @@ lists every open item with its figure from the last sign-off (the fifth tree as 
 | SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 1.8% of the routed top's standard cells (903 of 48,979, fifth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_5.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fifth tree's routed netlist (and on the fourth's) | `scripts/scan_shift.sh`, `runs/top_route_5.rst`, `runs/top_route_4.rst` |
-| top LVS and DRC | clean | both pass on the fifth tree as routed, and on the fourth before and after its ECO | `runs/top_route_5.rst`, `runs/top_route_4.rst` |
+| top LVS and DRC | clean | both pass on the fifth tree after its ECO (9_eco) and as routed | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | setup -74.5 ps slow (collect), hold -45.9 ps fast (into tile 2_0); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_5.rst`, `scripts/flat_timing.sh` on the sign-off of 8_detail_route |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
 | full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
