@@ -43,9 +43,20 @@ shapes counted in the routed DEF at y 124.5 and 128.0 um in row 1's channel, 61 
 252.0 um in row 2's), and about half their M6 tracks carry signal wire (against 10 to 30% over the tiles, counted by
 1 um slices in the routed DEF), so a band through the channel's middle crosses both rows of landings. The global
 router's own choice for row 1 (one M6 run at y 109.4 um, between the landing rows of 108.0 and 124.5 um over row 0's
-tiles) was the faster one. The comb guides therefore made row 1 later by 35 to 50 ps and row 2 earlier by 10 ps;
-the latest tile pin went from 427 to 423 ps. The stage stays in the flow as run; its band is to move off the landing
-rows (see the end).
+tiles) was the faster one. At this stage the comb guides therefore made row 1 later by 35 to 50 ps and row 2
+earlier by 10 ps; the latest tile pin went from 427 to 423 ps.
+
+The ECO's routes (below) rerouted these nets once more, inside their channels, and straightened them: on 9_eco row
+1's relay net has 4 M6 pieces and 19 vias (y 126.0 to 127.8 um), row 2's relay and spine 4 and 2 M6 pieces (y 248.6
+to 250.5 um). The same scratch measurement on 9_eco and its flow SPEF:
+
+.. code-block:: text
+
+   tile clock pins on 9_eco      row 0 369.5 - 372.5 ps    row 1 354.9 - 362.5 ps    row 2 371.1 - 373.5 ps
+   feed output to relay input    row 0 21.0 ps             row 1 17.3 ps             row 2 17.4 ps
+
+So the trunk now runs in its channels at the tree stage's estimate in all three rows (flat timing below agrees). Which
+of the two ECO routes straightened it was not traced.
 
 ECO
 ---
@@ -135,13 +146,45 @@ tiles (-74.6 ps, 29 endpoints); the AXI ready outputs stay at -19.3 ps, since th
 What follows
 ------------
 
-- The trunk's band: keep the trunk off the rows of supply landings. The global router's choice for row 1 (one M6
-  run between two landing rows over row 0's tiles) was as fast as row 0's trunk along the die's edge; a band placed
-  in such a corridor next to each channel, with the legs to the pins on M7, is the next change to
-  ``channel_guides``. Judge it at the trunk route by the tile pins' arrivals (rows 0 to 2 within a few ps of 370 ps).
-- The ECO: the broadcast paths into tiles 1_2, 0_2 and 2_3 and the core reset's paths into the fill unit's clock
+- The trunk: in a new build the global route stage now gives the trunk its comb guides ahead of the first detailed
+  route; whether that first route weaves in the channels as the trunk route did here, or runs straight as after the
+  ECO's routes, is to be judged there by the tile pins' arrivals (rows 0 to 2 within a few ps of 370 ps at slow).
+- Skew: the top's earliest flops (485 ps at slow, in the fill unit) against the tiles' latest (588 ps).
+- Setup: the broadcast paths into tiles 1_2, 0_2 and 2_3 and the core reset's paths into the fill unit's clock
   gates and beat registers (-50 to -75 ps in the flow) are left; the upsizing pass found 10 endpoints and resized
   23 cells.
 - The VSS drop of the fifth tree's sign-off rises by tile row (7.7, 11.8 and 14.6 mV at the tiles of rows 0, 1
   and 2, read from sign-off's ``VSS.voltage.csv``), while the top's own cells stay under 11.3 mV; that pattern was
   not explained in this run.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.sh`` (one corner each, six threads) on both levels' sign-off netlists and parasitics, the
+top's 9_eco and the tile of 9293781 in all twelve places:
+
+.. code-block:: text
+
+   flat_timing slow: 16 endpoints of 16 scan inputs, each an SI pin with SE held at 0
+   FIGURE setup_wns_slow             -125.7 ps  >= 0.0    FAIL at u_tile_0_2/lane4_s0[19]$_DFF_P_/D
+   FIGURE hold_wns_slow                22.0 ps  >= 0.0    PASS
+   FIGURE clock_insertion_slow        588.4 ps  <= 595.0  PASS at u_tile_2_0/det_pos_s27$_DFF_P_/CLK
+   FIGURE clock_skew_slow             103.3 ps  <= 100.0  FAIL earliest at u_fill.g_node_beat[2].beat_q[104]$_DFF_P_/CLK
+   FIGURE setup_wns_fast               58.9 ps  >= 0.0    PASS
+   FIGURE hold_wns_fast                 5.4 ps  >= 0.0    PASS at u_tile_0_0/tmax_s10[20]$_DFF_P_/D
+   FIGURE clock_insertion_fast        417.0 ps  <= 595.0  PASS
+   FIGURE clock_skew_fast             122.4 ps  <= 100.0  FAIL earliest at u_collect.g_tag[11].g_index.index[7]$_DFF_P_/CLK
+
+   clock arrivals, ps         slow earliest  latest      fast earliest  latest
+   top (7,801 flops)                 485.1    563.2             294.6    377.0
+   tiles of row 0                    529.8    588.0             376.2    417.0
+   tiles of row 1                    514.8    577.6             358.7    401.7
+   tiles of row 2                    531.5    588.4             376.5    414.8
+
+   worst setup at slow: u_broadcast.g_lane[2].lane[147] to u_tile_0_2/lane4_s0[19] -125.7 ps and to u_tile_1_2
+   -124.1 ps; u_broadcast.bc_ray[70] to u_tile_2_3/origin_z_s0[6] -113.8 ps
+
+Against the fifth tree as routed (640.6 ps, 155.2 ps, hold -32.1 and -45.9 ps): the insertion now meets its limit
+at both corners, flat hold is met at both, and the skew falls to 103.3 ps at slow and 122.4 ps at fast, set by the
+top's earliest flops against the tiles' latest. Flat setup reads the broadcast into the tiles 51 ps worse than
+sign-off does through the tile's model (-125.7 against -74.6 ps).

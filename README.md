@@ -14,21 +14,17 @@ tile is pictured in `runs/tile_route_2.rst`.
 **Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
 `runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
 latency 219.0 ps). The top's fifth tree (`runs/top_route_5.rst`) is built on that tile with the trunk alone on M6
-and M7 (flow of d26c1b7; its tree and global route ran before bd37058's SDC change, its detailed route after). It
-is routed with 0 router violations and signed off as routed (`signoff run ... -D stage=8_detail_route`): SIGNOFF
-FAIL, with DRC, LVS, routing and the clocks check passing (latency 480.5 ps, skew 92.7 ps, port skew 41.4 ps against
-46.85, clock slew 53.2 ps), and missing setup (-74.5 ps at SS, 28 endpoints in the collect unit), hold (-37.4 ps at
-FF, 96 endpoints), the AXI ready outputs' setup (-18.9 ps), the VSS drop (2.08% against 2%) and data slew (62 pins,
-worst on the core reset's net); the crossings item that the run also failed (scan_in, made asynchronous by the new
-false path) passes with the configuration of 817b241 (`--only crossings` on the same database). Flat timing: insertion 640.6 ps at
-the slow corner against 595 and skew 155.2 ps against 100; the tiles of rows 0 and 1 end at 588.3 ps, and row 2's
-trunk, which leaves its channel, puts that row 52 ps later (694.2 ps and 155.6 ps on the fourth tree,
-`runs/top_route_4.rst`). On that routed database the flow of 093a836 and 1be4c76 then ran two stages
+and M7 (flow of d26c1b7). Signed off as routed (`signoff run ... -D stage=8_detail_route`) it read SIGNOFF FAIL:
+setup -74.5 ps at SS, hold -37.4 ps at FF on 96 endpoints, slew on 62 pins, the VSS drop 2.08%, and crossings on
+scan_in (fixed in the configuration, 817b241); flat insertion 640.6 ps and skew 155.2 ps, since row 2's trunk had
+left its channel. On that routed database the flow of 093a836 and 1be4c76 then ran two stages
 (`runs/top_route_6.rst`): a trunk route, which gave the ten trunk nets that had left their channels comb guides
 along them and routed them again (0 violations), and the ECO (791 slew buffers, 144 threshold swaps, 23 upsized
 cells, 1,315 hold buffers; its route's 1,599 violations went to 0 in a second route, now
-`flow/lib/eco_reroute.tcl`). In their channels the trunk nets weave round the supply stacks' M6 landings, so row
-1's tile pins came 35 to 50 ps later and row 2's 10 ps earlier (latest tile pin 423 ps against 427). Sign-off of the
+`flow/lib/eco_reroute.tcl`). At the trunk route the nets wove round the supply stacks' M6 landings in their
+channels (row 1's tile pins 35 to 50 ps later); the ECO's routes straightened them, and on 9_eco all tile pins come
+at 355 to 374 ps. Flat timing of 9_eco meets the insertion limit (588.4 ps at slow against 595, was 640.6) and hold
+at both corners; skew is 103.3 ps at slow and 122.4 ps at fast against 100, and flat setup -125.7 ps. Sign-off of the
 ECO's database (`signoff run signoff/doilyn_rtu.toml`, stage 9_eco): **SIGNOFF OPEN**, the first time at the top that
 every unmet item lies under a pending row: 26 checks pass (DRC, LVS, routing, clocks with latency 480.7 ps, skew
 77.0 ps and port skew 45.0 ps against 46.85); hold is met (+8.7 ps at FF); open are setup (-74.6 ps at SS, 29
@@ -51,7 +47,7 @@ item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | tile hold | met | +4.0 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | 640.6 ps and 155.2 ps at the slow corner, 465.4 ps and 171.4 ps at the fast (with the constraints' 5% late derate); rows 0 and 1 of tiles end at 588.3 ps; top sign-off (tiles by their model): latency 480.5 ps, skew 92.7 ps | `runs/top_route_5.rst`, `scripts/flat_timing.sh` of bd37058 |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 588.4 ps at slow and 417.0 ps at fast, met; skew 103.3 ps at slow and 122.4 ps at fast (top's earliest flops against the tiles' latest; with the constraints' 5% late derate); top sign-off (tiles by their model): latency 480.7 ps, skew 77.0 ps; as routed before the trunk route and ECO 640.6 ps and 155.2 ps | `runs/top_route_6.rst` (9_eco), `scripts/flat_timing.sh` |
 | top setup at the slow corner | met | -74.6 ps after the ECO (29 endpoints, broadcast into tiles 1_2, 0_2 and 2_3 and the core reset into the fill unit); hold +8.7 ps at FF, met; as routed before the ECO -74.5 ps and -37.4 ps (96 endpoints) | `runs/top_route_6.rst` (sign-off of 9_eco, flow of 1be4c76), `runs/top_route_5.rst` |
 | top detailed route | no violations | 0 after the ECO's second route; DRC, LVS and the routing check pass on 9_eco (fifth tree with its trunk route and ECO) | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
@@ -62,7 +58,7 @@ item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fifth tree's routed netlist (and on the fourth's) | `scripts/scan_shift.sh`, `runs/top_route_5.rst`, `runs/top_route_4.rst` |
 | top LVS and DRC | clean | both pass on the fifth tree after its ECO (9_eco) and as routed | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
-| flat timing | met | setup -74.5 ps slow (collect), hold -45.9 ps fast (into tile 2_0); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_5.rst`, `scripts/flat_timing.sh` on the sign-off of 8_detail_route |
+| flat timing | met | hold met (+22.0 ps slow, +5.4 ps fast); setup -125.7 ps slow (broadcast into tile 0_2); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_6.rst`, `scripts/flat_timing.sh` on the sign-off of 9_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
 | full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
