@@ -143,6 +143,10 @@ from 62 pins to 20, worst from 759.6 to 386.5 ps), DRC, LVS and routing still pa
 clock figures held (port skew 45.0 ps against 41.4, inside 46.85). The worst setup moved to the broadcast into the
 tiles (-74.6 ps, 29 endpoints); the AXI ready outputs stay at -19.3 ps, since the ECO leaves port paths alone.
 
+The SLVT share of 9_eco is 2.0% (``scripts/slvt_share.tcl``: SLVT 1025 of 51085 standard cells, PASS). The scan
+shift of 9_eco's netlist (``scripts/scan_shift.sh doilyn_rtu 9_eco``) was started at the end of the session; it is
+not recorded here.
+
 What follows
 ------------
 

@@ -54,7 +54,7 @@ item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 1.8% of the routed top's standard cells (903 of 48,979, fifth tree) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 8_detail_route, `runs/top_route_5.rst` |
+| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 2.0% of the top's standard cells after its ECO (1,025 of 51,085; 1.8% as routed) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 9_eco, `runs/top_route_6.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fifth tree's routed netlist (and on the fourth's) | `scripts/scan_shift.sh`, `runs/top_route_5.rst`, `runs/top_route_4.rst` |
 | top LVS and DRC | clean | both pass on the fifth tree after its ECO (9_eco) and as routed | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
