@@ -5,7 +5,10 @@ This run starts from the fifth tree's routed database (``runs/top_route_5.rst``,
 d26c1b7) and runs the two stages that 093a836 adds or changes: the trunk route (``flow/lib/trunk_route.tcl`` with
 ``flow/doilyn_rtu/trunk_guides.tcl``, stage 8_trunk) and the ECO (``flow/lib/hold_eco.tcl`` and
 ``flow/lib/eco_route.tcl``, stage 9_eco), both at twelve threads:
-``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12 -o build/flow/doilyn_rtu/8_detail_route.odb eco``.
+``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12 -o build/flow/doilyn_rtu/8_detail_route.odb -o
+build/flow/doilyn_rtu/rtu_tile_top.lef build/flow/doilyn_rtu/8_trunk.odb``, then the same with the target ``eco``.
+The ECO's second route (below) ran as a scratch script with the content of ``flow/lib/eco_reroute.tcl`` less its
+check of the route report, which was committed after it.
 
 Trunk route
 -----------
@@ -18,7 +21,7 @@ leg on both layers to each pin. The detailed router then routed those nets again
 .. code-block:: text
 
    [INFO FLW-0096] 10 clock nets get new guides and a new route.
-   violations after each pass: 1773 778 ... 24 3 3 0; 75 minutes, peak 40.2 GB; wire 1,978,399 um
+   violations after each pass: 1773 778 669 24 3 3 0; 75 minutes, peak 40.2 GB; wire 1,978,399 um
    stage 8_trunk: setup at slow -174.2 ps (AXI ready outputs, both corners in one session), hold -55.6 ps (flow)
 
 The nets now stay in their channels (routed y of row 2's relay 246.8 to 252.2 um, spine 247.4 to 252.7 um; row 1's
