@@ -147,8 +147,10 @@ clock figures held (port skew 45.0 ps against 41.4, inside 46.85). The worst set
 tiles (-74.6 ps, 29 endpoints); the AXI ready outputs stay at -19.3 ps, since the ECO leaves port paths alone.
 
 The SLVT share of 9_eco is 2.0% (``scripts/slvt_share.tcl``: SLVT 1025 of 51085 standard cells, PASS). The scan
-shift of 9_eco's netlist (``scripts/scan_shift.sh doilyn_rtu 9_eco``) was started at the end of the session; it is
-not recorded here.
+shift of 9_eco's netlist (``scripts/scan_shift.sh doilyn_rtu 9_eco``, default time-out) found ``16 chains hold all
+98895 scan flops`` and then ended in ``scan_shift: FAIL (simulation stopped at the time-out of 3600 s)``: the
+simulation of 6,693 shift cycles did not finish within the script's default hour (the fifth tree's took longer than
+that too). It counts as not run; it is to be run again with ``SCAN_TIMEOUT`` raised.
 
 What follows
 ------------
