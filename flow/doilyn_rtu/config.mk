@@ -31,7 +31,20 @@ GDS_ALLOW_EMPTY = fakeram.*
 # detailed route stopped after two passes with DRT-1231, a pin without an
 # access point on a net it had not touched; the stage now destroys that
 # net's wires and routes again.
-FINAL_STAGE = 9_eco
+FINAL_STAGE = 10_eco
+# A second ECO on that database (flow/lib/block.mk, SECOND ECO): sizing at
+# the slow corner alone, clock delays for the skew window and for short
+# setup paths, slew and capacitance with 10% to spare (repair_design
+# -slew_margin and -cap_margin are percentages), hold.
+ECO2 = 1
+# M8 stripes through the tiles' centres where the grid's lie far from them
+# (flow/doilyn_rtu/centre_stripes.tcl), after pdngen and in the second ECO.
+PDN_EXTRA = flow/doilyn_rtu/centre_stripes.tcl
+ECO2_SLEW_MARGIN = 10
+# Sizing at the slow corner works on every path under 50 ps: with 20, six of
+# the first ECO's registers under 317 ps at fast (the skew window's early
+# edge) kept launch paths of -3 to 39 ps, too little for a clock stage.
+ECO2_SIZING_MARGIN = 50
 # The trunk's nets that the global router took out of their channels get
 # new guides along them and a new route (flow/doilyn_rtu/trunk_guides.tcl).
 GUIDE_SCRIPT = flow/doilyn_rtu/trunk_guides.tcl

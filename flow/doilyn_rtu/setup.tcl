@@ -77,3 +77,23 @@ set route_repair_design 1 ;# slew and capacitance on global-route parasitics
 set route_iterations 12 ;# detailed route passes, a routed database within the session
 set max_wire_length 150 ;# um, the resizer's own optimum for the estimated wire
 set repeater_displacement 64 ;# um, half a tile and a channel
+
+# SECOND ECO (flow/lib/skew_eco.tcl)
+# The flat timing of the first ECO's database (9_eco) read the tiles'
+# registers at 514.8 to 588.4 ps at slow and 358.7 to 417.0 at fast, and
+# the top's at 485.1 to 563.2 and 294.6 to 377.0: a skew of 103.3 and
+# 122.4 ps against 100. The top's registers under 322 ps at fast (3,154 of
+# them), or under 492 at slow, get clock delay stages until they reach that
+# window's early edge; none may pass its late edge (the tiles' earliest
+# plus 100 ps, less a stage and 5 ps), and none may leave its launch paths
+# less than 15 ps at slow. A stage's delay at slow is counted as 1.55 times
+# its delay at fast, since the top's registers arrive at fast at 0.60 to
+# 0.67 times their arrival at slow.
+set skew_min_fast 322.0
+set skew_min_slow 492.0
+set skew_max_fast 435.0
+set skew_max_slow 580.0
+set skew_rounds 4
+set skew_launch_guard 15.0
+set skew_ratio 1.55
+set skew_buffer BUFx4_ASAP7_75t_[vt_tag LVT]

@@ -14,7 +14,7 @@ PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
 export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS
-export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST
+export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST PDN_EXTRA
 
 SHELL := /bin/bash
 space := $(subst ,, )
@@ -56,7 +56,7 @@ $(OUT_DIR)/2_floorplan.odb: $(OUT_DIR)/1_synth.v $(SETUP) $(LIB)/floorplan.tcl $
 	mkdir -p $(LOG_DIR)
 	$(OPENROAD) $(LIB)/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
 
-$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/2_floorplan.odb $(SETUP) $(LIB)/pdn.tcl flow/$(BLOCK)/pdn.tcl
+$(OUT_DIR)/3_pdn.odb: $(OUT_DIR)/2_floorplan.odb $(SETUP) $(LIB)/pdn.tcl flow/$(BLOCK)/pdn.tcl $(PDN_EXTRA)
 	$(OPENROAD) $(LIB)/pdn.tcl 2>&1 | tee $(LOG_DIR)/3_pdn.log
 
 # PLACEMENT
@@ -109,6 +109,28 @@ $(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_
 	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
 	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco_route.log)
 	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/9_eco_reroute.log)
+
+# SECOND ECO
+# A block with ECO2 set repairs its first ECO's database once more: the
+# cells of short setup paths are swapped and upsized with the slow corner
+# alone loaded (eco_sizing.tcl); clock delay stages ahead of registers early
+# for the skew window or short of setup are planned with the fast corner
+# alone (skew_plan.tcl, skew_eco.tcl); the ECO session (hold_eco.tcl)
+# applies both, adds the block's supply stripes where they are missing
+# (PDN_EXTRA), repairs slew with ECO2_SLEW_MARGIN and hold; and the
+# changed nets are routed.
+ifdef ECO2
+ECO2_ENV := ECO_SOURCE=9_eco ECO_STAGE=10_eco ECO_MASTERS=$(OUT_DIR)/reports/10_eco_masters.txt \
+  ECO_SKEW_INPUTS=$(OUT_DIR)/reports/10_eco_skew_inputs.txt ECO_SKEW_COMMANDS=$(OUT_DIR)/reports/10_eco_skew.tcl
+$(OUT_DIR)/10_eco.odb: $(OUT_DIR)/9_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LIB)/skew_plan.tcl $(LIB)/hold_eco.tcl \
+  $(LIB)/skew_eco.tcl $(LIB)/vt_swap.tcl $(LIB)/eco_route.tcl $(LIB)/eco_reroute.tcl $(PDN_EXTRA)
+	$(ECO2_ENV) CORNERS=slow ECO_SETUP_MARGIN=$(ECO2_SIZING_MARGIN) $(OPENROAD) $(LIB)/eco_sizing.tcl 2>&1 | tee $(LOG_DIR)/10_eco_sizing.log
+	$(ECO2_ENV) CORNERS=fast $(OPENROAD) $(LIB)/skew_plan.tcl 2>&1 | tee $(LOG_DIR)/10_eco_skew_plan.log
+	$(ECO2_ENV) ECO_SIZE_PASSES=0 ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 \
+	  | tee $(LOG_DIR)/10_eco.log
+	$(ECO2_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/10_eco_route.log
+	$(ECO2_ENV) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/10_eco_reroute.log
+endif
 
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.

@@ -7,7 +7,8 @@
 # only where the ECO's route left violations in its report, and writes the
 # stage and its parasitics again.
 source [file join [file dirname [info script]] load.tcl]
-set report $out_dir/reports/route_drc_eco.rpt
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
+set report $out_dir/reports/route_drc_${eco_stage}.rpt
 set channel [open $report]
 set left [regexp -all {violation type:} [read $channel]]
 close $channel
@@ -15,22 +16,22 @@ utl::info FLW 97 "The ECO's route left $left violations."
 if {$left == 0} {
   exit
 }
-read_db $out_dir/9_eco.odb
+read_db $out_dir/$eco_stage.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-detailed_route -output_drc $out_dir/reports/route_drc_eco2.rpt -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $out_dir/reports/antenna_eco2.rpt
+detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}_2.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $out_dir/reports/antenna_${eco_stage}_2.rpt
 check_placement
-write_stage 9_eco
-write_def $out_dir/9_eco.def
-write_verilog $out_dir/9_eco.v
+write_stage $eco_stage
+write_def $out_dir/$eco_stage.def
+write_verilog $out_dir/$eco_stage.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/9_eco.spef
+write_spef $out_dir/$eco_stage.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $out_dir/9_eco.spef
+read_spef $out_dir/$eco_stage.spef
 utl::info FLW 70 [format "after the second route, extracted: setup %.1f ps at slow, hold %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
-report_stage 9_eco
+report_stage $eco_stage

@@ -1,8 +1,10 @@
 # ECO ROUTE
-# Routes the nets that hold_eco.tcl changed (9_eco_placed.odb, with their new
-# guides), fills, and writes the final stage with its parasitics.
+# Routes the nets that hold_eco.tcl changed (ECO_STAGE_placed.odb, with their
+# new guides; ECO_STAGE is 9_eco or the second ECO's 10_eco), fills, and
+# writes the stage with its parasitics.
 source [file join [file dirname [info script]] load.tcl]
-read_db $out_dir/9_eco_placed.odb
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
+read_db $out_dir/${eco_stage}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
@@ -14,7 +16,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 # log is teed into a string.
 for {set attempt 0} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_eco.rpt -droute_end_iter $route_iterations \
+  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}.rpt -droute_end_iter $route_iterations \
       -verbose 1} message]
   set routed_log [utl::teeStringEnd]
   if {!$failed} {
@@ -40,7 +42,7 @@ for {set attempt 0} {1} {incr attempt} {
   global_route -end_incremental
 }
 
-check_antennas -report_file $out_dir/reports/antenna_eco.rpt
+check_antennas -report_file $out_dir/reports/antenna_${eco_stage}.rpt
 
 # FILL AND OUTPUTS
 set fillers {}
@@ -51,16 +53,16 @@ filler_placement $fillers
 global_connect
 check_placement
 
-write_stage 9_eco
-write_def $out_dir/9_eco.def
-write_verilog $out_dir/9_eco.v
+write_stage $eco_stage
+write_def $out_dir/$eco_stage.def
+write_verilog $out_dir/$eco_stage.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/9_eco.spef
+write_spef $out_dir/$eco_stage.spef
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef $out_dir/9_eco.spef
+read_spef $out_dir/$eco_stage.spef
 utl::info FLW 70 [format "after the ECO, extracted: setup %.1f ps at slow, hold %.1f ps at fast" \
   [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
-report_stage 9_eco
+report_stage $eco_stage

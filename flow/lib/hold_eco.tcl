@@ -14,7 +14,13 @@
 # the route then began with 580,047 violations.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] skew_eco.tcl]
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_detail_route"}]
+# A second ECO (ECO_STAGE 10_eco) starts from the first one's database,
+# applies the masters that eco_sizing.tcl chose at the slow corner alone
+# (ECO_MASTERS) and the clock delay stages that skew_plan.tcl chose at the
+# fast corner alone (ECO_SKEW_COMMANDS; skew_eco.tcl) before its repairs.
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
 read_db $out_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints
@@ -30,6 +36,13 @@ set eco_rounds [expr {[info exists eco_rounds] ? $eco_rounds : 8}]
 set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 20}]
 set eco_size_passes [expr {[info exists eco_size_passes] ? $eco_size_passes : 100}]
 set eco_repair_design [expr {[info exists eco_repair_design] ? $eco_repair_design : 1}]
+set eco_slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+if {[info exists ::env(ECO_SIZE_PASSES)]} {
+  set eco_size_passes $::env(ECO_SIZE_PASSES)
+}
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set eco_slew_margin $::env(ECO_SLEW_MARGIN)
+}
 
 proc timing_line {label} {
   utl::info FLW 70 [format "%s: setup %.1f ps at slow, hold %.1f ps at fast" $label \
@@ -62,9 +75,19 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
 
+# MASTERS FROM THE SLOW CORNER, CLOCK DELAYS FROM THE FAST ONE
+if {[info exists ::env(ECO_MASTERS)]} {
+  set applied [eco_apply_masters $::env(ECO_MASTERS)]
+  timing_line "after $applied masters from the slow corner"
+}
+if {[info exists ::env(ECO_SKEW_COMMANDS)]} {
+  set stages [skew_replay $::env(ECO_SKEW_COMMANDS)]
+  timing_line "after $stages clock delay stages"
+}
+
 # ELECTRICAL AND SETUP
 if {$eco_repair_design} {
-  repair_design -max_wire_length $max_wire_length
+  repair_design -max_wire_length $max_wire_length -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
   timing_line "after repair_design"
 }
 swap_setup $eco_setup_margin skipped_path
@@ -135,6 +158,61 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 utl::info FLW 72 [format "%d hold buffers in all; %d inputs left short of hold where setup had less than %d ps" \
   $inserted [dict size $short_of_setup] $eco_setup_guard]
 
+# SUPPLY STRIPES
+# A block's PDN_EXTRA script adds the supply shapes that its grid lacks
+# (pdn_extra, which flow/lib/pdn.tcl runs after pdngen too). Every signal
+# net whose guide on a layer of a new shape comes within 0.2 um of it is
+# routed again.
+proc nets_under {shapes} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round(0.2 * $dbu)}]
+  set by_layer {}
+  foreach shape $shapes {
+    lassign $shape layer a b c d
+    dict lappend by_layer $layer [list [expr {$a - $margin}] [expr {$b - $margin}] [expr {$c + $margin}] \
+      [expr {$d + $margin}]]
+  }
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      set layer [[$guide getLayer] getName]
+      if {![dict exists $by_layer $layer]} {
+        continue
+      }
+      set box [$guide getBox]
+      set gx0 [$box xMin]
+      set gy0 [$box yMin]
+      set gx1 [$box xMax]
+      set gy1 [$box yMax]
+      set hit 0
+      foreach rect [dict get $by_layer $layer] {
+        lassign $rect a b c d
+        if {$gx0 < $c && $gx1 > $a && $gy0 < $d && $gy1 > $b} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+if {[info exists ::env(PDN_EXTRA)] && $::env(PDN_EXTRA) ne ""} {
+  source $::env(PDN_EXTRA)
+  set pdn_shapes [pdn_extra]
+  if {[llength $pdn_shapes]} {
+    set under [nets_under $pdn_shapes]
+    lappend changed_nets {*}$under
+    utl::info FLW 76 "[llength $pdn_shapes] new supply shapes; [llength $under] nets under them are routed again."
+  }
+}
+
 # The nets of every new cell and of every cell whose size changed; a swap
 # of flavour alone keeps the footprint and the wires. A resized cell is
 # unlocked, since it can overlap its neighbours.
@@ -188,4 +266,4 @@ foreach name [lsort -unique $changed_nets] {
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
 
 utl::info FLW 75 [format "%d hold buffers and %d cells in all; the changed nets have new guides" $inserted $new_cells]
-write_db $out_dir/9_eco_placed.odb
+write_db $out_dir/${eco_stage}_placed.odb

@@ -1,0 +1,86 @@
+# SETUP SIZING FOR A SECOND ECO, SLOW CORNER ALONE
+# With both corners loaded, the generated clock aclk mixes their latencies,
+# and the AXI ready outputs then read about -175 ps; on the fifth tree the
+# first ECO's upsizing (hold_eco.tcl) spent its passes there and changed 23
+# cells, while sign-off of that ECO's database read -74.6 ps at SS on the
+# broadcast into tiles 1_2, 0_2 and 2_3, whose long nets were driven by
+# BUFx2 and BUFx3 cells at 100 to 140 ps a stage. This session loads the
+# slow corner alone, where the flow's slack equals sign-off's at SS, swaps
+# the cells of each short path one flavour faster (vt_swap.tcl) and upsizes
+# their drivers (the resizer's sizeup move). It changes no net: it writes
+# the new master of each changed cell to ECO_MASTERS, and the ECO session
+# (hold_eco.tcl) applies them with both corners loaded. It also writes the
+# registers' arrivals and launch slack at this corner for the clock delay
+# plan (ECO_SKEW_INPUTS, skew_eco.tcl).
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] vt_swap.tcl]
+source [file join [file dirname [info script]] skew_eco.tcl]
+if {$corners ne "slow"} {
+  error "eco_sizing.tcl runs with CORNERS=slow alone, not $corners"
+}
+set source_stage $::env(ECO_SOURCE)
+read_db $out_dir/$source_stage.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $out_dir/$source_stage.spef
+set block [ord::get_db_block]
+set eco_setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 20}]
+# A larger margin (ECO_SETUP_MARGIN) gives early registers the launch slack
+# that their clock delay stages take.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+}
+set eco_size_passes [expr {[info exists eco_size_passes] ? $eco_size_passes : 100}]
+
+proc slow_line {label} {
+  utl::info FLW 80 [format "%s: setup %.1f ps at slow, %d endpoints under 0" $label \
+    [sta::worst_slack -max] [llength [find_timing_paths -path_delay max -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max 0]]]
+}
+slow_line "before sizing"
+
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+global_route -start_incremental
+
+# Paths from and to ports are swapped here too: with one corner loaded the
+# AXI ready outputs read what sign-off reads.
+swap_setup $eco_setup_margin
+slow_line "after the threshold swaps"
+repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -max_passes $eco_size_passes \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
+  -skip_last_gasp
+slow_line "after upsizing"
+
+set changed 0
+set channel [open $::env(ECO_MASTERS) w]
+puts $channel "# Written by flow/lib/eco_sizing.tcl from $source_stage: instance and new master."
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    close $channel
+    error "sizing added the cell $name; it may only change masters"
+  }
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $masters_before $name]} {
+    puts $channel [list $name $master]
+    incr changed
+  }
+  dict unset masters_before $name
+}
+close $channel
+if {[dict size $masters_before]} {
+  error "sizing removed [dict size $masters_before] cells"
+}
+utl::info FLW 81 "$changed cells take a new master ($::env(ECO_MASTERS))."
+
+# The clock delay plan's inputs at this corner (skew_eco.tcl).
+if {[info exists ::env(ECO_SKEW_INPUTS)]} {
+  skew_write_inputs $::env(ECO_SKEW_INPUTS)
+}
