@@ -49,8 +49,9 @@ proc skew_generated_sinks {} {
   return $found
 }
 
-# The setup slack of the paths that a register launches.
-proc skew_launch_slack {sink} {
+# The setup slack of the paths that a register launches; an end in the
+# dictionary credit gets that much more, since its own clock comes later.
+proc skew_launch_slack {sink credit} {
   set cell [get_cells -of_objects [get_pins $sink]]
   set worst 1e9
   foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
@@ -59,13 +60,62 @@ proc skew_launch_slack {sink} {
       set worst $slack
     }
   }
+  if {$worst < 100.0 && [dict size $credit]} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -from $cell -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 100.0] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set worst 1e9
+    foreach {end slack} $ends {
+      if {[dict exists $credit $end]} {
+        set slack [expr {$slack + [dict get $credit $end]}]
+      }
+      if {$slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
   return $worst
 }
 
 # SLOW CORNER: inputs of the plan, one line a sink:
 #   sink <pin> <arrival at slow> <launch slack at slow>
-#   need <clock pin> <missing setup slack at slow>
+#   need <clock pin> <missing setup slack> <arrival at slow> <launch slack>
+# A short setup end gets its clock later by its missing slack and 10 ps, so
+# a register's launch slack to that end counts that much more: on the first
+# ECO's database the fill unit's early registers pending_triangle_q and
+# reset_history_q launched into the clock gate of g_node_beat[2] (-3.1 to
+# 39 ps), the end that was 53.5 ps short.
 proc skew_write_inputs {file} {
+  set needs 0
+  # The paths' ends go before any other query, which would free them.
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
+    if {![skipped_path $path]} {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+  }
+  set need_lines {}
+  set need_ends {}
+  foreach {end slack} $ends {
+    set cell [get_cells -of_objects [get_pins $end]]
+    set ref [get_property $cell ref_name]
+    if {[string match rtu_tile* $ref] || ![llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+      continue
+    }
+    set clock_pin [get_full_name $cell]/CLK
+    if {[string match ICG* $ref]} {
+      set launch 1e9
+    } else {
+      set launch [skew_launch_slack $clock_pin {}]
+    }
+    lappend need_lines [list need $clock_pin [format %.1f [expr {-$slack}]] \
+      [format %.1f [get_property [get_pins $clock_pin] arrival_max_rise]] [format %.1f $launch]]
+    dict set need_ends $end [expr {-$slack + 10.0}]
+    incr needs
+  }
+
   set channel [open $file w]
   puts $channel "# Written by flow/lib/skew_eco.tcl (skew_write_inputs) at the slow corner."
   set count 0
@@ -77,32 +127,11 @@ proc skew_write_inputs {file} {
       continue
     }
     puts $channel [list sink $sink [format %.1f [get_property $pin arrival_max_rise]] \
-      [format %.1f [skew_launch_slack $sink]]]
+      [format %.1f [skew_launch_slack $sink $need_ends]]]
     incr count
   }
-  set needs 0
-  # The paths' ends go before any other query, which would free them.
-  set ends {}
-  foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0] {
-    if {![skipped_path $path]} {
-      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
-    }
-  }
-  foreach {end slack} $ends {
-    set cell [get_cells -of_objects [get_pins $end]]
-    set ref [get_property $cell ref_name]
-    if {[string match rtu_tile* $ref] || ![llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
-      continue
-    }
-    set clock_pin [get_full_name $cell]/CLK
-    if {[string match ICG* $ref]} {
-      set launch 1e9
-    } else {
-      set launch [skew_launch_slack $clock_pin]
-    }
-    puts $channel [list need $clock_pin [format %.1f [expr {-$slack}]] \
-      [format %.1f [get_property [get_pins $clock_pin] arrival_max_rise]] [format %.1f $launch]]
-    incr needs
+  foreach line $need_lines {
+    puts $channel $line
   }
   close $channel
   utl::info FLW 86 "$count registers and $needs short setup ends written to $file."
