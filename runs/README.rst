@@ -188,3 +188,11 @@ Runs
      - n/a
      - ECO route 1,599, then 0 after a second route; DRC, LVS and routing pass
      - 7,531.4 um2 of top cells
+   * - top_route_7
+     - second ECO (sizing at the slow corner, clock delays for skew, M8 stripes through the tiles' centres) and sign-off of 10_eco (flow of 99477e2): SIGNOFF OPEN
+     - -1.5 ps (sign-off, SS); output setup -21.1 ps
+     - 3.5 ps over 3 endpoints (sign-off); output setup 55.7 ps over 3
+     - +2.8 ps (sign-off, FF), met
+     - n/a
+     - ECO route 0 after seven passes; DRC, LVS and routing pass
+     - 7,676.4 um2 of top cells

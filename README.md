@@ -5,32 +5,28 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_6.png)
+![routed top](runs/top_route_7.png)
 
-The picture is the routed top after its ECO (`runs/top_route_6.rst`): the SRAM columns and the top's logic in the west region,
-and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the broadcast. The routed
-tile is pictured in `runs/tile_route_2.rst`.
+The picture is the routed top after its second ECO (`runs/top_route_7.rst`): the SRAM columns and the top's logic in
+the west region, and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the
+broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
 **Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
 `runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
-latency 219.0 ps). The top's fifth tree (`runs/top_route_5.rst`) is built on that tile with the trunk alone on M6
-and M7 (flow of d26c1b7). Signed off as routed (`signoff run ... -D stage=8_detail_route`) it read SIGNOFF FAIL:
-setup -74.5 ps at SS, hold -37.4 ps at FF on 96 endpoints, slew on 62 pins, the VSS drop 2.08%, and crossings on
-scan_in (fixed in the configuration, 817b241); flat insertion 640.6 ps and skew 155.2 ps, since row 2's trunk had
-left its channel. On that routed database the flow of 093a836 and 1be4c76 then ran two stages
-(`runs/top_route_6.rst`): a trunk route, which gave the ten trunk nets that had left their channels comb guides
-along them and routed them again (0 violations), and the ECO (791 slew buffers, 144 threshold swaps, 23 upsized
-cells, 1,315 hold buffers; its route's 1,599 violations went to 0 in a second route, now
-`flow/lib/eco_reroute.tcl`). At the trunk route the nets wove round the supply stacks' M6 landings in their
-channels (row 1's tile pins 35 to 50 ps later); the ECO's routes straightened them, and on 9_eco all tile pins come
-at 355 to 374 ps. Flat timing of 9_eco meets the insertion limit (588.4 ps at slow against 595, was 640.6) and hold
-at both corners; skew is 103.3 ps at slow and 122.4 ps at fast against 100, and flat setup -125.7 ps. Sign-off of the
-ECO's database (`signoff run signoff/doilyn_rtu.toml`, stage 9_eco): **SIGNOFF OPEN**, the first time at the top that
-every unmet item lies under a pending row: 26 checks pass (DRC, LVS, routing, clocks with latency 480.7 ps, skew
-77.0 ps and port skew 45.0 ps against 46.85); hold is met (+8.7 ps at FF); open are setup (-74.6 ps at SS, 29
-endpoints, broadcast into three tiles and the core reset into the fill unit), the AXI ready outputs (-19.3 ps),
-slew (20 pins, worst 386.5 ps), the VSS drop (2.08% against 2%) and the record. `signoff/pending` lists every open
-item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
+latency 219.0 ps). The top is the fifth tree (`runs/top_route_5.rst`) with its trunk route and first ECO (9_eco,
+`runs/top_route_6.rst`) and a second ECO (10_eco, flow of d6d7349 and 99477e2, `runs/top_route_7.rst`): 481 cells
+swapped or upsized at the slow corner alone, 470 clock delay stages ahead of the top's early registers planned at
+the fast corner alone, 1,097 hold buffers, and a VSS M8 stripe through the centre of each tile of rows 1 and 2
+(`flow/doilyn_rtu/centre_stripes.tcl`). Sign-off of 10_eco (`signoff run signoff/doilyn_rtu.toml`): **SIGNOFF
+OPEN**, 26 checks pass (DRC, LVS, routing, clocks with port skew 36.8 ps, crossings and the rest); hold is met (+2.8
+ps at FF); open are setup (-1.5 ps at SS on three paths from the core reset into the fill unit, was -74.6 ps on 29
+endpoints), the AXI ready outputs (-21.1 ps), slew (2 pins at 325.1 and 324.0 ps, was 20), the VDD drop (2.02%
+against 2%, at a row end on the core's west edge; VSS now 1.75%, was 2.08%) and the record. Flat timing of 10_eco
+passes at the fast corner (skew 95.4 ps, was 122.4; hold +2.8 ps; insertion 416.2 ps); at the slow corner 124 beat
+registers of the fill unit, whose clock gates the stage delayed for the core reset's setup, come at up to 649.8 ps,
+which breaks insertion (595) and skew (155.5 ps against 100), and flat setup is -57.3 ps (broadcast into tiles 0_2
+and 0_3, read met through the tile's model). `signoff/pending` lists every open item with its figure. The RTL was
+frozen at 1c87d24 (`doc/specification.rst`).
 
 ## Targets against results
 
@@ -47,19 +43,19 @@ item with its figure. The RTL was frozen at 1c87d24 (`doc/specification.rst`).
 | tile hold | met | +4.0 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | insertion 588.4 ps at slow and 417.0 ps at fast, met; skew 103.3 ps at slow and 122.4 ps at fast (top's earliest flops against the tiles' latest; with the constraints' 5% late derate); top sign-off (tiles by their model): latency 480.7 ps, skew 77.0 ps; as routed before the trunk route and ECO 640.6 ps and 155.2 ps | `runs/top_route_6.rst` (9_eco), `scripts/flat_timing.sh` |
-| top setup at the slow corner | met | -74.6 ps after the ECO (29 endpoints, broadcast into tiles 1_2, 0_2 and 2_3 and the core reset into the fill unit); hold +8.7 ps at FF, met; as routed before the ECO -74.5 ps and -37.4 ps (96 endpoints) | `runs/top_route_6.rst` (sign-off of 9_eco, flow of 1be4c76), `runs/top_route_5.rst` |
-| top detailed route | no violations | 0 after the ECO's second route; DRC, LVS and the routing check pass on 9_eco (fifth tree with its trunk route and ECO) | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
+| top setup at the slow corner | met | -1.5 ps after the second ECO (3 endpoints, the core reset into the fill unit), AXI ready outputs -21.1 ps; hold +2.8 ps at FF, met; first ECO -74.6 ps (29 endpoints) | `runs/top_route_7.rst` (sign-off of 10_eco, flow of 99477e2), `runs/top_route_6.rst` |
+| top detailed route | no violations | 0 after the second ECO's route (seven passes); DRC, LVS and the routing check pass on 10_eco | `runs/top_route_7.rst`, `runs/top_route_6.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 2.0% of the top's standard cells after its ECO (1,025 of 51,085; 1.8% as routed) | `make slvt-share CHECK_STAGE=9_eco`, `scripts/slvt_share.tcl` on the top's 9_eco, `runs/top_route_6.rst` |
+| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 2.7% of the top's standard cells after its second ECO (1,428 of 52,810; 2.0% after the first) | `scripts/slvt_share.tcl` on the top's 10_eco, `runs/top_route_7.rst` |
 | per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift on the routed tile; top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the fifth tree's routed netlist (and on the fourth's) | `scripts/scan_shift.sh`, `runs/top_route_5.rst`, `runs/top_route_4.rst` |
-| top LVS and DRC | clean | both pass on the fifth tree after its ECO (9_eco) and as routed | `runs/top_route_6.rst`, `runs/top_route_5.rst` |
-| flat timing | met | hold met (+22.0 ps slow, +5.4 ps fast); setup -125.7 ps slow (broadcast into tile 0_2); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_6.rst`, `scripts/flat_timing.sh` on the sign-off of 9_eco |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the fourth tree's routed netlist; both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_4.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
+| top LVS and DRC | clean | both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
+| flat timing | met | fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
 | full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
