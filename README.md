@@ -76,7 +76,7 @@ frozen at 1c87d24 (`doc/specification.rst`).
 ## Tools
 
 The project needs the installed sign-off command `signoff`, Yosys (with `read_slang`), OpenROAD with OpenSTA,
-Verilator, KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts.
+Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayout, z3 (schedule search only), Python 3 with numpy, and the ASAP7 platform of OpenROAD-flow-scripts.
 
 ## Use
 
