@@ -87,5 +87,6 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | `make coverage` | the bench's line and branch coverage on both levels (in CI since the RTL freeze) |
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check); outside CI |
 
-CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0)
-in 33 minutes on this machine at commit cee9dc7, coverage and mutants included (40 minutes at ea7df75 before).
+CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
+15 targets passed) in 38 minutes on this machine at commit 99477e2, beside other work, coverage and mutants included
+(33 minutes at cee9dc7 before); cdb45a9 after it only adds Icarus Verilog to the tools that `.ci/run` installs.
