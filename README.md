@@ -16,7 +16,7 @@ broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 latency 219.0 ps). The top is the fifth tree (`runs/top_route_5.rst`) with its trunk route and first ECO (9_eco,
 `runs/top_route_6.rst`) and a second ECO (10_eco, flow of d6d7349 and 99477e2, `runs/top_route_7.rst`): 481 cells
 swapped or upsized at the slow corner alone, 470 clock delay stages ahead of the top's early registers planned at
-the fast corner alone, 1,097 hold buffers, and a VSS M8 stripe through the centre of each tile of rows 1 and 2
+the fast corner alone, 1,097 hold buffers, and a VSS M8 stripe through or near the centre of each tile of rows 1 and 2
 (`flow/doilyn_rtu/centre_stripes.tcl`). Sign-off of 10_eco (`signoff run signoff/doilyn_rtu.toml`): **SIGNOFF
 OPEN**, 26 checks pass (DRC, LVS, routing, clocks with port skew 36.8 ps, crossings and the rest); hold is met (+2.8
 ps at FF); open are setup (-1.5 ps at SS on three paths from the core reset into the fill unit, was -74.6 ps on 29
