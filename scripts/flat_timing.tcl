@@ -185,6 +185,15 @@ if {[llength [get_clocks -quiet clk]] == 0} {
   fail "the SDC declares no clock clk"
 }
 
+# A flow script (FLAT_SCRIPT, the third ECO's flow/lib/flat_sizing.tcl)
+# takes over here with both levels loaded and constrained.
+if {[setting FLAT_SCRIPT ""] ne ""} {
+  if {[catch {source [setting FLAT_SCRIPT ""]} message]} {
+    fail "[setting FLAT_SCRIPT ""]: $message"
+  }
+  exit 0
+}
+
 # SCAN INPUTS
 # The functional constraints make the setup paths from scan_in false: there
 # scan_en is held at 0, every scan flop takes D, and scan_in reaches only

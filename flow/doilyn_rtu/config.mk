@@ -31,7 +31,6 @@ GDS_ALLOW_EMPTY = fakeram.*
 # detailed route stopped after two passes with DRT-1231, a pin without an
 # access point on a net it had not touched; the stage now destroys that
 # net's wires and routes again.
-FINAL_STAGE = 10_eco
 # A second ECO on that database (flow/lib/block.mk, SECOND ECO): sizing at
 # the slow corner alone, clock delays for the skew window and for short
 # setup paths, slew and capacitance with 10% to spare (repair_design
@@ -45,6 +44,21 @@ ECO2_SLEW_MARGIN = 10
 # the first ECO's registers under 317 ps at fast (the skew window's early
 # edge) kept launch paths of -3 to 39 ps, too little for a clock stage.
 ECO2_SIZING_MARGIN = 50
+# A third ECO on that database (flow/lib/block.mk, THIRD ECO). The flat
+# timing of the second ECO's database read the fill unit's beat registers
+# at up to 649.8 ps at slow against 595, behind the second ECO's clock
+# stages, and the broadcast into tiles 0_2 and 0_3 at -57.3 ps, which the
+# top's session read at -1.0 ps through the tile's model. The third ECO
+# takes those stages out, sizes the top's cells at slow against the top's
+# timing (20 ps to spare) and against the flat timing of both levels
+# (15 ps to spare), and repairs slew with 10% to spare and hold.
+FINAL_STAGE = 11_eco
+ECO3 = 1
+ECO3_SIZING_MARGIN = 20
+ECO3_FLAT_MARGIN = 15
+ECO3_SLEW_MARGIN = 10
+ECO3_TILE_NETLIST = $(BUILD_DIR)/rtu_tile/9_eco.v
+ECO3_TILE_SPEF = $(BUILD_DIR)/rtu_tile/9_eco.spef
 # The trunk's nets that the global router took out of their channels get
 # new guides along them and a new route (flow/doilyn_rtu/trunk_guides.tcl).
 GUIDE_SCRIPT = flow/doilyn_rtu/trunk_guides.tcl

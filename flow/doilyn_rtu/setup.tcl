@@ -97,3 +97,19 @@ set skew_rounds 4
 set skew_launch_guard 15.0
 set skew_ratio 1.55
 set skew_buffer BUFx4_ASAP7_75t_[vt_tag LVT]
+
+# THIRD ECO (flow/lib/trim_eco.tcl)
+# The second ECO's clock stages (clock_skew_*) nearest to top registers
+# later than trim_max_slow at slow go, 5 ps inside the insertion limit of
+# 595 ps, in at most trim_rounds rounds. A hold buffer on a path that then
+# misses setup at slow goes where the hold slack through it at fast, less
+# its delay, keeps trim_hold_guard.
+set trim_max_slow 590.0
+set trim_rounds 8
+set trim_stage_pattern clock_skew_*
+set trim_hold_guard 10.0
+# Clock delay stages within 6 um of a row's end move 9 um inwards
+# (flow/lib/hold_eco.tcl, ROW ENDS).
+set row_end_pattern clock_skew_*
+set row_end_reach 6.0
+set row_end_shift 9.0

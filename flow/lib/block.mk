@@ -132,6 +132,38 @@ $(OUT_DIR)/10_eco.odb: $(OUT_DIR)/9_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LIB
 	$(ECO2_ENV) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/10_eco_reroute.log
 endif
 
+# THIRD ECO
+# A block with ECO3 set repairs its second ECO's database once more. At the
+# slow corner alone, the second ECO's clock delay stages nearest to
+# registers later than trim_max_slow go, and the hold buffers on paths that
+# then miss setup (trim_eco.tcl), before the sizing (eco_sizing.tcl); at
+# the fast corner alone, a hold buffer stays out only where hold can spare
+# it (trim_check.tcl); on the flat netlist of both levels at slow, the top's
+# cells on paths into and out of the tiles are sized against the flat
+# timing, which the tile's model misreads (flat_sizing.tcl, sourced by
+# scripts/flat_timing.tcl); the ECO session applies all of it, repairs slew
+# and hold, and the changed nets are routed.
+ifdef ECO3
+ECO3_MASTERS := $(OUT_DIR)/reports/11_eco_masters.txt
+ECO3_FLAT_MASTERS := $(OUT_DIR)/reports/11_eco_flat_masters.txt
+ECO3_ENV := ECO_SOURCE=10_eco ECO_STAGE=11_eco ECO_MASTERS=$(ECO3_MASTERS) \
+  ECO_TRIM=$(OUT_DIR)/reports/11_eco_trim.txt ECO_TRIM_KEPT=$(OUT_DIR)/reports/11_eco_trim_kept.txt
+$(OUT_DIR)/11_eco.odb: $(OUT_DIR)/10_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LIB)/trim_eco.tcl $(LIB)/trim_check.tcl \
+  $(LIB)/flat_sizing.tcl $(LIB)/greedy_sizing.tcl scripts/flat_timing.tcl $(LIB)/hold_eco.tcl $(LIB)/skew_eco.tcl $(LIB)/vt_swap.tcl \
+  $(LIB)/eco_route.tcl $(LIB)/eco_reroute.tcl $(ECO3_TILE_NETLIST) $(ECO3_TILE_SPEF)
+	$(ECO3_ENV) CORNERS=slow ECO_SETUP_MARGIN=$(ECO3_SIZING_MARGIN) $(OPENROAD) $(LIB)/eco_sizing.tcl 2>&1 \
+	  | tee $(LOG_DIR)/11_eco_sizing.log
+	$(ECO3_ENV) CORNERS=fast $(OPENROAD) $(LIB)/trim_check.tcl 2>&1 | tee $(LOG_DIR)/11_eco_trim_check.log
+	CORNER=slow FLAT_SCRIPT=$(LIB)/flat_sizing.tcl FLAT_MASTERS_IN=$(ECO3_MASTERS) FLAT_MASTERS_OUT=$(ECO3_FLAT_MASTERS) \
+	  FLAT_SIZING_MARGIN=$(ECO3_FLAT_MARGIN) TOP_NETLIST=$(OUT_DIR)/10_eco.v TOP_SPEF=$(OUT_DIR)/10_eco.spef \
+	  TILE_NETLIST=$(ECO3_TILE_NETLIST) TILE_SPEF=$(ECO3_TILE_SPEF) \
+	  sta -no_init -exit -threads $(NUM_CORES) scripts/flat_timing.tcl 2>&1 | tee $(LOG_DIR)/11_eco_flat_sizing.log
+	$(ECO3_ENV) ECO_MASTERS="$(ECO3_MASTERS) $(ECO3_FLAT_MASTERS)" ECO_ROW_ENDS=1 ECO_SIZE_PASSES=0 ECO_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
+	  $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
+	$(ECO3_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/11_eco_route.log
+	$(ECO3_ENV) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/11_eco_reroute.log
+endif
+
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.
 # Macros matched by GDS_ALLOW_EMPTY have an abstract only and stay empty.

@@ -12,9 +12,14 @@
 # (hold_eco.tcl) applies them with both corners loaded. It also writes the
 # registers' arrivals and launch slack at this corner for the clock delay
 # plan (ECO_SKEW_INPUTS, skew_eco.tcl).
+# A third ECO (ECO_TRIM set) first takes out the second ECO's clock delay
+# stages nearest to registers that arrive after trim_max_slow at this
+# corner, and the hold buffers on paths that then miss setup here
+# (trim_eco.tcl); it lists them in ECO_TRIM and sizes with them gone.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] skew_eco.tcl]
+source [file join [file dirname [info script]] trim_eco.tcl]
 if {$corners ne "slow"} {
   error "eco_sizing.tcl runs with CORNERS=slow alone, not $corners"
 }
@@ -45,6 +50,33 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
+set trimmed {}
+if {[info exists ::env(ECO_TRIM)]} {
+  set stages [trim_stages $trim_max_slow $trim_rounds]
+  slow_line "after taking out [llength $stages] clock stages"
+  set holds [trim_hold_candidates 0.0]
+  if {[llength $holds]} {
+    remove_buffers {*}$holds
+  }
+  slow_line "after taking out [llength $holds] hold buffers on setup misses ([join $holds {, }])"
+  trim_write $::env(ECO_TRIM) $stages $holds $source_stage
+  set trimmed [concat $stages $holds]
+}
+
+# The third ECO's own sizing (greedy_sizing.tcl), on every path under the
+# margin, after the clock stages and hold buffers are out: on the second
+# ECO's database the resizer's upsizing changed no cell there. It runs
+# before the incremental route starts: under it, each trial read the worst
+# slack at -1252 ps and nearly every trial was lost.
+if {[info exists ::env(ECO_TRIM)]} {
+  source [file join [file dirname [info script]] greedy_sizing.tcl]
+  proc every_path {start end} {
+    return 1
+  }
+  lassign [greedy_size $eco_setup_margin 3 6 u_tile_* every_path] tried resized
+  slow_line "after $resized cells resized in $tried trials (greedy_sizing.tcl)"
+}
+
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
@@ -57,6 +89,7 @@ repair_timing -setup -setup_margin $eco_setup_margin -sequence sizeup -max_passe
   -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap \
   -skip_last_gasp
 slow_line "after upsizing"
+
 
 set changed 0
 set channel [open $::env(ECO_MASTERS) w]
@@ -75,6 +108,12 @@ foreach inst [$block getInsts] {
   dict unset masters_before $name
 }
 close $channel
+foreach name $trimmed {
+  if {![dict exists $masters_before $name]} {
+    error "$name was taken out but is still in the database"
+  }
+  dict unset masters_before $name
+}
 if {[dict size $masters_before]} {
   error "sizing removed [dict size $masters_before] cells"
 }

@@ -15,11 +15,16 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] skew_eco.tcl]
+source [file join [file dirname [info script]] trim_eco.tcl]
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_detail_route"}]
 # A second ECO (ECO_STAGE 10_eco) starts from the first one's database,
 # applies the masters that eco_sizing.tcl chose at the slow corner alone
 # (ECO_MASTERS) and the clock delay stages that skew_plan.tcl chose at the
 # fast corner alone (ECO_SKEW_COMMANDS; skew_eco.tcl) before its repairs.
+# A third ECO (11_eco) first takes out the clock stages and hold buffers
+# that eco_sizing.tcl and trim_check.tcl listed (ECO_TRIM_KEPT;
+# trim_eco.tcl), then applies the masters of one or more files
+# (ECO_MASTERS).
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
 read_db $out_dir/$source_stage.odb
 set ::clock_tree_built 1
@@ -71,14 +76,55 @@ proc footprint {master} {
   return $size
 }
 
+# CELLS TAKEN OUT
+# Before the incremental route starts: under it, remove_buffers stopped
+# with GRT-0703 (no segment of the route reaches the pin) on a clock stage's
+# net. The nets that remain are marked for the incremental route below.
+set changed_nets {}
+set trimmed {}
+if {[info exists ::env(ECO_TRIM_KEPT)]} {
+  # The cells that go leave the list of locked cells first.
+  set going {}
+  foreach {kind name} [trim_read $::env(ECO_TRIM_KEPT)] {
+    dict set going $name 1
+  }
+  set kept_locked {}
+  foreach inst $locked {
+    if {![dict exists $going [$inst getName]]} {
+      lappend kept_locked $inst
+    }
+  }
+  set locked $kept_locked
+  lassign [trim_apply $::env(ECO_TRIM_KEPT)] trimmed trimmed_nets
+  lappend changed_nets {*}$trimmed_nets
+  timing_line "after taking out [llength $trimmed] cells"
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 global_route -start_incremental
+# A net that the incremental route is to route again must change under it:
+# a cell on each net that lost a removed cell moves one site and back.
+if {[llength $trimmed]} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach name $trimmed_nets {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm eq ""} {
+      error "the net $name has no cell left"
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site}] $y
+    $inst setLocation $x $y
+  }
+}
 
 # MASTERS FROM THE SLOW CORNER, CLOCK DELAYS FROM THE FAST ONE
 if {[info exists ::env(ECO_MASTERS)]} {
-  set applied [eco_apply_masters $::env(ECO_MASTERS)]
-  timing_line "after $applied masters from the slow corner"
+  foreach file $::env(ECO_MASTERS) {
+    set applied [eco_apply_masters $file]
+    timing_line "after $applied masters from [file tail $file]"
+  }
 }
 if {[info exists ::env(ECO_SKEW_COMMANDS)]} {
   set stages [skew_replay $::env(ECO_SKEW_COMMANDS)]
@@ -119,7 +165,6 @@ proc setup_slack_slow {pin} {
   }
   return [get_property [lindex $path 0] slack]
 }
-set changed_nets {}
 set inserted 0
 set short_of_setup {}
 for {set round 0} {$round < $eco_rounds} {incr round} {
@@ -242,18 +287,83 @@ foreach inst [$block getInsts] {
   }
 }
 # A cell that the repairs removed leaves its nets joined to others that
-# are already counted or unknown here, so none may go.
+# are already counted or unknown here, so none may go but those taken out
+# above, whose nets are counted.
+foreach name $trimmed {
+  dict unset masters_before $name
+}
 if {[dict size $masters_before]} {
   error "[dict size $masters_before] cells went in the repairs, first [lindex [dict keys $masters_before] 0]"
 }
 utl::info FLW 74 [format "%d new cells and %d resized; %d nets to route again" $new_cells $resized \
   [llength [lsort -unique $changed_nets]]]
 
+# ROW ENDS
+# Sign-off of the second ECO's database read its worst VDD drop, 14.1 mV
+# against 14.0, at the west end of a row at the core's edge, where the
+# rails carry the current of the cells between the edge and the first M5
+# strap from one side only; a clock delay stage of that ECO sat there at
+# 3.75 um. The same analysis with that stage 9 um further east read
+# 12.6 mV. So a cell of the block's row_end_pattern within row_end_reach um
+# of its row's end moves row_end_shift um inwards, and its nets are routed
+# again. The third ECO (ECO_ROW_ENDS set) does this.
+if {[info exists ::env(ECO_ROW_ENDS)] && [info exists row_end_pattern]} {
+  set reach [expr {round($row_end_reach * $dbu)}]
+  set shift [expr {round($row_end_shift * $dbu)}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match $row_end_pattern [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $rows [$box yMin]] {
+      lassign $span x0 x1
+      if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+        continue
+      }
+      set x [$box xMin]
+      if {[$box xMin] - $x0 < $reach} {
+        set x [expr {[$box xMin] + $shift}]
+      } elseif {$x1 - [$box xMax] < $reach} {
+        set x [expr {[$box xMin] - $shift}]
+      }
+      if {$x != [$box xMin]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [$box yMin]
+        lappend moved [$inst getName]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend changed_nets [$net getName]
+          }
+        }
+      }
+      break
+    }
+  }
+  utl::info FLW 77 "[llength $moved] cells of $row_end_pattern moved off their rows' ends: $moved"
+}
+
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+if {[info exists moved]} {
+  foreach name $moved {
+    set box [[$block findInst $name] getBBox]
+    utl::info FLW 78 [format "%s legalised at (%.3f, %.3f)" $name [expr {[$box xMin] / double($dbu)}] \
+      [expr {[$box yMin] / double($dbu)}]]
+  }
+}
 
 # The wires of every changed net go, and the incremental route gives them
 # new guides.
