@@ -113,9 +113,12 @@ if {[llength $trimmed]} {
       error "the net $name has no cell left"
     }
     set inst [$iterm getInst]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + $site}] $y
     $inst setLocation $x $y
+    $inst setPlacementStatus $status
   }
 }
 
