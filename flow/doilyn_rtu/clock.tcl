@@ -703,79 +703,117 @@ utl::info FLW 34 [format "Register arrivals: first %.1f, tenth percentile %.1f, 
   [lindex $arrivals [expr {9 * $count / 10}]] [lindex $arrivals end]]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM hangs on the ungated leaf net with a register nearest its clock
-# pin, or on the net above it whose arrival lies closest to sram_clock_lead
-# before that leaf. The SRAM's inputs need 50 ps of hold, which the earlier
-# clock gives to the write data without delay cells, and the read data
-# leave earlier.
-set leaf_nets {}
+# Each SRAM is clocked sram_clock_lead ahead of the registers' mean arrival:
+# its inputs need 50 ps of hold, which the earlier clock gives to the write
+# data without delay cells, and the read data leave earlier. Its clock comes
+# from the net of the ungated register tree (leaves and the buffers above
+# them) whose arrival, with sram_wire_cost for each um from the net's
+# nearest pin to the SRAM, best meets that target, and whose distance costs
+# the same again. Its own buffer stands beside that nearest pin, so that the
+# tree's net carries one buffer input and no long wire: hung by a buffer
+# beside the SRAM on a leaf 191 um away, the SRAMs of one build came at 581
+# to 598 ps against registers at 533 to 563 ps and slowed the leaf's
+# registers by up to 45 ps, and hold repair put 4,577 buffers in line with
+# the SRAMs' inputs. Arrivals are read once, before any SRAM is hung.
+set sram_wire_cost 0.15 ;# ps per um of the SRAM buffer's wire, and as the cost of that distance
+set tree_nets {}
+set visited {}
 set pending [list [$register_root getNet]]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [dict exists $visited $net]} {
     continue
   }
+  dict set visited $net 1
+  lappend tree_nets $net
   foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master]} {
-      lappend pending [[$inst findITerm Y] getNet]
-    } elseif {[regexp {^(SDF|DFF)} $master] && [lsearch -exact $leaf_nets $net] < 0} {
-      lappend leaf_nets $net
+    if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pending [[[$iterm getInst] findITerm Y] getNet]
     }
   }
+}
+set sram_target [expr {[mean_arrival $register_pins] - $sram_clock_lead - $sram_buffer_delay}]
+set tree_arrivals {}
+set tree_points {}
+foreach net $tree_nets {
+  if {[$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  dict set tree_arrivals $net [net_arrival $net]
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    if {$found} {
+      lappend points $px $py
+    }
+  }
+  dict set tree_points $net $points
+}
+# The net nearest in cost to an SRAM's pin at (x, y) for the arrival target,
+# as {net distance px py}.
+proc sram_net {x y target} {
+  set chosen {}
+  set chosen_cost {}
+  foreach net [dict keys $::tree_arrivals] {
+    set nearest {}
+    foreach {px py} [dict get $::tree_points $net] {
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $px $py]
+      }
+    }
+    if {$nearest eq {}} {
+      continue
+    }
+    set wire [expr {$::sram_wire_cost * [micron [lindex $nearest 0]]}]
+    set cost [expr {abs([dict get $::tree_arrivals $net] + $wire - $target) + $wire}]
+    if {$chosen eq {} || $cost < $chosen_cost} {
+      set chosen [list $net {*}$nearest]
+      set chosen_cost $cost
+    }
+  }
+  return $chosen
+}
+proc sram_arrival {iterm} {
+  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
+  return [get_property $pin arrival_max_rise]
 }
 set sram_buffers {}
 foreach iterm $srams {
   lassign [$iterm getAvgXY] found x y
-  set best {}
-  set best_distance {}
-  foreach net $leaf_nets {
-    foreach sink [$net getITerms] {
-      lassign [$sink getAvgXY] found sink_x sink_y
-      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
-      if {$best eq {} || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-  }
-  set chain [list $best]
-  set driver [$best getFirstOutput]
-  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend chain $net
-    }
-  }
-  set target [expr {[net_arrival $best] - $sram_clock_lead - $sram_buffer_delay}]
-  set chosen $best
-  foreach net $chain {
-    if {abs([net_arrival $net] - $target) < abs([net_arrival $chosen] - $target)} {
-      set chosen $net
-    }
-  }
-  # A buffer of its own beside the clock pin: hung directly on a delay
-  # buffer's net, an SRAM's pin slowed that net by 70 ps and the registers
-  # below it with it.
+  lassign [sram_net $x $y $sram_target] net distance px py
   set sram_index [lsearch -exact $srams $iterm]
-  set clock_input [clock_buffer clock_sram$sram_index $register_master $chosen \
-    [expr {[micron $x] - 2 * [lindex $macro_halo 0]}] [micron $y]]
+  set clock_input [clock_buffer clock_sram$sram_index $register_master $net [micron $px] [micron $py]]
   $iterm connect $clock_input
-  lappend sram_buffers $iterm $chosen $best $best_distance
+  lappend sram_buffers $iterm $net $distance
 }
+# One correction: the buffer and the SRAM's pin took about twice
+# sram_buffer_delay in one build, so each SRAM's miss of its target is taken
+# off the target of a second choice.
 global_connect
 estimate_parasitics -placement
-foreach {iterm chosen best distance} $sram_buffers {
-  set pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
-  utl::info FLW 31 [format "[[$iterm getInst] getName] clocked at %.1f ps from [$chosen getName], the leaf of a register %.1f um away at %.1f ps." \
-    [get_property $pin arrival_max_rise] [micron $distance] [net_arrival $best]]
+set corrected {}
+foreach {iterm net distance} $sram_buffers {
+  set error [expr {[sram_arrival $iterm] - $sram_target - $sram_buffer_delay}]
+  lassign [$iterm getAvgXY] found x y
+  lassign [sram_net $x $y [expr {$sram_target - $error}]] net distance px py
+  set buffer [$block findInst clock_sram[lsearch -exact $srams $iterm]]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  $buffer setLocation [expr {round($px)}] [expr {round($py)}]
+  lappend corrected $iterm $net $distance
 }
+set sram_buffers $corrected
+global_connect
+estimate_parasitics -placement
+foreach {iterm net distance} $sram_buffers {
+  utl::info FLW 31 [format "[[$iterm getInst] getName] clocked at %.1f ps (target %.1f) from [$net getName] at %.1f ps, %.1f um away." \
+    [sram_arrival $iterm] [expr {$sram_target + $sram_buffer_delay}] [net_arrival $net] [micron $distance]]
+}
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+utl::info FLW 44 [format "Register arrivals with the SRAMs hung: first %.1f, mean %.1f, last %.1f ps." \
+  [lindex $arrivals 0] [mean_arrival $register_pins] [lindex $arrivals end]]
 
 # CLOCK LAYERS
 # The global router puts a clock net that drives no register on the clock
