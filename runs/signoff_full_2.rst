@@ -50,3 +50,66 @@ Clock latency 218.9 ps and skew 50.6 ps (tile alone), port skew 18.4 ps, IR drop
    scan-shift-tile    PASS: 4 chains shifted 2410 cycles                                     PASS
    stage-report-tile  band 692.3 ps over 34 stages (714.4 ps before)                         FAIL
    reset-xcheck       PASS: 8 control outputs known for 50 cycles                            PASS
+
+Top, first start
+----------------
+
+Twelve threads. Floorplan to detailed placement (15:37 to 15:56):
+
+.. code-block:: text
+
+   [INFO FLW-0013] Cells 4090 um2 on about 54443 um2 left for rows, 7.5%.
+   [INFO FLW-0093] 8 supply stripes through the tiles' centres.
+   [INFO FLW-0002] Stitched 16 scan chains of 486, 487, ... 487 flops.
+   stage 5_detail_place, 52286 cells    setup at slow: wns 1.2 ps    hold: worst slack -14.6 ps    HPWL 1,395,872 um
+
+The tree stage (16:06):
+
+.. code-block:: text
+
+   [INFO FLW-0034] Register arrivals: first 533.2, tenth percentile 536.4, mean 544.2, ninetieth 552.4, last 562.5 ps.
+   [INFO FLW-0031] u_node_store.link_sram.macro clocked at 581.2 ps from clock_leaf0_513_delay5_clk, the leaf of a register 81.7 um away at 605.9 ps.
+   [INFO FLW-0031] u_node_store.g_box\[2\].sram.macro clocked at 598.4 ps from clock_leaf0_513_delay5_clk, the leaf of a register 191.4 um away at 605.9 ps.
+   [INFO FLW-0031] u_node_store.g_box\[1\].sram.macro clocked at 582.9 ps from clock_leaf0_513_delay5_clk, the leaf of a register 76.4 um away at 605.9 ps.
+   [INFO RSZ-0046] Found 4850 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 19636 hold buffers.
+   stage 6_cts, 76307 cells             setup at slow: wns -137.7 ps, tns -394.3 ps    hold: worst slack 10.0 ps
+
+The fifth tree's build (``runs/top_route_5.rst``, seven threads) had inserted 9,322 hold buffers. The global route
+then ran 30 extra iterations without clearing its overflow, took the non-default rule off a clock net (GRT-0273)
+and began 30 more; after 1 h 45 min, at the 20th of those, it was stopped as not converging.
+
+The cause read from the database: the three SRAMs above had been hung, each through a buffer beside the SRAM, on a
+register leaf 76 to 191 um away, whose long input wire slowed the leaf itself (605.9 ps at its driver, against 562.5
+ps for the latest register before); so they were clocked 40 to 55 ps after the registers that write them instead of
+the planned 50 ps before. Hold buffers in line with each SRAM's inputs, counted on the tree stage's database: 702,
+758, 1,781 and 611 on the three node-box SRAMs and the link SRAM, 725 on the vertex SRAM, 4,577 in all, and 20,108 of
+the stage's buffers (with those of the aclk and shift-mode sessions) stood west of x = 80 um. A scratch run of the
+tree stage without its repair, on the same placement, summed the hold each endpoint needed at fast before repair
+(slack short of the 10 ps margin), by kind:
+
+.. code-block:: text
+
+   endpoints                          count    need before (ps)    need after 8a33116 (ps)
+   node-box SRAMs 0, 1, 2             776      79,650              13,359
+   link SRAM                          137      10,290               4,716
+   vertex SRAM                        256      16,655                  10
+   u_broadcast registers              716      34,729              34,724
+   u_collect registers                2,134    28,698              28,696
+   u_fill registers                   375      11,104              11,066
+   u_axi registers                    134       6,640               6,640
+   u_grant, core reset, others        313       3,086               3,086
+
+8a33116 takes each SRAM's clock from the net of the ungated register tree that best meets the target (the
+registers' mean arrival less ``sram_clock_lead``), counting an estimate of the buffer's wire, and puts the buffer
+beside that net's nearest pin. In the same scratch run:
+
+.. code-block:: text
+
+   [INFO FLW-0031] u_triangle_store.vertex_sram.macro clocked at 470.4 ps (target 494.2) from clock_gate88_delay4_clk at 429.6 ps, 17.4 um away.
+   [INFO FLW-0031] u_node_store.link_sram.macro clocked at 500.3 ps (target 494.2) from clock_gate120_delay1_clk at 430.8 ps, 56.2 um away.
+   [INFO FLW-0031] u_node_store.g_box\[2\].sram.macro clocked at 454.4 ps (target 494.2) from clock_gate91_delay1_clk at 395.8 ps, 43.4 um away.
+   [INFO FLW-0044] Register arrivals with the SRAMs hung: first 533.2, mean 544.5, last 562.5 ps.
+
+The run was stopped at 18:08, the fix committed, and ``make signoff`` started again at 18:11; it rebuilt the top from
+its tree stage and ran the tile's steps once more on the tile built above.
