@@ -83,15 +83,16 @@ The cause read from the database: the three SRAMs above had been hung, each thro
 register leaf 76 to 191 um away, whose long input wire slowed the leaf itself (605.9 ps at its driver, against 562.5
 ps for the latest register before); so they were clocked 40 to 55 ps after the registers that write them instead of
 the planned 50 ps before. Hold buffers in line with each SRAM's inputs, counted on the tree stage's database: 702,
-758, 1,781 and 611 on the three node-box SRAMs and the link SRAM, 725 on the vertex SRAM, 4,577 in all, and 20,108 of
-the stage's buffers (with those of the aclk and shift-mode sessions) stood west of x = 80 um. A scratch run of the
+758, 1,781 and 611 on the three node-box SRAMs and the link SRAM, 725 on the vertex SRAM, 4,577 in all; and 20,008 of
+the 20,108 hold buffers (with those of the aclk and shift-mode sessions) stood in nine 40 um squares west of x = 80
+um. A scratch run of the
 tree stage without its repair, on the same placement, summed the hold each endpoint needed at fast before repair
 (slack short of the 10 ps margin), by kind:
 
 .. code-block:: text
 
    endpoints                          count    need before (ps)    need after 8a33116 (ps)
-   node-box SRAMs 0, 1, 2             776      79,650              13,359
+   node-box SRAMs 0, 1, 2             784      79,650              13,359
    link SRAM                          137      10,290               4,716
    vertex SRAM                        256      16,655                  10
    u_broadcast registers              716      34,729              34,724
