@@ -13,7 +13,8 @@ broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
 **Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
 `runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
-latency 219.0 ps). The top is the fifth tree (`runs/top_route_5.rst`) with its trunk route and first ECO (9_eco,
+latency 219.0 ps), and again when rebuilt from an empty build folder by `make signoff` at 01fc6dd, within the
+recorded figures (setup +25.7 ps, hold +4.0 ps; `runs/signoff_full_2.rst`). The top is the fifth tree (`runs/top_route_5.rst`) with its trunk route and first ECO (9_eco,
 `runs/top_route_6.rst`) and a second ECO (10_eco, flow of d6d7349 and 99477e2, `runs/top_route_7.rst`): 481 cells
 swapped or upsized at the slow corner alone, 470 clock delay stages ahead of the top's early registers planned at
 the fast corner alone, 1,097 hold buffers, and a VSS M8 stripe through or near the centre of each tile of rows 1 and 2
@@ -27,6 +28,14 @@ registers of the fill unit, whose clock gates the stage delayed for the core res
 which breaks insertion (595) and skew (155.5 ps against 100), and flat setup is -57.3 ps (broadcast into tiles 0_2
 and 0_3, read met through the tile's model). `signoff/pending` lists every open item with its figure. The RTL was
 frozen at 1c87d24 (`doc/specification.rst`).
+
+The machine that held the build folder was replaced before the third ECO stage (11_eco, 7dbfa2d) had finished its
+route, so that stage has no routed database or sign-off yet, and the top's figures below are the second ECO's
+(10_eco), from a database that is no longer on this machine. The second full `make signoff` from an empty build
+folder (`runs/signoff_full_2.rst`) rebuilt and signed off the tile; its first start showed the top's tree hanging
+three SRAMs on a far register leaf (clocked 40 to 55 ps after their registers, 19,636 hold buffers, a global route
+that did not converge), which 8a33116 corrects (10,700 hold buffers); the top's second start was in its global route
+when this was written, and the run goes on.
 
 ## Targets against results
 
@@ -51,12 +60,12 @@ frozen at 1c87d24 (`doc/specification.rst`).
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
 | SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 2.7% of the top's standard cells after its second ECO (1,428 of 52,810; 2.0% after the first) | `scripts/slvt_share.tcl` on the top's 10_eco, `runs/top_route_7.rst` |
-| per-stage slack band in the tile | within 100 ps | 714.4 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_1.rst` |
+| per-stage slack band in the tile | within 100 ps | 692.3 ps (operand delay stages keep their slack; 714.4 ps in the first full run) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_2.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
 | top LVS and DRC | clean | both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| full rebuild | `make signoff` from a clean checkout | run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
+| full rebuild | `make signoff` from a clean checkout | second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first start stopped in a global route that did not converge, the second was running at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
