@@ -114,3 +114,44 @@ beside that net's nearest pin. In the same scratch run:
 
 The run was stopped at 18:08, the fix committed, and ``make signoff`` started again at 18:11; it rebuilt the top from
 its tree stage and ran the tile's steps once more on the tile built above.
+
+Top, second start
+-----------------
+
+The second start ran the tile's steps again on the tile built above, with the same results (SIGNOFF PASS rtu_tile,
+27 passed; the stage report fails, the rest pass), and the top from its tree stage:
+
+.. code-block:: text
+
+   [INFO FLW-0034] Register arrivals: first 533.2, tenth percentile 536.4, mean 544.2, ninetieth 552.4, last 562.5 ps.
+   [INFO FLW-0031] u_triangle_store.vertex_sram.macro clocked at 470.4 ps (target 494.2) from clock_gate88_delay4_clk at 429.6 ps, 17.4 um away.
+   [INFO FLW-0031] u_triangle_store.id_sram.macro clocked at 488.0 ps (target 494.2) from clock_leaf0_237_delay5_clk at 450.1 ps, 10.4 um away.
+   [INFO FLW-0031] u_node_store.link_sram.macro clocked at 500.3 ps (target 494.2) from clock_gate120_delay1_clk at 430.8 ps, 56.2 um away.
+   [INFO FLW-0031] u_node_store.g_box\[2\].sram.macro clocked at 454.4 ps (target 494.2) from clock_gate91_delay1_clk at 395.8 ps, 43.4 um away.
+   [INFO FLW-0031] u_node_store.g_box\[1\].sram.macro clocked at 457.5 ps (target 494.2) from clock_gate90_delay2_clk at 418.8 ps, 12.2 um away.
+   [INFO FLW-0031] u_node_store.g_box\[0\].sram.macro clocked at 494.8 ps (target 494.2) from clock_leaf0_237_delay5_clk at 450.1 ps, 21.6 um away.
+   [INFO FLW-0044] Register arrivals with the SRAMs hung: first 533.2, mean 544.5, last 562.5 ps.
+   [INFO RSZ-0046] Found 4164 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10700 hold buffers.                        (first start: 19,636)
+   stage 6_cts, 67371 cells     setup at slow: wns -137.7 ps, tns -394.3 ps     hold: worst slack 10.0 ps
+   [INFO FLW-0062] hold to aclk at fast, before repair: -48.0 ps       (47 buffers)
+   [INFO FLW-0084] hold from 107 listed ports at fast under doilyn_rtu.shift.sdc, before repair: -85.3 ps   (after: 30.4 ps)
+
+Its global route again left overflow after 30 extra iterations (about 70 minutes), took the non-default rule off a
+trunk net (``clknet_0_clock_row0_tap1_clk``, GRT-0273) and began 30 more, then another round. A scratch global
+route of the same database with three extra iterations (``-allow_congestion``) ended with 190 gcells over capacity,
+102 on M6 and 74 on M7, and its congestion report put them in the tile array, at the channels between the tile rows
+(y about 1 to 9, 107 to 126 and 245 to 254 um) and at x about 198 um, on broadcast nets, the tiles' reset and scan
+nets and nets of the repair's buffers:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             3930015        709930           18.06%             4 /  0 / 102
+   M7             3952375        536678           13.58%             1 /  4 / 74
+   Total         16012817       2773785           17.32%             7 /  5 / 190
+
+The fifth tree's build had cleared its overflow after 17 extra iterations in 20 minutes; since then the flow adds
+the M8 stripes through the tiles' centres, with their via stacks down to the tiles' M5 pins, at the power grid stage
+(d6d7349), where that build had none until its second ECO. Whether they take the M6 and M7 capacity that the array's
+channels lack has not been measured.
