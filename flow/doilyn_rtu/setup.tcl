@@ -71,6 +71,16 @@ set mode_hold_margin 30
 set place_density 0.65
 set place_padding 0
 set routing_adjustment 0.25
+# The global route of the top built from an empty folder at 01fc6dd (tree
+# stage of 8a33116) left overflow on M6 and M7 alone after 30 extra
+# iterations, at the tile array's channels where the broadcast runs on M6
+# (M5 is blocked over the tiles), and converged only in its third round of
+# 30, with the non-default rule taken off two clock nets and setup at
+# -531.5 ps. The same database with M6 and M7 at 0.15 routed without
+# overflow after 3 extra iterations, with 4% less wire (1,633,753 against
+# 1,701,945 um). The routing stages take it (set_routing_adjustments),
+# placement does not.
+set layer_adjustments {M6-M7 0.15}
 set full_reroute 1 ;# the incremental route stopped in repair (GRT-0228)
 set route_hold_repair 0 ;# the hold pass on global-route parasitics did not end
 set route_repair_design 1 ;# slew and capacitance on global-route parasitics

@@ -18,7 +18,7 @@ if {$left == 0} {
 }
 read_db $out_dir/$eco_stage.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}_2.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $out_dir/reports/antenna_${eco_stage}_2.rpt
 check_placement

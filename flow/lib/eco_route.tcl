@@ -7,7 +7,7 @@ set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco
 read_db $out_dir/${eco_stage}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 
 # On the top's third tree the route stopped after two passes with DRT-1231,
 # a pin without an access point on a net that the ECO had not touched. That

@@ -78,7 +78,7 @@ if {[info exists ::env(ECO_TRIM)]} {
 }
 
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 global_route -start_incremental
 
 # Paths from and to ports are swapped here too: with one corner loaded the

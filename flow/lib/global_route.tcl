@@ -6,7 +6,7 @@ set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 global_route -congestion_iterations 30 -congestion_report_file $out_dir/reports/congestion.rpt -verbose
 
 # REPAIR ON ROUTED PARASITICS

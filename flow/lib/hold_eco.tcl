@@ -100,7 +100,7 @@ if {[info exists ::env(ECO_TRIM_KEPT)]} {
   timing_line "after taking out [llength $trimmed] cells"
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 global_route -start_incremental
 # A net that the incremental route is to route again must change under it:
 # a cell on each net that lost a removed cell moves one site and back.

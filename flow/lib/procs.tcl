@@ -37,6 +37,19 @@ proc standard_cell_area {} {
 }
 
 # DESIGN AND CONSTRAINTS
+# The global router's layer adjustment: routing_adjustment on every signal
+# layer, then a block's layer_adjustments ({layers adjustment ...}) where it
+# sets them. Placement keeps the uniform one (flow/lib/global_place.tcl).
+proc set_routing_adjustments {} {
+  global signal_layers routing_adjustment
+  set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+  if {[info exists ::layer_adjustments]} {
+    foreach {layers adjustment} $::layer_adjustments {
+      set_global_routing_layer_adjustment $layers $adjustment
+    }
+  }
+}
+
 proc read_design {stage} {
   read_db $::out_dir/$stage.odb
   read_constraints

@@ -17,7 +17,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 read_spef $out_dir/$source_stage.spef
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 global_route -start_incremental
 utl::info FLW 88 "[eco_apply_masters $::env(ECO_MASTERS)] masters applied."
 skew_plan $::env(ECO_SKEW_INPUTS) $::env(ECO_SKEW_COMMANDS)

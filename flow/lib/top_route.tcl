@@ -5,7 +5,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # GLOBAL ROUTE
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+set_routing_adjustments
 set report $out_dir/reports/6_global_route.rpt
 file mkdir [file dirname $report]
 utl::teeFileBegin $report
