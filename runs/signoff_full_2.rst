@@ -155,3 +155,31 @@ The fifth tree's build had cleared its overflow after 17 extra iterations in 20 
 the M8 stripes through the tiles' centres, with their via stacks down to the tiles' M5 pins, at the power grid stage
 (d6d7349), where that build had none until its second ECO. Whether they take the M6 and M7 capacity that the array's
 channels lack has not been measured.
+
+The main run's global route did clear its overflow in the third round of 30 extra iterations, about 3 hours after it
+began, with the non-default rule taken off two clock nets (``clknet_0_clock_row0_tap1_clk`` and
+``clknet_0_u_broadcast.g_lane\[0\].clk_lane``), 1,701,945 um of wire, and setup at -531.5 ps on the routed
+estimate (``u_tile_2_3/bc_ray[136]``), hold -34.3 ps:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 1701945 um
+   [INFO FLW-0010] global route: setup -531.5 ps, hold -34.3 ps
+
+A second scratch route of the tree stage's database, with M6 and M7 at a layer adjustment of 0.15 instead of 0.25
+and three extra iterations, ended without overflow in 5 minutes, with 1,633,753 um of wire:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M6             4520251        730983           16.17%             0 /  0 /  0
+   M7             4545766        568290           12.50%             0 /  0 /  0
+   Total         17196444       2676380           15.56%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1633753 um
+   [INFO GRT-0303] Global routing runtime = 00:05:20
+
+The run was stopped in the stage's repair. 9bb2bc2 gives the top's routing stages that adjustment
+(``layer_adjustments`` in ``flow/doilyn_rtu/setup.tcl``, applied by ``set_routing_adjustments``); placement keeps
+the uniform 0.25, and the tile sets none. Since the change reaches no stage before the top's global route, the build
+folder's dates were set after the sources' (each file's order kept) so that make kept the tile and the top's stages
+up to the tree, and ``make signoff`` was started a third time at 20:01 UTC.
