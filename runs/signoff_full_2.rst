@@ -183,3 +183,21 @@ The run was stopped in the stage's repair. 9bb2bc2 gives the top's routing stage
 the uniform 0.25, and the tile sets none. Since the change reaches no stage before the top's global route, the build
 folder's dates were set after the sources' (each file's order kept) so that make kept the tile and the top's stages
 up to the tree, and ``make signoff`` was started a third time at 20:01 UTC.
+
+Third start: the global route with M6 and M7 at 0.15 cleared its overflow after 14 extra iterations (about 19
+minutes), with no non-default rule taken off, before the stage's repair:
+
+.. code-block:: text
+
+   M6         Horizontal    5830070       4520251          22.47%          (derated resources)
+   M7         Vertical      5863146       4545766          22.47%
+   [INFO GRT-0018] Total wirelength: 1718685 um
+   [INFO FLW-0010] global route: setup -308.3 ps, hold -71.1 ps
+      -308.3  s_axi_awready (output)         (the two-corner reading of aclk's paths, as in earlier builds)
+      -202.5  u_tile_2_3/bc_ray[43]          (clk group: the broadcast into the far tiles of row 2)
+      -125.6  u_tile_0_3/bc_lane[187]
+       -71.1  u_collect.triangle_c35[65]$_DFF_P_/SI   (hold; the stage leaves hold to the tree's repair and the ECO)
+
+The wire came out longer than in the scratch route (1,633,753 um with three iterations at two threads); the cause
+was not looked into. The fifth tree's build read -185.1 ps at the AXI ready outputs and -115.0 ps next at this
+point (``runs/top_route_5.rst``).
