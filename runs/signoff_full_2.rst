@@ -201,3 +201,17 @@ minutes), with no non-default rule taken off, before the stage's repair:
 The wire came out longer than in the scratch route (1,633,753 um with three iterations at two threads); the cause
 was not looked into. The fifth tree's build read -185.1 ps at the AXI ready outputs and -115.0 ps next at this
 point (``runs/top_route_5.rst``).
+
+After the stage's repair (287 buffers in 200 nets, 113 cells resized) and its full second route (no overflow, M6
+at 16.4% and M7 at 12.2% of their resources), the stage's report:
+
+.. code-block:: text
+
+   stage 7_global_route, 68125 cells
+   setup at slow: wns -512.6 ps, tns -13030.4 ps        hold: worst slack -75.1 ps
+      u_broadcast.bc_ray[128] to u_tile_2_3/bc_ray[128]: 745.3 ps on the last net, from wire26239 (BUFx16f)
+      u_core_reset.rst to s_axi_arready: -186.7 ps
+      slew: _26999_/A 726.6 ps, u_broadcast.g_lane[3].lane[268] D 700.7 ps (limit 320)
+
+The 745 ps net delay comes from the global-route estimate, which warned of routes missing to new pins
+(EST-0026) after the repair; the extracted figures come after the detailed route.
