@@ -213,5 +213,6 @@ at 16.4% and M7 at 12.2% of their resources), the stage's report:
       u_core_reset.rst to s_axi_arready: -186.7 ps
       slew: _26999_/A 726.6 ps, u_broadcast.g_lane[3].lane[268] D 700.7 ps (limit 320)
 
-The 745 ps net delay comes from the global-route estimate, which warned of routes missing to new pins
-(EST-0026) after the repair; the extracted figures come after the detailed route.
+The cause of the 745 ps net delay was not looked into; the stage warned of routes missing to new pins (EST-0026)
+after the repair, which would make the estimate of such nets unreliable. Extracted figures come after the detailed
+route.
