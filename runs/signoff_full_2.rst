@@ -216,3 +216,7 @@ at 16.4% and M7 at 12.2% of their resources), the stage's report:
 The cause of the 745 ps net delay was not looked into; the stage warned of routes missing to new pins (EST-0026)
 after the repair, which would make the estimate of such nets unreliable. Extracted figures come after the detailed
 route.
+
+The detailed route (twelve threads, from 20:41 UTC, peak about 28 GB so far), violations after each pass: 17191
+2612 1518 (the fifth tree's build: 15608 2739 1175 48 4 1 1 0). The tile's steps of the third start ended as in the
+first (SIGNOFF PASS rtu_tile, 27 passed; stage report FAIL, the rest PASS).
