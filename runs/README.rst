@@ -197,10 +197,10 @@ Runs
      - ECO route 0 after seven passes; DRC, LVS and routing pass
      - 7,676.4 um2 of top cells
    * - signoff_full_2
-     - ``make signoff`` from an empty build folder on a replaced machine (01fc6dd; the top from its tree stage with 8a33116, from its global route with 9bb2bc2): tile to GDS and SIGNOFF PASS within its record; top past its global route at the time of writing
+     - ``make signoff`` from an empty build folder on a replaced machine (01fc6dd; the top from its tree stage with 8a33116, from its global route with 9bb2bc2): tile to GDS and SIGNOFF PASS within its record; top routed (0 violations after eight passes), in its first ECO at the time of writing
      - tile +25.7 ps (sign-off); top -308.3 ps (flow, global route, AXI ready outputs), -202.5 ps otherwise
      - tile 0
      - tile +4.0 ps (sign-off); top -71.1 ps (flow, global route)
      - top 0 after 14 extra iterations (M6 and M7 at 0.15); 0 only in the third round of 30 at 0.25
-     - tile 0
+     - tile 0; top 0 router violations
      - tile 6,761.5 um2 of cells; top 67,371 cells after the tree

@@ -217,6 +217,30 @@ The cause of the 745 ps net delay was not looked into; the stage warned of route
 after the repair, which would make the estimate of such nets unreliable. Extracted figures come after the detailed
 route.
 
-The detailed route (twelve threads, from 20:41 UTC, peak about 28 GB so far), violations after each pass: 17191
-2612 1518 (the fifth tree's build: 15608 2739 1175 48 4 1 1 0). The tile's steps of the third start ended as in the
+The detailed route (twelve threads, 20:41 to 21:33 UTC, 62.5 minutes, peak 30.4 GB) converged, violations after
+each pass: 17191 2612 1518 45 8 5 5 0 (the fifth tree's build: 15608 2739 1175 48 4 1 1 0). The flow's report of
+the routed stage, on its own extraction with both corners loaded:
+
+.. code-block:: text
+
+   stage 8_detail_route     setup at slow: wns -385.9 ps, tns -5552.4 ps     hold: worst slack -56.6 ps
+      -385.9  u_broadcast.bc_ray[37] to u_tile_2_3
+      -177.6  u_core_reset.rst to s_axi_arready
+   [INFO FLW-0096] 0 clock nets get new guides and a new route.           (8_trunk: the trunk kept to its channels)
+
+The first ECO's session (``hold_eco.tcl`` on 8_trunk, 21:35 to 21:40):
+
+.. code-block:: text
+
+   [INFO FLW-0070] routed: setup -385.9 ps at slow, hold -56.6 ps at fast
+   [INFO RSZ-0038] Inserted 839 buffers in 876 nets.                      (88 slew violations)
+   [INFO FLW-0070] after repair_design: setup -262.5 ps at slow, hold -56.6 ps at fast
+   [INFO FLW-0070] after the threshold swaps: setup -177.6 ps at slow, hold -56.6 ps at fast    (255 cells)
+   [INFO RSZ-0051] Resized 1316 instances: 1316 up, 0 up match, 0 down, 0 VT
+   [INFO FLW-0071] round 6: 0 buffers; hold -18.9 ps at fast, setup -177.6 ps at slow
+   [INFO FLW-0072] 2059 hold buffers in all; 12 inputs left short of hold where setup had less than 40 ps
+
+Its route of the changed nets was running when this record was last brought up to date (22:00 UTC), with the second
+and third ECO stages, the GDS, the top's sign-off, flat timing and the top's own checks still to come. Whatever the
+run reaches after that stays in the build folder until a later record. The tile's steps of the third start ended as in the
 first (SIGNOFF PASS rtu_tile, 27 passed; stage report FAIL, the rest PASS).

@@ -37,7 +37,9 @@ three SRAMs on a far register leaf (clocked 40 to 55 ps after their registers, 1
 that did not converge), which 8a33116 corrects (10,700 hold buffers); the second start's global route still
 needed three rounds of extra iterations, on M6 and M7 at the tile array's channels, and 9bb2bc2 gives the top's
 routing stages a layer adjustment of 0.15 there (the third start's route: no overflow after 14 extra iterations).
-The top was in that stage's repair when this was written, and the run goes on.
+Its detailed route then converged (0 violations after eight passes), the trunk kept to its channels, and the first
+ECO's session ran (2,059 hold buffers, 839 slew buffers, 1,316 cells upsized); its route was running when this was
+written, and the run goes on.
 
 ## Targets against results
 
@@ -67,7 +69,7 @@ The top was in that stage's repair when this was written, and the run goes on.
 | top LVS and DRC | clean | both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| full rebuild | `make signoff` from a clean checkout | second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third was running at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
+| full rebuild | `make signoff` from a clean checkout | second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
