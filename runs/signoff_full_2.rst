@@ -1,7 +1,7 @@
 Second full sign-off run from an empty build folder
 ===================================================
 
-The machine was replaced between two sessions, and with it the build folder that held the routed tile, the top up
+The machine was replaced, and with it the build folder that held the routed tile, the top up
 to its second ECO (10_eco, ``runs/top_route_7.rst``) and the third ECO stage (11_eco), whose route was in progress.
 The third ECO therefore has no routed database of its own yet. This run rebuilds both levels with ``make signoff``
 from an empty build folder, at commit 01fc6dd (flow of 7dbfa2d with the hold ECO's fix for locked cells), RTL of the
