@@ -4,8 +4,8 @@ Second full sign-off run from an empty build folder
 The machine was replaced, and with it the build folder that held the routed tile, the top up
 to its second ECO (10_eco, ``runs/top_route_7.rst``) and the third ECO stage (11_eco), whose route was in progress.
 The third ECO therefore has no routed database of its own yet. This run rebuilds both levels with ``make signoff``
-from an empty build folder, at commit 01fc6dd (flow of 7dbfa2d with the hold ECO's fix for locked cells), RTL of the
-freeze with the fill stage of 1c87d24's successor (unchanged since ``runs/top_route_7.rst``). It started at 14:32 UTC
+from an empty build folder, at commit 01fc6dd (flow of 7dbfa2d with the hold ECO's fix for locked cells; RTL
+unchanged since ``runs/top_route_5.rst``). It started at 14:32 UTC
 with the default settings: steps side by side (``make -k -j 6``), the tile's flow at eight threads, the top's flow and
 sign-off at twelve, the tile's sign-off at three.
 
