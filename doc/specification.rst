@@ -28,9 +28,14 @@ Box test, for each axis a::
 The steps are taken in the set of zero, normal numbers and infinities, so one step from zero gives 2^-126 and one step
 from -2^-126 gives zero. The entry is the largest of +0 and the three nears, the exit the smallest of t-max and the three
 widened fars. A NaN never replaces the running value (a bound equal to the origin on an axis-parallel ray gives 0 x inf),
-and a NaN t-max reads as +infinity. The box is hit when entry <= exit, and the entry is returned as the distance. The
-two roundings leave less than two ulps of error in each far bound, so the widening keeps the test conservative toward the
-box. It is not conservative toward t-max, which is compared as given.
+and a NaN t-max reads as +infinity. The box is hit when entry <= exit, and the entry is returned as the distance.
+
+The two roundings leave less than two ulps of error in each far bound, so the widening keeps the test conservative
+toward the box, except where a bound differs from the origin on an axis by a nonzero amount below 2^-126. That
+difference flushes to zero before the multiply, and the box can be missed. For example, take lo = (-1, 2^-30, -1),
+hi = (2^-126 + 2^-149, 1, 1), o = (2^-126, 0, 0), invd = (2^120, 1, 1) and t-max = +inf. The exact entry is 2^-30 and
+the exact exit 2^-29, but hi_x - o_x flushes to 0, the far bound of x is widened from 0 to 2^-126 + 2^-149, and the box
+is a miss. The test is not conservative toward t-max either, which is compared as given.
 
 Triangle test (watertight, single precision, no fallback). The top permutes the components by kx, ky and kz (the value
 3 reads as 2), so that each vertex V gives::
