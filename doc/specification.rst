@@ -28,7 +28,8 @@ Box test, for each axis a::
 The steps are taken in the set of zero, normal numbers and infinities, so one step from zero gives 2^-126 and one step
 from -2^-126 gives zero. The entry is the largest of +0 and the three nears, the exit the smallest of t-max and the three
 widened fars. A NaN never replaces the running value (a bound equal to the origin on an axis-parallel ray gives 0 x inf),
-and a NaN t-max reads as +infinity. The box is hit when entry <= exit, and the entry is returned as the distance.
+and a NaN t-max reads as +infinity. The entry starts at +0, and a near replaces it only when greater, so a near of -0
+gives +0. The box is hit when entry <= exit, and the entry is returned as the distance.
 
 The two roundings leave less than two ulps of error in each far bound, so the widening keeps the test conservative
 toward the box, except where a bound differs from the origin on an axis by a nonzero amount below 2^-126. That
