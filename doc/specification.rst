@@ -166,11 +166,15 @@ searched.
 Grant and return slots
 ----------------------
 
-A node takes one tile from each column, in any row, and child c goes to column c. A triangle takes one tile. The grant
-keeps, for each tile, the cycles of the triangles issued in the last 28 cycles and whether a box was issued in the last
-cycle, and places a new operation only where no operation in flight lies at a forbidden distance. It places a node's
-box on the tile of its column with no triangle in flight, else the lowest row. It places a triangle on a tile that
-already has one in flight, else the highest row, then the lowest column. Only tiles enabled in ``TILE_EN`` are used.
+A node takes one tile from each column, in any row, and child c goes to column c. A triangle takes one tile. A
+triangle counts as in flight on its tile from the cycle after its handshake to 27 cycles after it. The grant keeps,
+for each tile, its triangles in flight and whether an operation was issued on it in the cycle before. A tile is
+legal for a new operation when it is enabled in ``TILE_EN`` and no operation in flight on it lies at a forbidden
+distance.
+
+The grant places a node's box, in each column, on the lowest legal row whose tile has no triangle in flight, else on
+the lowest legal row. It places a triangle on a legal tile that has a triangle in flight, else on any legal tile,
+taking the highest row, then the lowest column.
 
 The traversal unit reserves each return slot at issue, and the top keeps its own slot vector. Two registered flags say
 whether a node and a triangle can be accepted in the next cycle: the placement must exist and the return slot of that
