@@ -200,6 +200,9 @@ one triangle in every four requests. The cycle model (``model/grant_check.py``) 
    * - bursts of 2, 4 and 8 triangles in 20 cycles
      - 1.000, 1.000, 0.588
 
+A stream of n triangles spread over 20 cycles puts triangle k (k = 0 to n - 1) at request floor(20k / n) of every 20,
+and a burst of n is the first n requests of every 20. Requests are offered back to back.
+
 Stores and fill
 ---------------
 
