@@ -164,8 +164,9 @@ mix of requests. Results therefore return in the order of their due cycles, not 
 
 Only one result may be due in a cycle. The unit keeps a vector of the due cycles of the requests in flight and holds
 ``req_ready`` low for a request whose kind's due cycle is already taken, that is for a node 20 cycles after a
-triangle was accepted. Such a request is never accepted and discarded; it stays offered until ready rises. Each
-cycle in which a valid request is held off this way is counted in ``SLOT_STALL_COUNT`` and sets ``STATUS`` bit 2.
+triangle was accepted. Such a request is never accepted and discarded; it stays offered until ready rises. A cycle
+in which a valid node is offered while its due cycle is taken is counted in ``SLOT_STALL_COUNT`` and sets ``STATUS``
+bit 2, whatever else holds its flag low.
 
 ``req_ready`` is the registered flag of the kind in ``req_data[422]``, so it may change within a cycle in which
 ``req_data`` changes. The flag of a kind is low when no tiles are free for it, when its due cycle is taken, for one
