@@ -219,9 +219,10 @@ a + 5, and the write takes place at the latest in cycle a + 6. Each such cycle i
 The write cycle w is the ordering point. A request accepted in cycle w - 1 or earlier reads the old entry, one
 accepted in cycle w or later the new one. For a node the link word is written in cycle w + 13, the cycle in which
 a request accepted in cycle w - 1 reads its links, so every request sees the boxes and links of one version of the
-node. ``fill_ready`` is low from the cycle after the last beat until the entry is written, while three link words
-wait for their write, and while the core is in reset. A fill of the entry that a request in flight is reading does
-not change that request's result.
+node. The link words wait in a queue of three entries, and a node written in cycle w holds its link word in the
+queue in cycles w + 1 to w + 13. ``fill_ready`` is low from cycle a + 1 through the write cycle w, while the link
+queue is full, and while the core is in reset. A fill of the entry that a request in flight is reading does not change
+that request's result.
 
 Resets
 ------
