@@ -242,13 +242,14 @@ the same way: released at ``aclk`` edge a4, the readies are high after it and th
      - Effect
    * - Core (``rst_n``)
      - Drops every request in flight (their results never appear), clears the grant state, the due-cycle vector, the
-       held fill beats and the counters, and holds ``req_ready``, ``fill_ready`` and the AXI readies low. The stores
-       keep their contents. A complete fill entry and its link word are still written, and the write sequencer is
-       cleared when the reset has lasted 32 cycles, so ``rst_n`` must be held low for at least 40 cycles at
-       power-on.
+       held fill beats, the counters and ``STATUS``, and holds ``req_ready``, ``fill_ready`` and the AXI readies
+       low. The stores keep their contents. A complete fill entry and its link word are still written, and the write
+       sequencer is cleared when the reset has lasted 32 cycles, so ``rst_n`` must be held low for at least 40 cycles
+       at power-on.
    * - AXI (``axi_rst_n``)
      - Returns ``CTRL`` and ``TILE_EN`` to their reset values (enabled, all tiles on), ends any open AXI transfer
-       without a response, and holds the AXI readies low. Requests, results, fills and counters continue.
+       without a response, and holds the AXI readies low. Requests, results, fills and counters continue, and
+       ``STATUS`` keeps its flags.
 
 An AXI access while the core is in reset waits, because the AXI readies are low while either domain is in reset.
 It completes after both resets have ended.
