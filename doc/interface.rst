@@ -257,8 +257,9 @@ It completes after both resets have ended.
 Registers
 ---------
 
-The registers are 32 bits wide at word addresses. Byte strobes apply to writable bytes. Reads of unmapped addresses
-return 0, writes to them and to read-only fields are ignored, and every response is OKAY.
+The registers are 32 bits wide at word addresses. Address bits [1:0] are ignored. Byte strobes apply to writable
+bytes. Reads of unmapped addresses return 0, writes to them and to read-only fields are ignored, and every response
+is OKAY.
 
 .. list-table::
    :header-rows: 1
