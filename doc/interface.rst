@@ -327,7 +327,9 @@ is OKAY.
 
 The counters are 32 bits and wrap. They count in the core clock domain, are cleared by a core reset and by
 ``CTRL`` bit 1, and keep their value through an AXI reset. A change of ``CTRL`` or ``TILE_EN`` acts on the ready
-flags from the second cycle after the AXI write's handshake.
+flags from the second cycle after the later of the write's AW and W handshakes. If the previous write's response
+is still waiting for ``bready`` then, the write waits too, and the change acts from the second cycle after that
+response's handshake.
 
 Scan
 ----
