@@ -8,22 +8,30 @@ from rtu_model import schedule
 REQUESTS = 3000
 PERIOD = schedule.TRIANGLE_LATENCY - schedule.NODE_LATENCY
 
-# REQUIRED STREAMS
-required = {"node-only": "n", "triangle-only": "t"}
+# STREAMS
+streams = {"node-only": "n", "triangle-only": "t"}
 for spacing in (2, 4, 5, 10, 20):
     if PERIOD % spacing:
         raise SystemExit(f"spacing {spacing} does not divide the return-slot period {PERIOD}")
-    required[f"spacing {spacing}"] = "t" + "n" * (spacing - 1)
-
-# REPORTED STREAMS
-reported = {}
+    streams[f"spacing {spacing}"] = "t" + "n" * (spacing - 1)
 for count in (3, 6, 7, 8, 9, 13, 15):
     pattern = ["n"] * PERIOD
     for index in range(count):
         pattern[(index * PERIOD) // count] = "t"
-    reported[f"spread {count}/{PERIOD}"] = "".join(pattern)
+    streams[f"spread {count}/{PERIOD}"] = "".join(pattern)
 for burst in (2, 4, 8):
-    reported[f"burst {burst}/{PERIOD}"] = "t" * burst + "n" * (PERIOD - burst)
+    streams[f"burst {burst}/{PERIOD}"] = "t" * burst + "n" * (PERIOD - burst)
+
+# KNOWN MISSES
+# These full-rate mixed streams run below one request a cycle. Each is listed with the rate it gives here, and the
+# check fails when another stream falls below full rate or a listed stream's rate changes.
+KNOWN_MISSES = {
+    "spread 7/20": "0.770",
+    "spread 8/20": "0.832",
+    "spread 9/20": "0.834",
+    "spread 13/20": "0.844",
+    "burst 8/20": "0.588",
+}
 
 schedule.check_tables()
 for old in ("box", "triangle"):
@@ -31,16 +39,34 @@ for old in ("box", "triangle"):
         print(f"forbidden {old} -> {new}: {sorted(schedule.forbidden(old, new))}")
 print(f"latency node {schedule.NODE_LATENCY} triangle {schedule.TRIANGLE_LATENCY} period {PERIOD}")
 
+passed = 0
 failed = 0
-for title, streams in (("required", required), ("reported", reported)):
-    for name, pattern in streams.items():
-        accepted, cycles, stalls = grant.run(grant.periodic(pattern, REQUESTS), 20 * REQUESTS)
-        rate = accepted / cycles
-        verdict = ""
-        if title == "required":
-            verdict = "pass" if accepted == REQUESTS and stalls == 0 else "FAIL"
-            failed += verdict == "FAIL"
-        print(f"{title:8} {name:15} rate {rate:.3f} stalls {stalls:5} {verdict}")
+missed = 0
+for name, pattern in streams.items():
+    accepted, cycles, stalls = grant.run(grant.periodic(pattern, REQUESTS), 20 * REQUESTS)
+    rate = f"{accepted / cycles:.3f}"
+    full_rate = accepted == REQUESTS and stalls == 0
+    listed = KNOWN_MISSES.get(name)
+    if full_rate and listed is None:
+        verdict = "pass"
+        passed += 1
+    elif full_rate:
+        verdict = f"FAIL (listed as a miss at {listed}, now at full rate)"
+        failed += 1
+    elif listed is None:
+        verdict = "FAIL (requirement 1, not listed)"
+        failed += 1
+    elif rate != listed:
+        verdict = f"FAIL (requirement 1, listed at {listed})"
+        failed += 1
+    else:
+        verdict = "MISS (requirement 1, listed)"
+        missed += 1
+    print(f"{name:15} rate {rate} stalls {stalls:5} {verdict}")
 
-print(f"{len(required) - failed} passed, {failed} failed")
+for name in sorted(set(KNOWN_MISSES) - set(streams)):
+    print(f"{name:15} FAIL (listed as a miss, not run)")
+    failed += 1
+
+print(f"{passed} passed, {failed} failed, {missed} missed requirement 1 (listed)")
 sys.exit(1 if failed else 0)
