@@ -5,7 +5,8 @@ Doilyn-RTU tests rays against boxes and triangles for one shader core. The trave
 cycle, each a full ray record and either a node index (four child boxes) or a triangle index. The unit reads the node or
 triangle from its own SRAM stores, runs the arithmetic on twelve identical tiles and returns one result a cycle, each
 at a fixed latency: 16 cycles for a node and 36 for a triangle. It sustains one request a cycle, which is four box tests
-or one triangle test.
+or one triangle test, on node-only and triangle-only streams. Of the full-rate mixed streams in the rate table, five
+run at 0.588 to 0.844 requests a cycle, which misses requirement 1 (see Grant and return slots).
 
 The unit is built on ASAP7 at 0.937 ns (1.067 GHz, one eighth of the 8,533 MT/s LPDDR5X data rate) in two hardened
 levels: the tile ``rtu_tile`` and the top ``doilyn_rtu`` with twelve instances of it. Ports, words and registers are
@@ -202,6 +203,10 @@ one triangle in every four requests. The cycle model (``model/grant_check.py``) 
 
 A stream of n triangles spread over 20 cycles puts triangle k (k = 0 to n - 1) at request floor(20k / n) of every 20,
 and a burst of n is the first n requests of every 20. Requests are offered back to back.
+
+Every stream below 1.000 misses requirement 1, which asks for one request a cycle. These are the spreads of 7, 8, 9
+and 13 triangles and the burst of 8. The cycle model lists them with their rates and fails when another stream falls
+below one request a cycle or a listed rate changes.
 
 Stores and fill
 ---------------
