@@ -41,9 +41,11 @@ what has been run.
      - Whole rows as node groups with a ready that needs both kinds placeable run T T T N at 0.80.
      - high
      - A node takes one tile of each column in any row. Ready is selected by the request's kind from two registered
-       flags. The grant's cycle model runs every required stream at 1.0 before the grant RTL.
+       flags. The grant's cycle model runs node-only, triangle-only and every spacing that divides 20 at 1.0 before
+       the grant RTL.
      - ``model/grant_check.py``, run: node-only, triangle-only and spacings 2, 4, 5, 10 and 20 at 1.000. Testbench
-       runs ``workload`` and ``spacing`` on the RTL, 1.000 for each, pass. Unit test ``tests/unit/run_grant.sh``, passes.
+       runs ``workload`` and ``spacing`` on the RTL, 1.000 for the workload's mix and each spacing, pass. Unit test
+       ``tests/unit/run_grant.sh``, passes.
    * - DR-5
      - One busy bit per array and cycle forbids two triangles that use different multipliers in one cycle.
      - high
@@ -112,8 +114,10 @@ what has been run.
      - high
      - The search also required the triangle table to be free of self collisions at 8, 10, 16, 20 and 24, and L_T -
        L_N is set to 20. Every spacing that divides 20 runs at 1.0.
-     - ``model/grant_check.py``, run: spacing 4 at 1.000. Bursty patterns with 7, 8, 9 or 13 triangles in 20 run at
-       0.77 to 0.84 and are reported, not required.
+     - ``model/grant_check.py``, run: spacing 4 at 1.000. Spreads of 7, 8, 9 and 13 triangles in 20 (0.770 to 0.844)
+       and the burst of 8 in 20 (0.588) miss requirement 1. They are listed in the script with their rates, and the
+       check fails if the list stops matching. Testbench run ``spacing`` measures the burst of 8 on the RTL at
+       0.589 (``runs/signoff.csv``). Open.
    * - DR-17
      - An asynchronous reset assertion reaches synchronously reset flops at any point in the cycle.
      - medium
