@@ -26,8 +26,11 @@ against 2%, at a row end on the core's west edge; VSS now 1.75%, was 2.08%) and 
 passes at the fast corner (skew 95.4 ps, was 122.4; hold +2.8 ps; insertion 416.2 ps); at the slow corner 124 beat
 registers of the fill unit, whose clock gates the stage delayed for the core reset's setup, come at up to 649.8 ps,
 which breaks insertion (595) and skew (155.5 ps against 100), and flat setup is -57.3 ps (broadcast into tiles 0_2
-and 0_3, read met through the tile's model). `signoff/pending` lists every open item with its figure. The RTL was
-frozen at 1c87d24 (`doc/specification.rst`).
+and 0_3, read met through the tile's model). `signoff/pending` lists every open sign-off item with its figure. The
+RTL was frozen at 1c87d24 (`doc/specification.rst`).
+
+The rate is also open. Five full-rate mixed streams run below one request a cycle and miss requirement 1, the worst
+at 0.588 (see the targets). `model/grant_check.py` lists them with their rates and fails if the list stops matching.
 
 The machine that held the build folder was replaced before the third ECO stage (11_eco, 7dbfa2d) had finished its
 route, so that stage has no routed database or sign-off yet, and the top's figures below are the second ECO's
@@ -50,6 +53,7 @@ written, and the run goes on.
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
+| full-rate mixed streams (triangle positions repeating every 20 requests) | 1 request a cycle | **miss of requirement 1**: worst 0.588 (burst of 8 triangles in 20; 0.589 on the RTL), and 0.770, 0.832, 0.834 and 0.844 for 7, 8, 9 and 13 triangles spread over 20; the other spacings, spreads and bursts 1.000 | `model/grant_check.py` (the five misses listed there); burst of 8 on the RTL: bench run `spacing`, `runs/signoff.csv` (`bench_burst8_rate`) |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | `make coverage` (`signoff run --only coverage`), a72533a |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, 32e5211; the five survivors are explained in `tb/README.rst` |
 | tile setup at the slow corner | met | +25.4 ps (SIGNOFF PASS, figures recorded) | `runs/top_cts_5.rst`, tile of 9293781 (ICGx4 gates, SLVT clock buffers), eight threads; before it +29.8 ps (`runs/signoff_full_1.rst`, 76d555f) |
