@@ -125,10 +125,10 @@ signoff:
 signoff-steps: $(addprefix step-,$(SIGNOFF_STEPS))
 
 step-tile-layout:
-	@$(call step,tile-layout,$(BLOCK_FLOW) BLOCK=rtu_tile gds views); exit $$code
+	@$(call step,tile-layout,$(BLOCK_FLOW) BLOCK=rtu_tile gds handoff); exit $$code
 
 step-top-layout: step-tile-layout
-	@$(call step,top-layout,$(BLOCK_FLOW) BLOCK=doilyn_rtu NUM_CORES=$(TOP_CORES) gds); exit $$code
+	@$(call step,top-layout,$(BLOCK_FLOW) BLOCK=doilyn_rtu NUM_CORES=$(TOP_CORES) gds handoff); exit $$code
 
 step-signoff-tile: step-tile-layout
 	@$(call step,signoff-tile,signoff run signoff/rtu_tile.toml -j $(TILE_SIGNOFF_CORES) --out build/signoff/rtu_tile)
@@ -173,11 +173,11 @@ step-reset-xcheck:
 
 # Single steps, one after the other, for use by hand.
 signoff-tile:
-	$(BLOCK_FLOW) BLOCK=rtu_tile gds views
+	$(BLOCK_FLOW) BLOCK=rtu_tile gds handoff
 	signoff run signoff/rtu_tile.toml --out build/signoff/rtu_tile
 
 signoff-top: signoff-tile
-	$(BLOCK_FLOW) BLOCK=doilyn_rtu gds
+	$(BLOCK_FLOW) BLOCK=doilyn_rtu gds handoff
 	signoff run signoff/doilyn_rtu.toml --out build/signoff/doilyn_rtu
 
 flat-timing:

@@ -8,10 +8,10 @@ export NUM_CORES
 .PHONY: tile top flow-ci
 
 tile:
-	$(FLOW) BLOCK=rtu_tile gds views picture
+	$(FLOW) BLOCK=rtu_tile gds handoff picture
 
 top: tile
-	$(FLOW) BLOCK=doilyn_rtu gds picture
+	$(FLOW) BLOCK=doilyn_rtu gds handoff picture
 
 # CI: the tile through global placement with its checks, then the early
 # sign-off of the placed tile and of the top's synthesized netlist.

@@ -26,7 +26,7 @@ LIB := flow/lib
 SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
   $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
-.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route eco gds views checks check_floorplan picture
+.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route eco gds views handoff checks check_floorplan picture
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_floorplan.odb
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -39,6 +39,9 @@ eco: $(OUT_DIR)/9_eco.odb
 gds: $(OUT_DIR)/final.gds
 picture: $(OUT_DIR)/reports/$(PICTURE)
 views: $(OUT_DIR)/views/$(BLOCK).lef $(OUT_DIR)/views/$(BLOCK)_slow.lib $(OUT_DIR)/views/$(BLOCK)_typical.lib $(OUT_DIR)/views/$(BLOCK)_fast.lib
+# The views with the routed netlist, its parasitics and each mode's constraints, for hand-off.
+MODES := $(foreach sdc,$(MODE_SDC_FILES),$(lastword $(subst ., ,$(basename $(sdc)))))
+handoff: views $(OUT_DIR)/views/$(BLOCK).v $(OUT_DIR)/views/$(BLOCK).spef $(foreach mode,$(MODES),$(OUT_DIR)/views/$(BLOCK).$(mode).sdc)
 
 # SYNTHESIS
 # Yosys writes a black box's parameters onto each of its instances, which
@@ -189,6 +192,24 @@ $(OUT_DIR)/views/$(BLOCK).lef: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(LIB)/view
 $(OUT_DIR)/views/$(BLOCK)_%.lib: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(LIB)/views.tcl
 	mkdir -p $(@D)
 	VIEW=$* VIEW_STAGE=$(VIEW_STAGE) CORNERS=$* $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*.log
+
+# The final stage's netlist and parasitics, as the ECO stages wrote them.
+$(OUT_DIR)/views/$(BLOCK).v: $(OUT_DIR)/$(VIEW_STAGE).odb
+	mkdir -p $(@D)
+	cp $(OUT_DIR)/$(VIEW_STAGE).v $@
+
+$(OUT_DIR)/views/$(BLOCK).spef: $(OUT_DIR)/$(VIEW_STAGE).odb
+	mkdir -p $(@D)
+	cp $(OUT_DIR)/$(VIEW_STAGE).spef $@
+
+# Each mode's constraints as OpenSTA reads them on the final database, with
+# the port budgets resolved to their reference pins, so that the file needs
+# no script of the sign-off installation.
+$(OUT_DIR)/views/$(BLOCK).%.sdc: $(OUT_DIR)/$(VIEW_STAGE).odb $(SETUP) $(MODE_SDC_FILES) $(LIB)/views.tcl
+	mkdir -p $(@D)
+	VIEW=sdc MODE=$* VIEW_SDC=$(filter %.$*.sdc,$(MODE_SDC_FILES)) VIEW_STAGE=$(VIEW_STAGE) CORNERS=slow \
+	  $(OPENROAD) $(LIB)/views.tcl 2>&1 | tee $(LOG_DIR)/views_$*_sdc.log
+	! grep -nE '^[[:space:]]*(source|proc)[[:space:]]|/opt/' $@
 
 # PICTURE
 KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

@@ -5,6 +5,13 @@ read_db $out_dir/$stage.odb
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/views/$block_name.lef
+} elseif {$view eq "sdc"} {
+  set ::clock_tree_built [expr {$stage ni {4_global_place 5_detail_place}}]
+  if {[file exists $out_dir/$stage.spef]} {
+    read_spef $out_dir/$stage.spef
+  }
+  read_sdc $::env(VIEW_SDC)
+  write_sdc -no_timestamp $out_dir/views/$block_name.$::env(MODE).sdc
 } else {
   # The model leaves out the ports' driving cell, which write_timing_model
   # would otherwise count into every arc.
