@@ -151,6 +151,24 @@ module doilyn_rtu_tb;
   int dependent_old [2][256];
   int dependent_new [2][256];
 
+  // short reset pulses
+  string pulse_name;
+  bit core_pulse_watch = 1'b0;
+  int core_pulse_edges = 0;            // clk edges with rst_n low
+  longint core_request_cycle;          // first handshakes after the fall
+  longint core_fill_cycle;
+  bit axi_pulse_watch = 1'b0;
+  int axi_pulse_edges = 0;             // clk edges with axi_rst_n low
+  int axi_low_edges;                   // aclk edges with axi_rst_n low
+  bit [1:0] axi_reported;               // a response with no transfer open, once a pulse
+  longint axi_address_cycle;
+  longint axi_data_cycle;
+  longint axi_read_cycle;
+  int reads_open = 0;
+  int write_addresses = 0;
+  int write_beats = 0;
+  int write_responses = 0;
+
   // res_ready: 0 high, 1 random, 2 low in a third of the due cycles
   int res_ready_mode = 0;
   int gap_percent = 0;
@@ -173,6 +191,20 @@ module doilyn_rtu_tb;
     end
     $finish;
   endtask
+
+  // e0 is the last clk edge with rst_n low, so a glitch that holds no edge is released before e1
+  function automatic longint core_edge(input longint edge_cycle);
+    return edge_cycle - core_fall - core_pulse_edges;
+  endfunction
+
+  // a1 is the first aclk edge with axi_rst_n high again
+  function automatic longint aclk_edge(input longint edge_cycle);
+    longint last_low;
+    longint first_high;
+    last_low = axi_fall + axi_pulse_edges;
+    first_high = (last_low + 1 - edge_cycle) % 2 == 0 ? last_low + 1 : last_low + 2;
+    return 1 + (edge_cycle - first_high) / 2;
+  endfunction
 
   function automatic int latency(input bit kind);
     return kind ? TRIANGLE_LATENCY : NODE_LATENCY;
@@ -339,6 +371,87 @@ module doilyn_rtu_tb;
           fail($sformatf("missing result, expected %h", due_word[cycle]));
         due_word.delete(cycle);
         due_optional.delete(cycle);
+      end
+
+      // short core reset pulses
+      if (core_pulse_watch && cycle > core_fall) begin
+        longint index;
+        index = core_edge(cycle);
+        if (s_req_fire && core_request_cycle < 0)
+          core_request_cycle = cycle;
+        if (s_fill_fire && core_fill_cycle < 0)
+          core_fill_cycle = cycle;
+        if (s_req_fire && index < 6)
+          fail($sformatf("%s: request accepted at e%0d (rst_n %b), first allowed at e6", pulse_name, index, rst_n));
+        if (index == 6 && !s_req_fire)
+          fail($sformatf("%s: no request accepted at e6 (req_valid %b, req_ready %b)", pulse_name, req_valid,
+                         req_ready));
+        if (s_fill_fire && index < 5)
+          fail($sformatf("%s: fill beat accepted at e%0d (rst_n %b), first allowed at e5", pulse_name, index, rst_n));
+        if (index == 5 && !s_fill_fire)
+          fail($sformatf("%s: no fill beat accepted at e5 (fill_valid %b, fill_ready %b)", pulse_name, fill_valid,
+                         fill_ready));
+        if (res_valid === 1'b1 && index < 6 + NODE_LATENCY)
+          fail($sformatf("%s: res_valid high at e%0d (rst_n %b), tag %0d", pulse_name, index, rst_n, res_data[15:0]));
+      end
+
+      // short AXI reset pulses
+      if (axi_pulse_watch && s_aclk) begin
+        longint index;
+        string high;
+        int written_beats;
+        index = aclk_edge(cycle);
+        if (cycle > axi_fall) begin
+          if (s_awready && s_axi_awvalid && axi_address_cycle < 0)
+            axi_address_cycle = cycle;
+          if (s_wready && s_axi_wvalid && axi_data_cycle < 0)
+            axi_data_cycle = cycle;
+          if (s_arready && s_axi_arvalid && axi_read_cycle < 0)
+            axi_read_cycle = cycle;
+        end
+
+        if (cycle > axi_fall && index <= 4) begin
+          if (axi_rst_n === 1'b0)
+            axi_low_edges++;
+          high = "";
+          if (s_awready)
+            high = {high, " AWREADY"};
+          if (s_wready)
+            high = {high, " WREADY"};
+          if (s_arready)
+            high = {high, " ARREADY"};
+          if (s_bvalid)
+            high = {high, " BVALID"};
+          if (s_rvalid)
+            high = {high, " RVALID"};
+          if (high != "")
+            fail($sformatf("%s:%s high at a%0d (axi_rst_n %b), must be low up to a4", pulse_name, high, index,
+                           axi_rst_n));
+          reads_open = 0;
+          write_addresses = 0;
+          write_beats = 0;
+          write_responses = 0;
+        end else begin
+          written_beats = write_addresses < write_beats ? write_addresses : write_beats;
+          if (s_rvalid && reads_open == 0 && !axi_reported[0]) begin
+            fail($sformatf("%s: RVALID high at a%0d with no read open", pulse_name, index));
+            axi_reported[0] = 1'b1;
+          end
+          if (s_bvalid && write_responses >= written_beats && !axi_reported[1]) begin
+            fail($sformatf("%s: BVALID high at a%0d with no write open", pulse_name, index));
+            axi_reported[1] = 1'b1;
+          end
+          if (s_rvalid && s_axi_rready && reads_open > 0)
+            reads_open--;
+          if (s_bvalid && s_axi_bready)
+            write_responses++;
+          if (s_arready && s_axi_arvalid)
+            reads_open++;
+          if (s_awready && s_axi_awvalid)
+            write_addresses++;
+          if (s_wready && s_axi_wvalid)
+            write_beats++;
+        end
       end
     end
 
@@ -722,6 +835,74 @@ module doilyn_rtu_tb;
     end
   endtask
 
+  // Pulses rst_n low across low_edges clk edges, from a quarter cycle after the current edge. Every result due
+  // from the next edge on is dropped, and the counter mirrors are cleared with the counters.
+  task automatic core_pulse(input int low_edges, input string name);
+    longint dropped[$];
+    pulse_name = name;
+    core_pulse_edges = low_edges;
+    core_request_cycle = -1;
+    core_fill_cycle = -1;
+
+    // The AXI readies may rise with fill_ready after e4, but the monitor holds them low up to e5, so the pulse is
+    // placed where e5 is not an aclk edge.
+    if (s_aclk == (low_edges % 2 == 1))
+      step();
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_release = 64'h7fff_ffff;
+    core_pulse_watch = 1'b1;
+    foreach (due_word[due])
+      dropped.push_back(due);
+    foreach (dropped[i]) begin
+      due_word.delete(dropped[i]);
+      due_optional.delete(dropped[i]);
+    end
+    if (dropped.size() == 0)
+      fail($sformatf("%s: no request in flight at the fall", name));
+    clear_mirrors();
+
+    if (low_edges == 0)
+      #(period_ns / 8.0);
+    else begin
+      wait_cycles(low_edges);
+      #(period_ns / 4.0);
+    end
+    rst_n = 1'b1;
+    core_release = cycle;
+
+    while (core_edge(cycle) < 6 + NODE_LATENCY + 4)
+      step();
+    core_pulse_watch = 1'b0;
+    $display("%s: %0d results dropped, first request accepted at e%0d, first fill beat at e%0d", name,
+             dropped.size(), core_request_cycle < 0 ? -99 : core_edge(core_request_cycle),
+             core_fill_cycle < 0 ? -99 : core_edge(core_fill_cycle));
+  endtask
+
+  // Pulses axi_rst_n low in the same way and returns right after the rise.
+  task automatic axi_pulse(input int low_edges, input string name);
+    pulse_name = name;
+    axi_pulse_edges = low_edges;
+    axi_low_edges = 0;
+    axi_reported = '0;
+    axi_address_cycle = -1;
+    axi_data_cycle = -1;
+    axi_read_cycle = -1;
+    #(period_ns / 4.0);
+    axi_rst_n = 1'b0;
+    axi_fall = cycle;
+    axi_release = 64'h7fff_ffff;
+    if (low_edges == 0)
+      #(period_ns / 8.0);
+    else begin
+      wait_cycles(low_edges);
+      #(period_ns / 4.0);
+    end
+    axi_rst_n = 1'b1;
+    axi_release = cycle;
+  endtask
+
   // TESTS
   task automatic test_workload();
     int order[$];
@@ -1025,6 +1206,231 @@ module doilyn_rtu_tb;
     join
     drain();
     expect_counters();
+  endtask
+
+  // A node request and beat 0 of a node entry are offered in every cycle across each pulse. The beat never
+  // completes an entry, so the stores stay as filled.
+  task automatic test_reset_pulse_core();
+    int order[$];
+    int line = 0;
+    load_case("random");
+    for (int i = 0; i < request_total && order.size() < 400; i++) begin
+      if (req_mem[i][422] == 1'b0)
+        order.push_back(i);
+    end
+    fill_case(order);
+    while (line < fill_total && !(fill_mem[2 * line][11] == 1'b0 && fill_mem[2 * line][2:0] == 3'd0))
+      line++;
+
+    fork
+      run_stream(order);
+      begin
+        @(negedge clk);
+        fill_valid = 1'b1;
+        fill_addr = fill_mem[2 * line][11:0];
+        fill_data = fill_mem[2 * line + 1];
+        wait_cycles(30);
+        core_pulse(1, "rst_n low at one edge");
+        wait_cycles(10);
+        core_pulse(0, "rst_n low between two edges");
+        wait_cycles(10);
+        core_pulse(2, "rst_n low at two edges");
+        wait_cycles(10);
+        core_pulse(3, "rst_n low at three edges");
+        wait_cycles(30);
+        stream_abort = 1'b1;
+        fill_end();
+        offer_nothing();
+      end
+    join
+    stream_abort = 1'b0;
+    drain();
+    if (node_accepted < 40)
+      fail($sformatf("only %0d requests accepted after the last pulse", node_accepted));
+    expect_counters();
+  endtask
+
+  // AW and W are offered together right after each pulse, and the write must land. CTRL is cleared before the
+  // pulse to show that the pulse reset the AXI domain.
+  task automatic test_reset_pulse_axi();
+    string names [3] = '{"axi_rst_n low between two clk edges", "axi_rst_n low at one clk edge between aclk edges",
+                         "axi_rst_n low at one aclk edge"};
+    int low_edges [3] = '{0, 1, 1};
+    logic [31:0] values [3] = '{32'h5a5, 32'ha5a, 32'h3c3};
+    axi_pulse_watch = 1'b1;
+
+    for (int k = 0; k < 3; k++) begin
+      bit response_done = 1'b0;
+      longint response_cycle = -1;
+      logic [1:0] response = 2'bxx;
+      int edges = 0;
+      write_register(CTRL, 32'h0);
+      aclk_step();
+      if (k == 2)
+        step();
+      axi_pulse(low_edges[k], names[k]);
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = TILE_EN;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = values[k];
+      s_axi_wstrb = 4'hf;
+      s_axi_bready = 1'b1;
+      while (!response_done && edges < 40) begin
+        aclk_step();
+        edges++;
+        if (s_bvalid) begin
+          response_done = 1'b1;
+          response_cycle = cycle;
+          response = s_bresp;
+        end
+        @(negedge clk);
+        if (axi_address_cycle >= 0)
+          s_axi_awvalid = 1'b0;
+        if (axi_data_cycle >= 0)
+          s_axi_wvalid = 1'b0;
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+
+      $display("%s: %0d aclk edges low, AW accepted at a%0d, W at a%0d, B at a%0d", names[k], axi_low_edges,
+               axi_address_cycle < 0 ? -99 : aclk_edge(axi_address_cycle),
+               axi_data_cycle < 0 ? -99 : aclk_edge(axi_data_cycle),
+               response_cycle < 0 ? -99 : aclk_edge(response_cycle));
+      if (axi_low_edges != (k == 2))
+        fail($sformatf("%s: pulse held %0d aclk edges", names[k], axi_low_edges));
+      if (axi_address_cycle < 0 || aclk_edge(axi_address_cycle) != 5)
+        fail($sformatf("%s: AW not first accepted at a5", names[k]));
+      if (axi_data_cycle < 0 || aclk_edge(axi_data_cycle) != 5)
+        fail($sformatf("%s: W not first accepted at a5", names[k]));
+      if (!response_done)
+        fail($sformatf("%s: no write response", names[k]));
+      else if (response !== 2'b00)
+        fail($sformatf("%s: write response %b", names[k], response));
+      expect_register(TILE_EN, values[k], {names[k], ": TILE_EN"});
+      expect_register(CTRL, 32'h1, {names[k], ": CTRL"});
+    end
+    axi_pulse_watch = 1'b0;
+  endtask
+
+  // A read or write is answered and held with rready or bready low across a pulse of two to four cycles that falls
+  // after an aclk edge or after the clk edge between two. A new transfer is offered right after the rise, and
+  // the read of CTRL shows the reset value that the pulse restored.
+  task automatic test_reset_pulse_response();
+    string channel_names [2] = '{"read", "write"};
+    string phase_names [2] = '{"an aclk edge", "the clk edge after an aclk edge"};
+    axi_pulse_watch = 1'b1;
+    for (int write = 0; write < 2; write++) begin
+      for (int width = 2; width <= 4; width++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          string name;
+          int edges = 0;
+          bit accepted = 1'b0;
+          bit done = 1'b0;
+          logic [31:0] data = 'x;
+          logic [1:0] response = 2'bxx;
+          name = $sformatf("%s response held, axi_rst_n low for %0d cycles from %s", channel_names[write], width,
+                           phase_names[phase]);
+
+          // answered transfer left waiting
+          write_register(CTRL, 32'h0);
+          aclk_step();
+          @(negedge clk);
+          if (write) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = TILE_EN;
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h5a5;
+            s_axi_wstrb = 4'hf;
+          end else begin
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = ID;
+          end
+          while (edges < 20 && !(accepted && (write ? s_bvalid : s_rvalid))) begin
+            aclk_step();
+            edges++;
+            @(negedge clk);
+            if (s_awready)
+              s_axi_awvalid = 1'b0;
+            if (s_wready)
+              s_axi_wvalid = 1'b0;
+            if (s_arready)
+              s_axi_arvalid = 1'b0;
+            accepted = !(s_axi_awvalid || s_axi_wvalid || s_axi_arvalid);
+          end
+          aclk_step();
+          accepted = 1'b0;
+          if (!(write ? s_bvalid : s_rvalid)) begin
+            fail($sformatf("%s: no response before the pulse", name));
+            continue;
+          end
+
+          if (phase)
+            step();
+          axi_pulse(width, name);
+          edges = 0;
+          if (write) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = TILE_EN;
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = 32'h924;
+          end else begin
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = CTRL;
+          end
+
+          // the ready of the response rises only when the new transfer is accepted
+          while (!done && edges < 40) begin
+            aclk_step();
+            edges++;
+            if (accepted && (write ? s_bvalid && s_axi_bready : s_rvalid && s_axi_rready)) begin
+              done = 1'b1;
+              data = s_rdata;
+              response = write ? s_bresp : s_rresp;
+            end
+            @(negedge clk);
+            if (axi_address_cycle >= 0)
+              s_axi_awvalid = 1'b0;
+            if (axi_data_cycle >= 0)
+              s_axi_wvalid = 1'b0;
+            if (axi_read_cycle >= 0)
+              s_axi_arvalid = 1'b0;
+            accepted = write ? axi_address_cycle >= 0 && axi_data_cycle >= 0 : axi_read_cycle >= 0;
+            if (accepted || edges >= 16) begin
+              s_axi_bready = write;
+              s_axi_rready = !write;
+            end
+          end
+          @(negedge clk);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_arvalid = 1'b0;
+          s_axi_bready = 1'b0;
+          s_axi_rready = 1'b0;
+
+          $display("%s: %0d aclk edges low, new transfer accepted at a%0d", name, axi_low_edges,
+                   !accepted ? -99 : aclk_edge(write ? axi_data_cycle : axi_read_cycle));
+          if (axi_low_edges == 0)
+            fail($sformatf("%s: pulse held no aclk edge", name));
+          if (write && (axi_address_cycle < 0 || aclk_edge(axi_address_cycle) != 5
+                        || axi_data_cycle < 0 || aclk_edge(axi_data_cycle) != 5))
+            fail($sformatf("%s: AW and W not first accepted at a5", name));
+          if (!write && (axi_read_cycle < 0 || aclk_edge(axi_read_cycle) != 5))
+            fail($sformatf("%s: AR not first accepted at a5", name));
+          if (!done)
+            fail($sformatf("%s: no response to the new transfer", name));
+          else if (response !== 2'b00)
+            fail($sformatf("%s: response %b to the new transfer", name, response));
+          else if (!write && data !== 32'h1)
+            fail($sformatf("%s: CTRL reads %h, expected 00000001", name, data));
+          if (write) begin
+            expect_register(TILE_EN, 32'h924, {name, ": TILE_EN"});
+            expect_register(CTRL, 32'h1, {name, ": CTRL"});
+          end
+        end
+      end
+    end
+    axi_pulse_watch = 1'b0;
   endtask
 
   task automatic test_res_ready_low();
@@ -1415,6 +1821,9 @@ module doilyn_rtu_tb;
       "fill_traffic": test_fill_traffic();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_pulse_core": test_reset_pulse_core();
+      "reset_pulse_axi": test_reset_pulse_axi();
+      "reset_pulse_response": test_reset_pulse_response();
       "res_ready_low": test_res_ready_low();
       "slot": test_slot();
       "axi": test_axi();
