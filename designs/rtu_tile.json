@@ -53,6 +53,9 @@
       "+test=fill_traffic",
       "+test=reset_core",
       "+test=reset_axi",
+      "+test=reset_pulse_core",
+      "+test=reset_pulse_axi",
+      "+test=reset_pulse_response",
       "+test=res_ready_low",
       "+test=slot",
       "+test=axi",
