@@ -170,7 +170,7 @@ bit 2, whatever else holds its flag low.
 
 ``req_ready`` is the registered flag of the kind in ``req_data[422]``, so it may change within a cycle in which
 ``req_data`` changes. The flag of a kind is low when no tiles are free for it, when its due cycle is taken, for one
-cycle when a store write has waited (see the fill port), when ``CTRL.enable`` is 0 and while the core is in reset.
+cycle when a store write has waited (see the fill port), when ``CTRL.enable`` is 0 and during a core reset.
 The traversal unit may offer a request and withdraw it before it is accepted.
 
 A result is presented for one cycle only. If ``res_ready`` is low in that cycle, the result is dropped, counted in
@@ -221,18 +221,33 @@ accepted in cycle w or later the new one. For a node the link word is written in
 a request accepted in cycle w - 1 reads its links, so every request sees the boxes and links of one version of the
 node. The link words wait in a queue of three entries, and a node written in cycle w holds its link word in the
 queue in cycles w + 1 to w + 13. ``fill_ready`` is low from cycle a + 1 through the write cycle w, while the link
-queue is full, and while the core is in reset. A fill of the entry that a request in flight is reading does not change
+queue is full, and during a core reset. A fill of the entry that a request in flight is reading does not change
 that request's result.
 
 Resets
 ------
 
 Both resets are asserted asynchronously and pass two asynchronous flops and two ordinary flops of their own clock,
-so the internal resets assert and release on a clock edge. If ``rst_n`` rises before clock edge e1, the core's
-internal reset is released at edge e4, ``fill_ready`` can be high from the cycle after e4, and ``req_ready`` from
-the cycle after e5, so the first request can be accepted at edge e6. The AXI readies rise with ``fill_ready``, and
-the first AXI handshake takes place at the next rising edge of ``aclk``. The AXI reset counts edges of ``aclk`` in
-the same way: released at ``aclk`` edge a4, the readies are high after it and the first handshake is at a5.
+so the internal resets assert and release on a clock edge. The ports of a domain refuse transfers from the fall of
+its reset pin until its internal reset is released.
+
+If ``rst_n`` falls before clock edge e1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low from the fall, so
+no request or fill beat is accepted at e1 or later. The last result presented is the one due in the cycle that ends
+at the edge before e1. The fall must arrive within 200 ps after the edge before e1 for the ports to refuse at e1.
+The core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and
+an AXI handshake can still take place at e2 if it is a rising edge of ``aclk``.
+
+If ``axi_rst_n`` falls before ``aclk`` edge a1, the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from
+the fall, so no AXI handshake takes place at a1 or later. After the release, ``s_axi_bvalid`` and ``s_axi_rvalid``
+stay low until a transfer accepted after it is answered. The AXI reset asserts at a2 and returns ``CTRL`` and
+``TILE_EN`` to their reset values at a3. The ready flags act on these values from the second ``clk`` cycle after
+a3.
+
+If ``rst_n`` rises before clock edge e1, the core's internal reset is released at edge e4, ``fill_ready`` can be high
+from the cycle after e4, and ``req_ready`` from the cycle after e5, so the first request can be accepted at edge e6.
+The AXI readies rise with ``fill_ready``, and the first AXI handshake takes place at the next rising edge of
+``aclk``. The AXI reset counts edges of ``aclk`` in the same way: released at ``aclk`` edge a4, the readies are high
+after it and the first handshake is at a5.
 
 .. list-table::
    :header-rows: 1
@@ -242,14 +257,14 @@ the same way: released at ``aclk`` edge a4, the readies are high after it and th
      - Effect
    * - Core (``rst_n``)
      - Drops every request in flight (their results never appear), clears the grant state, the due-cycle vector, the
-       held fill beats, the counters and ``STATUS``, and holds ``req_ready``, ``fill_ready`` and the AXI readies
-       low. The stores keep their contents. A complete fill entry and its link word are still written, and the write
-       sequencer is cleared when the reset has lasted 32 cycles, so ``rst_n`` must be held low for at least 40 cycles
-       at power-on.
+       held fill beats, the counters and ``STATUS``, and holds ``req_ready``, ``fill_ready``, ``res_valid`` and
+       the AXI readies low. The stores keep their contents. A complete fill entry and its link word are still
+       written, and the write sequencer is cleared when the reset has lasted 32 cycles, so ``rst_n`` must be held
+       low for at least 40 cycles at power-on.
    * - AXI (``axi_rst_n``)
      - Returns ``CTRL`` and ``TILE_EN`` to their reset values (enabled, all tiles on), ends any open AXI transfer
-       without a response, and holds the AXI readies low. Requests, results, fills and counters continue, and
-       ``STATUS`` keeps its flags.
+       without a response, and holds the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. Requests,
+       results, fills and counters continue, and ``STATUS`` keeps its flags.
 
 An AXI access while the core is in reset waits, because the AXI readies are low while either domain is in reset.
 It completes after both resets have ended.

@@ -271,8 +271,16 @@ then two ordinary flops, so the internal resets both assert and release on the c
 in flight, clears the grant state, the return slots, a partly received fill entry and the counters, and keeps the
 stores. The write sequencer finishes any complete entry and pending link writes first, and is cleared only when the core
 reset has lasted 32 cycles, so ``rst_n`` must be held low for at least 40 cycles at power-on. An AXI reset returns the
-configuration to enabled with all tiles on and does not touch traffic. ``req_ready`` and ``fill_ready`` are low while
-the core is in reset, and the AXI readies are low while either domain is in reset.
+configuration to enabled with all tiles on and does not touch traffic.
+
+The ports must refuse transfers from the fall of a reset pin, before the internal reset asserts. Each synchronizer
+therefore also gives a hold, the OR of its second asynchronous flop and its two ordinary flops, which is high from the
+fall until the release. The core's hold takes ``req_ready``, ``fill_ready`` and ``res_valid`` low, and the AXI hold
+takes the AXI readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
+asserted. The hold reaches only port handshakes and one-cycle flags. The grant still takes its accept from its own flops
+until the core's reset asserts, and that reset drops such a request with the rest. The hold reaches the ports in the
+cycle in which the pin falls, so the fall of ``rst_n`` has a smaller input budget than its release. The cycle figures
+are in the interface notes, Resets.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
 Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches
