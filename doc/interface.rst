@@ -341,10 +341,47 @@ is OKAY.
      - Cycles in which a ready flag was held low for a store write
 
 The counters are 32 bits and wrap. They count in the core clock domain, are cleared by a core reset and by
-``CTRL`` bit 1, and keep their value through an AXI reset. A change of ``CTRL`` or ``TILE_EN`` acts on the ready
-flags from the second cycle after the later of the write's AW and W handshakes. If the previous write's response
-is still waiting for ``bready`` then, the write waits too, and the change acts from the second cycle after that
-response's handshake.
+``CTRL`` bit 1, and keep their value through an AXI reset.
+
+A write takes effect at the later of its AW and W handshakes. If the previous write's response is still waiting for
+``bready`` then, the write waits too and takes effect at that response's handshake. Cycle 0 of a write is the cycle
+that ends on that edge, and cycle 0 of a read the cycle that ends on its AR handshake. Both are rising edges of
+``aclk``, and the cycles below are ``clk`` cycles. A change of ``CTRL`` or ``TILE_EN`` acts on the ready flags from
+cycle 2 of the write.
+
+Events reach the counters with different delays, so the figures differ by register. The table gives, for each
+counter and ``STATUS`` bit, the last event cycle that a read includes and the first event cycle that is left counted
+after a write of ``CTRL`` bit 1 (for the counters) or of 1 to the ``STATUS`` bit. Events before that cycle are
+cleared. The figures are the same for either phase of ``aclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 16 16
+
+   * - Register
+     - Event cycle
+     - Last cycle read
+     - First cycle kept
+   * - ``NODE_COUNT``, ``TRIANGLE_COUNT``
+     - Request handshake
+     - -2
+     - 2
+   * - ``DROP_COUNT``, ``STATUS`` bit 1
+     - Result presented while ``res_ready`` is low
+     - -2
+     - 2
+   * - ``SLOT_STALL_COUNT``, ``STATUS`` bit 2
+     - Valid node offered while its due cycle is taken
+     - -2
+     - 2
+   * - ``FILL_COUNT``
+     - Write cycle w of the entry
+     - -1
+     - 3
+   * - ``BUBBLE_COUNT``
+     - Ready flag held low for a store write
+     - -1
+     - 3
 
 Scan
 ----
