@@ -53,9 +53,16 @@ set_output_delay {*}$outside -min 0 [get_ports fill_ready]
 # RESETS, AXI PHASE AND SCAN
 # Both resets are released on a clock edge, so their release is timed like
 # any input (recovery at the synchronizers).
-set control_inputs [get_ports {rst_n axi_clk_en scan_en scan_in[*]}]
+set control_inputs [get_ports {axi_clk_en scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 360 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
+
+# The fall of rst_n takes req_ready, fill_ready and res_valid low within the
+# cycle, through the synchronizer's asynchronous stage and from the south edge
+# to the west edge, so its budget is 200 ps where the release has 360.
+set_input_delay {*}$outside -max 360 -rise [get_ports rst_n]
+set_input_delay {*}$outside -max 200 -fall [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max 420 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # In functional operation scan_en is held at 0 (MODE above), so every scan

@@ -46,7 +46,10 @@ module doilyn_rtu
   // CLOCKS AND RESETS
   logic aclk;
   logic core_rst;
+  logic core_hold;
   logic axi_rst;
+  logic axi_hold;
+  logic axi_seen;
 
   rtu_clock_gate u_axi_clock (
     .clk         (clk),
@@ -58,13 +61,17 @@ module doilyn_rtu
   rtu_reset_sync u_core_reset (
     .clk    (clk),
     .arst_n (rst_n),
-    .rst    (core_rst)
+    .rst    (core_rst),
+    .hold   (core_hold),
+    .seen   ()
   );
 
   rtu_reset_sync u_axi_reset (
     .clk    (aclk),
     .arst_n (axi_rst_n),
-    .rst    (axi_rst)
+    .rst    (axi_rst),
+    .hold   (axi_hold),
+    .seen   (axi_seen)
   );
 
   // Each tile gets its own registered reset, placed near its clock pin.
@@ -87,6 +94,7 @@ module doilyn_rtu
   rtu_grant u_grant (
     .clk           (clk),
     .rst           (core_rst),
+    .hold          (core_hold),
     .scan_en       (scan_en),
     .enable        (enable),
     .tile_enable   (tile_enable),
@@ -152,6 +160,7 @@ module doilyn_rtu
   rtu_fill u_fill (
     .clk                  (clk),
     .rst                  (core_rst),
+    .hold                 (core_hold),
     .scan_en              (scan_en),
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),
@@ -385,7 +394,13 @@ module doilyn_rtu
   end
 
   // RESULTS
+  // Results stop at the port from the fall of rst_n. The collector still takes
+  // res_ready as it comes, since every result in flight is dropped by the core
+  // reset that follows.
+  logic result_valid;
   logic dropped;
+
+  assign res_valid = result_valid & !core_hold;
 
   rtu_collect u_collect (
     .clk             (clk),
@@ -402,7 +417,7 @@ module doilyn_rtu
     .link_read       (link_read),
     .link_read_index (link_read_index),
     .link_read_data  (link_read_data),
-    .res_valid       (res_valid),
+    .res_valid       (result_valid),
     .res_data        (res_data),
     .res_ready       (res_ready),
     .dropped         (dropped)
@@ -430,6 +445,8 @@ module doilyn_rtu
     .aclk             (aclk),
     .rst              (core_rst),
     .axi_rst          (axi_rst),
+    .axi_hold         (axi_hold),
+    .axi_seen         (axi_seen),
     .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),

@@ -6,6 +6,8 @@ module rtu_axi
   input  logic             aclk,
   input  logic             rst,
   input  logic             axi_rst,
+  input  logic             axi_hold,          // pin reset, ahead of axi_rst
+  input  logic             axi_seen,          // pin reset seen by a clocked stage
   input  logic             scan_en,
   input  logic             s_axi_awvalid,
   output logic             s_axi_awready,
@@ -56,6 +58,8 @@ module rtu_axi
   logic                stall_clear_toggle;
 
   logic                in_reset;
+  logic                b_taken;
+  logic                r_taken;
   logic                aw_accept;
   logic                w_accept;
   logic                ar_accept;
@@ -65,7 +69,8 @@ module rtu_axi
   logic [1:0]          write_strb;
   logic                write_ctrl;
   logic                write_tile_en;
-  logic                write_status;
+  logic                write_q;
+  logic [2:0]          clear_request_q;
   logic [9:0]          read_addr;
   logic [31:0]         read_value;
   logic [31:0]         count [COUNTERS];
@@ -73,24 +78,26 @@ module rtu_axi
   logic                stall_flag;
 
   // HANDSHAKES
-  // The readies see the core reset directly because it can rise in the middle of an aclk cycle.
-  assign in_reset = rst | axi_rst;
+  // The readies see the core reset directly because it can rise in the middle of an aclk cycle. The AXI reset's
+  // hold takes the readies and both valids low from the pin's fall, two aclk edges before axi_rst asserts.
+  assign in_reset = rst | axi_hold;
   assign s_axi_awready = !aw_full & !in_reset;
   assign s_axi_wready = !w_full & !in_reset;
   assign s_axi_arready = !rvalid & !in_reset;
   assign aw_accept = s_axi_awvalid & s_axi_awready;
   assign w_accept = s_axi_wvalid & s_axi_wready;
   assign ar_accept = s_axi_arvalid & s_axi_arready;
+  assign b_taken = s_axi_bvalid & s_axi_bready;
+  assign r_taken = s_axi_rvalid & s_axi_rready;
 
   // WRITE
   // Address and data are taken in either order, and the write is done once both are in and the response slot is free.
   assign write_addr = aw_full ? aw_addr : s_axi_awaddr[11:2];
   assign write_data = w_full ? w_data : s_axi_wdata[TILES-1:0];
   assign write_strb = w_full ? w_strb : s_axi_wstrb[1:0];
-  assign write = (aw_full | aw_accept) & (w_full | w_accept) & (!bvalid | s_axi_bready) & !axi_rst;
+  assign write = (aw_full | aw_accept) & (w_full | w_accept) & (!bvalid | b_taken) & !axi_rst;
   assign write_ctrl = write & (write_addr == ADDR_CTRL) & write_strb[0];
   assign write_tile_en = write & (write_addr == ADDR_TILE_EN);
-  assign write_status = write & (write_addr == ADDR_STATUS) & write_strb[0];
 
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
@@ -103,7 +110,7 @@ module rtu_axi
     else begin
       aw_full <= (aw_full | aw_accept) & !write;
       w_full <= (w_full | w_accept) & !write;
-      bvalid <= write | (bvalid & !s_axi_bready);
+      bvalid <= write | (bvalid & !b_taken);
       if (write_ctrl)
         enable <= write_data[0];
       if (write_tile_en && write_strb[0])
@@ -123,17 +130,27 @@ module rtu_axi
   end
 
   // CLEAR REQUESTS
-  // The toggles are reset by the core reset only, so that an AXI reset never clears a counter.
+  // The toggles are reset by the core reset only, so that an AXI reset never clears a counter. Because the
+  // write can follow the AXI reset's asynchronous hold, it reaches the toggles through write_q, one cycle
+  // later, and its register decode through flops loaded every cycle. A write that the synchronizer's
+  // clocked stage has seen the reset ahead of clears nothing, since its phases may have been taken torn.
+  always_ff @(posedge aclk) begin
+    write_q <= write;
+    clear_request_q <= {(write_addr == ADDR_STATUS) & write_strb[0] & write_data[2],
+                        (write_addr == ADDR_STATUS) & write_strb[0] & write_data[1],
+                        (write_addr == ADDR_CTRL) & write_strb[0] & write_data[1]};
+  end
+
   always_ff @(posedge aclk) begin
     if (rst) begin
       clear_toggle <= 1'b0;
       drop_clear_toggle <= 1'b0;
       stall_clear_toggle <= 1'b0;
     end
-    else begin
-      clear_toggle <= clear_toggle ^ (write_ctrl & write_data[1]);
-      drop_clear_toggle <= drop_clear_toggle ^ (write_status & write_data[1]);
-      stall_clear_toggle <= stall_clear_toggle ^ (write_status & write_data[2]);
+    else if (write_q && !axi_seen) begin
+      clear_toggle <= clear_toggle ^ clear_request_q[0];
+      drop_clear_toggle <= drop_clear_toggle ^ clear_request_q[1];
+      stall_clear_toggle <= stall_clear_toggle ^ clear_request_q[2];
     end
   end
 
@@ -163,7 +180,7 @@ module rtu_axi
     if (axi_rst)
       rvalid <= 1'b0;
     else
-      rvalid <= ar_accept | (rvalid & !s_axi_rready);
+      rvalid <= ar_accept | (rvalid & !r_taken);
   end
 
   always_ff @(posedge aclk) begin
@@ -172,9 +189,9 @@ module rtu_axi
   end
 
   // RESPONSES
-  assign s_axi_bvalid = bvalid;
+  assign s_axi_bvalid = bvalid & !axi_hold;
   assign s_axi_bresp = 2'b00;
-  assign s_axi_rvalid = rvalid;
+  assign s_axi_rvalid = rvalid & !axi_hold;
   assign s_axi_rdata = rdata;
   assign s_axi_rresp = 2'b00;
 

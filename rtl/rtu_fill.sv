@@ -4,6 +4,7 @@ module rtu_fill
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         hold,           // pin reset, ahead of rst
   input  logic         scan_en,
   input  logic         fill_valid,
   output logic         fill_ready,
@@ -31,15 +32,19 @@ module rtu_fill
   localparam int FLUSH_CYCLES = 32;
 
   // BEAT DECODE
+  logic       ready;
   logic       accept;
+  logic       offered;
   logic [2:0] beat;
   logic [7:0] entry;
   logic       store;
   logic [6:0] load_node;
   logic [2:0] load_triangle;
   logic       complete;
+  logic       last_offered;
 
   assign accept = fill_valid && fill_ready;
+  assign offered = fill_valid && ready;
   assign beat = fill_addr[2:0];
   assign entry = fill_addr[10:3];
   assign store = fill_addr[11];
@@ -52,6 +57,7 @@ module rtu_fill
   end
 
   assign complete = load_node[NODE_LAST_BEAT] || load_triangle[TRIANGLE_LAST_BEAT];
+  assign last_offered = offered && (store ? beat == 3'(TRIANGLE_LAST_BEAT) : beat == 3'(NODE_LAST_BEAT));
 
   // RESET LENGTH
   // The reset of the last cycles is shifted in rather than counted, so that
@@ -66,39 +72,52 @@ module rtu_fill
   assign flush = rst && (&reset_history_q);
 
   // WRITE SEQUENCER
+  // The accept of a last beat follows the asynchronous reset hold, so only
+  // completed_q, a one-cycle flag, takes it. The sequencer outlives a core
+  // reset and sees that flag's output, never the hold. The entry's index, kind
+  // and wait count are loaded from the beat as offered, which is free of the
+  // hold and matters only once the entry is pending.
+  logic       completed_q;
   logic       pending_q;
+  logic       pending;
   logic       pending_triangle_q;
   logic [7:0] pending_index_q;
   logic [2:0] wait_q;
   logic       pending_read;
   logic       write_now;
 
+  always_ff @(posedge clk)
+    completed_q <= complete;
+
+  assign pending = pending_q || completed_q;
   assign pending_read = pending_triangle_q ? triangle_read : node_read;
-  assign write_now = pending_q && !pending_read;
+  assign write_now = pending && !pending_read;
 
   always_ff @(posedge clk) begin
-    if (flush) begin
+    if (flush)
       pending_q <= 1'b0;
-      wait_q <= '0;
-    end else if (complete) begin
-      pending_q <= 1'b1;
-      wait_q <= '0;
-    end else if (write_now) begin
-      pending_q <= 1'b0;
-    end else if (pending_q && wait_q != 3'(HOLD_WAIT)) begin
-      wait_q <= wait_q + 3'd1;
-    end
+    else
+      pending_q <= pending && !write_now;
   end
 
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (flush)
+      wait_q <= '0;
+    else if (last_offered)
+      wait_q <= '0;
+    else if (pending && !write_now && wait_q != 3'(HOLD_WAIT))
+      wait_q <= wait_q + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (last_offered) begin
       pending_triangle_q <= store;
       pending_index_q <= entry;
     end
   end
 
-  assign hold_node = pending_q && !pending_triangle_q && node_read && (wait_q == 3'(HOLD_WAIT - 1));
-  assign hold_triangle = pending_q && pending_triangle_q && triangle_read && (wait_q == 3'(HOLD_WAIT - 1));
+  assign hold_node = pending && !pending_triangle_q && node_read && (wait_q == 3'(HOLD_WAIT - 1));
+  assign hold_triangle = pending && pending_triangle_q && triangle_read && (wait_q == 3'(HOLD_WAIT - 1));
 
   assign box_write = write_now && !pending_triangle_q;
   assign box_write_index = pending_index_q;
@@ -120,7 +139,7 @@ module rtu_fill
   logic beat_clear;
   logic clear_q;
 
-  assign keep_beats = pending_q && !write_now && !flush;
+  assign keep_beats = pending && !write_now && !flush;
   assign beat_clear = (rst || clear_q) && !keep_beats;
 
   always_ff @(posedge clk) begin
@@ -129,8 +148,8 @@ module rtu_fill
 
   // FILL STAGE
   // Beats pass this register before the beat registers, so that no fill port reaches a clock gate enable. Its
-  // clock follows fill_ready, which is low from the cycle after a last beat until the entry is written, so the
-  // last beat stays here and needs no beat register of its own.
+  // clock follows the ready flag without the reset hold, which is low from the cycle after a last beat until the
+  // entry is written, so the last beat stays here and needs no beat register of its own.
   logic [NODE_LAST_BEAT-1:0]     stage_load_node_q;
   logic [TRIANGLE_LAST_BEAT-1:0] stage_load_triangle_q;
   logic                          clk_stage;
@@ -143,7 +162,7 @@ module rtu_fill
 
   rtu_clock_gate gate_stage (
     .clk         (clk),
-    .enable      (fill_ready),
+    .enable      (ready),
     .test_enable (scan_en),
     .clk_gated   (clk_stage)
   );
@@ -269,6 +288,7 @@ module rtu_fill
   end
 
   // FILL READY
-  assign fill_ready = !rst && !pending_q && !(&slot_valid_q);
+  assign ready = !rst && !pending && !(&slot_valid_q);
+  assign fill_ready = ready && !hold;
 
 endmodule

@@ -4,6 +4,7 @@ module rtu_grant
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              hold,           // pin reset, ahead of rst
   input  logic              scan_en,
   input  logic              enable,
   input  logic [TILES-1:0]  tile_enable,
@@ -96,17 +97,23 @@ module rtu_grant
   // HANDSHAKE
   logic ready_node;
   logic ready_tri;
+  logic ready;
   logic accept_node;
   logic accept_tri;
 
+  // The port refuses requests from the fall of rst_n, but the grant takes its
+  // own accept from the flops alone, so that the asynchronous hold reaches no
+  // register. A request taken inside while the port refused it is dropped
+  // with the rest by the core reset, which follows within two edges.
   assign ready_node = rdy_node_q & !rst;
   assign ready_tri = rdy_tri_q & !rst;
-  assign req_ready = req_kind ? ready_tri : ready_node;
-  assign accept = req_valid & req_ready;
+  assign ready = req_kind ? ready_tri : ready_node;
+  assign req_ready = ready & !hold;
+  assign accept = req_valid & ready;
   assign accept_node = accept & !req_kind;
   assign accept_tri = accept & req_kind;
   assign place = req_kind ? tri_place_q : node_place_q;
-  assign slot_stall = req_valid & !req_ready & (req_kind ? slot_q[TRIANGLE_LATENCY] : slot_q[NODE_LATENCY]);
+  assign slot_stall = req_valid & !ready & (req_kind ? slot_q[TRIANGLE_LATENCY] : slot_q[NODE_LATENCY]);
 
   // NEXT CYCLE WITHOUT A NEW ISSUE
   logic [HISTORY:1]          triangle_shift [TILES];

@@ -2,7 +2,9 @@
 module rtu_reset_sync (
   input  logic clk,
   input  logic arst_n,
-  output logic rst
+  output logic rst,
+  output logic hold,   // from the pin's fall to the release of rst
+  output logic seen    // the fall as the clocked stages have taken it
 );
 
   logic meta;
@@ -26,5 +28,13 @@ module rtu_reset_sync (
     stage <= sync;
     rst <= stage;
   end
+
+  // PORT HOLD
+  // The ports must refuse transfers from the moment the pin falls, two edges
+  // before rst asserts, so hold follows the asynchronous stage. It may only
+  // reach port handshakes and one-cycle flags, never state that outlives a
+  // reset, which takes seen instead.
+  assign hold = sync | stage | rst;
+  assign seen = stage | rst;
 
 endmodule

@@ -22,6 +22,8 @@ module axi_tb;
   logic        aclk;
   logic        rst;
   logic        axi_rst;
+  logic        axi_hold;
+  logic        axi_seen;
   logic        awvalid = 1'b0;
   logic        awready;
   logic [11:0] awaddr = '0;
@@ -60,13 +62,17 @@ module axi_tb;
   rtu_reset_sync u_core_reset (
     .clk    (clk),
     .arst_n (rst_n),
-    .rst    (rst)
+    .rst    (rst),
+    .hold   (),
+    .seen   ()
   );
 
   rtu_reset_sync u_axi_reset (
     .clk    (aclk),
     .arst_n (axi_rst_n),
-    .rst    (axi_rst)
+    .rst    (axi_rst),
+    .hold   (axi_hold),
+    .seen   (axi_seen)
   );
 
   rtu_axi dut (
@@ -74,6 +80,8 @@ module axi_tb;
     .aclk             (aclk),
     .rst              (rst),
     .axi_rst          (axi_rst),
+    .axi_hold         (axi_hold),
+    .axi_seen         (axi_seen),
     .scan_en          (1'b0),
     .s_axi_awvalid    (awvalid),
     .s_axi_awready    (awready),
@@ -137,7 +145,7 @@ module axi_tb;
   logic        last_rvalid = 1'b0;
   logic        last_rready = 1'b0;
   logic [31:0] last_rdata;
-  logic        last_axi_rst = 1'b0;
+  logic        last_axi_hold = 1'b0;
 
   always @(negedge clk) begin
     if (axi_clk_en) begin
@@ -156,11 +164,11 @@ module axi_tb;
         writes_seen++;
         check("bresp", {30'd0, bresp}, 32'd0);
       end
-      if ((rst || axi_rst) && (awready || wready || arready))
+      if ((rst || axi_hold) && (awready || wready || arready))
         check("readies in reset", {29'd0, awready, wready, arready}, 32'd0);
-      if (last_bvalid && !last_bready && !last_axi_rst && !axi_rst)
+      if (last_bvalid && !last_bready && !last_axi_hold && !axi_hold)
         check("bvalid held", {31'd0, bvalid}, 32'd1);
-      if (last_rvalid && !last_rready && !last_axi_rst && !axi_rst) begin
+      if (last_rvalid && !last_rready && !last_axi_hold && !axi_hold) begin
         check("rvalid held", {31'd0, rvalid}, 32'd1);
         check("rdata held", rdata, last_rdata);
       end
@@ -169,7 +177,7 @@ module axi_tb;
       last_rvalid = rvalid;
       last_rready = rready;
       last_rdata = rdata;
-      last_axi_rst = axi_rst;
+      last_axi_hold = axi_hold;
     end
   end
 
@@ -481,11 +489,13 @@ module axi_tb;
     wstrb = 4'b0001;
     bready = 1'b1;
     @(negedge clk);
-    events = 6'b000001;
     @(negedge clk);
     check("clear handshake", {30'd0, aw_done, w_done}, 32'h3);
     awvalid = 1'b0;
     wvalid = 1'b0;
+    @(negedge clk);
+    events = 6'b000001;
+    @(negedge clk);
     events = 6'b000001;
     @(negedge clk);
     events = '0;
@@ -502,6 +512,8 @@ module axi_tb;
     check("status clear handshake", {30'd0, aw_done, w_done}, 32'h3);
     awvalid = 1'b0;
     wvalid = 1'b0;
+    @(negedge clk);
+    @(negedge clk);
     events = 6'b001000;
     @(negedge clk);
     events = '0;

@@ -8,6 +8,7 @@ module fill_tb;
   // DUT
   logic         clk = 1'b0;
   logic         rst = 1'b1;
+  logic         hold;
   logic         scan_en = 1'b0;
   logic         fill_valid = 1'b0;
   logic         fill_ready;
@@ -35,6 +36,8 @@ module fill_tb;
   logic [767:0] box_read_data;
   logic [127:0] link_read_data;
   logic [319:0] triangle_read_data;
+
+  assign hold = rst;
 
   rtu_fill dut (.*);
 

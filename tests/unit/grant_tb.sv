@@ -20,6 +20,7 @@ module grant_tb;
   rtu_grant dut (
     .clk           (clk),
     .rst           (rst),
+    .hold          (rst),
     .scan_en       (1'b0),
     .enable        (enable),
     .tile_enable   (tile_enable),
