@@ -121,10 +121,15 @@ what has been run.
    * - DR-17
      - An asynchronous reset assertion reaches synchronously reset flops at any point in the cycle.
      - medium
-     - Each reset synchronizer output passes two ordinary flops of its domain before use.
+     - Each reset synchronizer output passes two ordinary flops of its domain before use. The port hold of DR-19 is
+       the one exception, and it reaches only port outputs, flops that the same reset clears, and one-cycle
+       flags. State that outlives a reset (the stores, the write sequencer, the configuration under a core reset and
+       the counter clear toggles under an AXI reset) takes such a flag's output, one cycle later, never the hold.
      - ``rtl/rtu_reset_sync.sv`` (two ordinary flops after the two asynchronous ones). Testbench runs ``reset_core``
        and ``reset_axi`` (each reset alone in mid-traffic), pass. The sign-off crossings check needs the final netlist
-       and has not run.
+       and has not run. Open weakness: a flag that takes the hold at the edge where the pin falls has one cycle to
+       settle before the state behind it reads it, against two ordinary flops in the synchronizer. No figure of the
+       settling margin has been worked out.
    * - DR-18
      - A core reset while a complete fill entry waits for its write slot discards it, although the L1 saw every beat
        accepted.
@@ -132,3 +137,15 @@ what has been run.
      - A core reset discards only a partly received entry. The write sequencer writes complete entries and their links
        before it takes the reset.
      - Testbench run ``reset_core`` (node 20's last beat just before the reset is written), passes.
+   * - DR-19
+     - A reset pulse shorter than the synchronizer's two clocked stages lets the ports take transfers that the late
+       internal reset then drops. With ``rst_n`` low at one edge, a request and a fill beat are accepted at that edge
+       and the next, and the request's result never appears. An AXI reset that holds no ``aclk`` edge lets a write to
+       ``TILE_EN`` be answered OKAY and then undone, and a response held by ``rready`` low stays valid after the
+       release.
+     - high
+     - Each synchronizer gives a hold from the pin's fall to the release. It takes ``req_ready``, ``fill_ready`` and
+       ``res_valid`` low for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. The
+       fall of ``rst_n`` has a 200 ps input budget so that the hold meets the ports within the cycle.
+     - Testbench runs ``reset_pulse_core`` (pulses of zero to three edges), ``reset_pulse_axi`` and
+       ``reset_pulse_response``, which fail on the RTL without the hold and pass with it.

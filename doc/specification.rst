@@ -277,7 +277,9 @@ The ports must refuse transfers from the fall of a reset pin, before the interna
 therefore also gives a hold, the OR of its second asynchronous flop and its two ordinary flops, which is high from the
 fall until the release. The core's hold takes ``req_ready``, ``fill_ready`` and ``res_valid`` low, and the AXI hold
 takes the AXI readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
-asserted. The hold reaches only port handshakes and one-cycle flags. The grant still takes its accept from its own flops
+asserted, but they do not take the core's hold, because the AXI handshake state and the configuration outlive a core
+reset. An AXI transfer in the edges before the core's reset asserts therefore completes, and any effect it has on the
+counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags. The grant still takes its accept from its own flops
 until the core's reset asserts, and that reset drops such a request with the rest. The hold reaches the ports in the
 cycle in which the pin falls, so the fall of ``rst_n`` has a smaller input budget than its release. The cycle figures
 are in the interface notes, Resets.
