@@ -608,7 +608,8 @@ module doilyn_rtu_tb;
   endfunction
 
   // Accepted requests a cycle between the skip-th and the last but skip-th handshake.
-  task automatic report_rate(input string name, input int skip, input bit required = 1'b1);
+  // A stream known to miss one request a cycle is listed with its rate, and the run fails if that rate changes.
+  task automatic report_rate(input string name, input int skip, input real listed = 1.0);
     int count;
     real rate;
     count = fire_cycles.size();
@@ -618,7 +619,12 @@ module doilyn_rtu_tb;
     end
     rate = real'(count - 1 - 2 * skip) / real'(fire_cycles[count - 1 - skip] - fire_cycles[skip]);
     $display("FIGURE %s %.3f", name, rate);
-    if (required && rate < 0.9995)
+    if (listed < 1.0) begin
+      $display("MISS %s %.3f, requirement 1 (listed at %.3f)", name, rate, listed);
+      if (rate < listed - 0.0005 || rate > listed + 0.0005)
+        fail($sformatf("%s %.3f, listed at %.3f", name, rate, listed));
+    end
+    else if (rate < 0.9995)
       fail($sformatf("%s %.3f below the specification's 1.000", name, rate));
   endtask
 
@@ -967,7 +973,7 @@ module doilyn_rtu_tb;
       if (pattern > 0)
         report_rate($sformatf("spacing%0d_rate", pattern), 30);
       else
-        report_rate($sformatf("burst%0d_rate", -pattern), 30, pattern != -8);
+        report_rate($sformatf("burst%0d_rate", -pattern), 30, pattern == -8 ? 0.589 : 1.0);
     end
     expect_counters();
   endtask
