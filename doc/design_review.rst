@@ -146,6 +146,7 @@ what has been run.
      - high
      - Each synchronizer gives a hold from the pin's fall to the release. It takes ``req_ready``, ``fill_ready`` and
        ``res_valid`` low for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. The
-       fall of ``rst_n`` has a 200 ps input budget so that the hold meets the ports within the cycle.
+       fall of ``rst_n`` reaches the ports in a path bounded at 1,100 ps with both port budgets, so the ports refuse
+       at every edge at least 740 ps after the fall.
      - Testbench runs ``reset_pulse_core`` (pulses of zero to three edges), ``reset_pulse_axi`` and
        ``reset_pulse_response``, which fail on the RTL without the hold and pass with it.

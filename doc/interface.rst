@@ -233,7 +233,11 @@ its reset pin until its internal reset is released.
 
 If ``rst_n`` falls before clock edge e1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low from the fall, so
 no request or fill beat is accepted at e1 or later. The last result presented is the one due in the cycle that ends
-at the edge before e1. The fall must arrive within 200 ps after the edge before e1 for the ports to refuse at e1.
+at the edge before e1. The fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop
+within 320 ps (270 ps for ``fill_ready``), so the ports refuse at e1 when ``rst_n`` falls at least 740 ps before it,
+that is up to 197 ps after the edge before e1. A later fall within the 360 ps input budget is refused from the edge
+after e1, and a transfer taken at e1 counts as one taken before the reset (a request is dropped with the others in
+flight, and a last fill beat has its entry written).
 The core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and
 an AXI handshake can still take place at e2 if it is a rising edge of ``aclk``.
 

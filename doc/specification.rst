@@ -279,10 +279,14 @@ fall until the release. The core's hold takes ``req_ready``, ``fill_ready`` and 
 takes the AXI readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
 asserted, but they do not take the core's hold, because the AXI handshake state and the configuration outlive a core
 reset. An AXI transfer in the edges before the core's reset asserts therefore completes, and any effect it has on the
-counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags. The grant still takes its accept from its own flops
-until the core's reset asserts, and that reset drops such a request with the rest. The hold reaches the ports in the
-cycle in which the pin falls, so the fall of ``rst_n`` has a smaller input budget than its release. The cycle figures
-are in the interface notes, Resets.
+counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags. The grant
+still takes its accept from its own flops until the core's reset asserts, and that reset drops such a request with
+the rest.
+
+The fall of ``rst_n`` reaches the ports through the asynchronous flop, from the south edge to the west edge, in more
+than the 127 ps that the port budgets leave within a cycle. The constraints therefore bound that path at 1,100 ps
+including both budgets (320 ps from pin to port, 270 ps to ``fill_ready``), and the interface notes give the edge from
+which the ports refuse.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
 Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches
