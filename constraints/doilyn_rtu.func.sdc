@@ -52,21 +52,13 @@ set_output_delay {*}$outside -min 0 [get_ports fill_ready]
 
 # RESETS, AXI PHASE AND SCAN
 # Both resets are released on a clock edge, so their release is timed like
-# any input (recovery at the synchronizers).
+# any input (recovery at the synchronizers). The fall of rst_n also takes
+# req_ready, fill_ready and res_valid low through the synchronizer's
+# asynchronous flop, whose set arc OpenSTA does not trace, so
+# scripts/reset_fall.tcl bounds that path on the routed top instead.
 set control_inputs [get_ports {rst_n axi_clk_en scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 360 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-
-# The fall of rst_n is asynchronous and takes req_ready, fill_ready and
-# res_valid low through the synchronizer's asynchronous stage, from the south
-# edge to the west edge, which the 127 ps left between the port budgets cannot
-# hold. The path is bounded instead: 1,100 ps with both port budgets, so the
-# ports are low 320 ps after the fall at the pin (270 ps for fill_ready, whose
-# output budget is 470 ps), and every edge at least 740 ps after the fall sees
-# them refuse (interface notes, Resets).
-set reset_ports [get_ports {req_ready fill_ready res_valid}]
-set_max_delay 1100 -ignore_clock_latency -fall_from [get_ports rst_n] -to $reset_ports
-set_false_path -hold -fall_from [get_ports rst_n] -to $reset_ports
 set_output_delay {*}$outside -max 420 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # In functional operation scan_en is held at 0 (MODE above), so every scan
