@@ -53,9 +53,7 @@
       "+test=fill_traffic",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_pulse_core",
-      "+test=reset_pulse_axi",
-      "+test=reset_pulse_response",
+      "+test=reset_pulse",
       "+test=res_ready_low",
       "+test=slot",
       "+test=axi",

@@ -148,5 +148,6 @@ what has been run.
        ``res_valid`` low for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. The
        fall of ``rst_n`` reaches the ports in a path bounded at 1,100 ps with both port budgets, so the ports refuse
        at every edge at least 740 ps after the fall.
-     - Testbench runs ``reset_pulse_core`` (pulses of zero to three edges), ``reset_pulse_axi`` and
-       ``reset_pulse_response``, which fail on the RTL without the hold and pass with it.
+     - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
+       edge, held responses across AXI pulses of one and two), which fails on the RTL without the hold and passes
+       with it.

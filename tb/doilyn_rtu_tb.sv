@@ -1827,9 +1827,11 @@ module doilyn_rtu_tb;
       "fill_traffic": test_fill_traffic();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
-      "reset_pulse_core": test_reset_pulse_core();
-      "reset_pulse_axi": test_reset_pulse_axi();
-      "reset_pulse_response": test_reset_pulse_response();
+      "reset_pulse": begin
+        test_reset_pulse_core();
+        test_reset_pulse_axi();
+        test_reset_pulse_response();
+      end
       "res_ready_low": test_res_ready_low();
       "slot": test_slot();
       "axi": test_axi();
