@@ -102,7 +102,7 @@ TOP_SCAN_TIMEOUT ?= 10800
 
 SIGNOFF_STEPS = tile-layout top-layout signoff-tile signoff-top flat-timing \
   clone-list-tile clone-list-top floorplan-tile floorplan-top scan-shift-tile \
-  scan-shift-top slvt-share-tile slvt-share-top stage-report-tile reset-xcheck
+  scan-shift-top slvt-share-tile slvt-share-top stage-report-tile reset-xcheck reset-fall-top
 
 # $(call step,NAME,COMMAND) runs COMMAND and keeps its exit code. A layout
 # step that fails stops the steps that read its layout; any other step lets
@@ -167,6 +167,9 @@ step-slvt-share-top: step-top-layout
 
 step-stage-report-tile: step-tile-layout
 	@$(call step,stage-report-tile,$(MAKE) --no-print-directory stage-report CHECK_STAGE=$(TILE_FINAL))
+
+step-reset-fall-top: step-top-layout
+	@$(call step,reset-fall-top,$(BLOCK_FLOW) BLOCK=doilyn_rtu CHECK_STAGE=$(TOP_FINAL) reset_fall)
 
 step-reset-xcheck:
 	@$(call step,reset-xcheck,bash scripts/reset_xcheck.sh)

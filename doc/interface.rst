@@ -234,7 +234,7 @@ its reset pin until its internal reset is released.
 If ``rst_n`` falls before clock edge e1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low from the fall, so
 no request or fill beat is accepted at e1 or later. The last result presented is the one due in the cycle that ends
 at the edge before e1. The fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop
-within 320 ps (270 ps for ``fill_ready``), so the ports refuse at e1 when ``rst_n`` falls at least 740 ps before it,
+within 320 ps (270 ps for ``fill_ready``, checked by ``scripts/reset_fall.tcl`` on the routed top), so the ports refuse at e1 when ``rst_n`` falls at least 740 ps before it,
 that is up to 197 ps after the edge before e1. A later fall within the 360 ps input budget is refused from the edge
 after e1, and a transfer taken at e1 counts as one taken before the reset (a request is dropped with the others in
 flight, and a last fill beat has its entry written).

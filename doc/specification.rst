@@ -283,10 +283,10 @@ counters or ``STATUS`` is cleared by that reset. The hold reaches only port hand
 still takes its accept from its own flops until the core's reset asserts, and that reset drops such a request with
 the rest.
 
-The fall of ``rst_n`` reaches the ports through the asynchronous flop, from the south edge to the west edge, in more
-than the 127 ps that the port budgets leave within a cycle. The constraints therefore bound that path at 1,100 ps
-including both budgets (320 ps from pin to port, 270 ps to ``fill_ready``), and the interface notes give the edge from
-which the ports refuse.
+The fall of ``rst_n`` reaches the ports through the asynchronous flop's set arc, from the south edge to the west edge.
+The port budgets leave 127 ps within a cycle (77 ps to ``fill_ready``), too little for that path, and OpenSTA does not
+trace the set arc, so the constraints leave it out. ``scripts/reset_fall.tcl`` bounds it instead at 320 ps from pin to
+port (270 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
 Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches

@@ -26,7 +26,7 @@ LIB := flow/lib
 SETUP := $(LIB)/load.tcl $(LIB)/procs.tcl flow/$(BLOCK)/setup.tcl flow/$(BLOCK)/config.mk \
   $(SDC_FILE) $(MACRO_LEFS) $(MACRO_LIBS) $(BLOCK_LIBS_SLOW) $(BLOCK_LIBS_FAST)
 
-.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route eco gds views handoff checks check_floorplan picture
+.PHONY: synth floorplan pdn global_place detail_place cts global_route detail_route eco gds views handoff checks check_floorplan reset_fall picture
 synth: $(OUT_DIR)/1_synth.v
 floorplan: $(OUT_DIR)/2_floorplan.odb
 pdn: $(OUT_DIR)/3_pdn.odb
@@ -225,6 +225,9 @@ checks: $(OUT_DIR)/4_global_place.odb
 	  mode=$$(basename $$sdc .sdc); mode=$${mode##*.}; \
 	  STAGE=4_global_place SDC_FILE=$$sdc MODE=$$mode $(OPENROAD) $(LIB)/checks.tcl 2>&1 | tee $(LOG_DIR)/checks_$$(basename $$sdc .sdc).log || exit 1; \
 	done
+
+reset_fall: $(OUT_DIR)/$(CHECK_STAGE).odb
+	STAGE=$(CHECK_STAGE) CORNERS=slow $(OPENROAD) scripts/reset_fall.tcl 2>&1 | tee $(LOG_DIR)/reset_fall.log
 
 check_floorplan: $(OUT_DIR)/$(CHECK_STAGE).odb
 	CHECK_DB=$(OUT_DIR)/$(CHECK_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG_DIR)/check_floorplan.log
