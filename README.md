@@ -7,42 +7,34 @@ returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 
 
 ![routed top](runs/top_route_7.png)
 
-The picture is the routed top after its second ECO (`runs/top_route_7.rst`): the SRAM columns and the top's logic in
+The picture is the routed top after its second ECO, of the RTL before f53fb77 (`runs/top_route_7.rst`): the SRAM columns and the top's logic in
 the west region, and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the
 broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
-**Status: the tile is signed off; the top is not.** The tile with ICGx4 gates and SLVT clock buffers (9293781,
-`runs/top_cts_5.rst`) ends its sign-off in SIGNOFF PASS with its figures recorded (setup +25.4 ps, hold +4.0 ps,
-latency 219.0 ps), and again when rebuilt from an empty build folder by `make signoff` at 01fc6dd, within the
-recorded figures (setup +25.7 ps, hold +4.0 ps; `runs/signoff_full_2.rst`). The top is the fifth tree (`runs/top_route_5.rst`) with its trunk route and first ECO (9_eco,
-`runs/top_route_6.rst`) and a second ECO (10_eco, flow of d6d7349 and 99477e2, `runs/top_route_7.rst`): 481 cells
-swapped or upsized at the slow corner alone, 470 clock delay stages ahead of the top's early registers planned at
-the fast corner alone, 1,097 hold buffers, and a VSS M8 stripe through or near the centre of each tile of rows 1 and 2
-(`flow/doilyn_rtu/centre_stripes.tcl`). Sign-off of 10_eco (`signoff run signoff/doilyn_rtu.toml`): **SIGNOFF
-OPEN**, 26 checks pass (DRC, LVS, routing, clocks with port skew 36.8 ps, crossings and the rest); hold is met (+2.8
-ps at FF); open are setup (-1.5 ps at SS on three paths from the core reset into the fill unit, was -74.6 ps on 29
-endpoints), the AXI ready outputs (-21.1 ps), slew (2 pins at 325.1 and 324.0 ps, was 20), the VDD drop (2.02%
-against 2%, at a row end on the core's west edge; VSS now 1.75%, was 2.08%) and the record. Flat timing of 10_eco
-passes at the fast corner (skew 95.4 ps, was 122.4; hold +2.8 ps; insertion 416.2 ps); at the slow corner 124 beat
-registers of the fill unit, whose clock gates the stage delayed for the core reset's setup, come at up to 649.8 ps,
-which breaks insertion (595) and skew (155.5 ps against 100), and flat setup is -57.3 ps (broadcast into tiles 0_2
-and 0_3, read met through the tile's model). `signoff/pending` lists every open sign-off item with its figure. The
-RTL was frozen at 1c87d24 (`doc/specification.rst`).
+**Status: the tile is signed off; the top is not.** After the RTL freeze (1c87d24) the RTL changed once, at
+f53fb77, because the testbench run `reset_pulse` failed: a reset pulse shorter than the synchronizers' clocked
+stages let the ports take transfers that the late internal reset then dropped (DR-19). Each reset synchronizer now
+gives a hold from the pin's fall to the release, which takes `req_ready`, `fill_ready` and `res_valid` low for a core
+reset and the AXI readies, `bvalid` and `rvalid` low for an AXI reset. The change is in the top's modules only. The
+flow now writes each level's hand-off views, and `scripts/reset_fall.tcl` bounds the fall of `rst_n` to the three
+core ports, whose path the constraints cannot time (interface notes, Resets).
+
+The third full run (`runs/signoff_full_3.rst`, on a replaced machine from an empty build folder) rebuilt the tile and
+its hand-off views, and the tile's sign-off ends in **SIGNOFF PASS** (27 passed) within its recorded figures: setup
++30.0 ps, hold +3.5 ps, latency 219.2 ps, skew 50.9 ps. Its own steps pass except the per-stage report (band 697.1
+ps, RTL cause). The top with the reset hold was in its detailed route when this was written (floorplan to global
+route in 34 minutes, 8,417 hold buffers after the tree, no overflow after 9 extra iterations); its ECO stages, GDS,
+hand-off views and sign-off have not run yet.
+
+The top's last sign-off is therefore of the RTL before f53fb77: the second ECO's database (10_eco,
+`runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
+unit), the AXI ready outputs (-21.1 ps), slew (2 pins), the VDD drop (2.02% against 2%) and the record; its flat
+timing misses insertion (649.8 ps) and skew (155.5 ps) at the slow corner and setup by 57.3 ps. The top figures in
+the table below come from that database and say so. `signoff/pending` lists every open sign-off item with its
+figure.
 
 The rate is also open. Five full-rate mixed streams run below one request a cycle and miss requirement 1, the worst
 at 0.588 (see the targets). `model/grant_check.py` lists them with their rates and fails if the list stops matching.
-
-The machine that held the build folder was replaced before the third ECO stage (11_eco, 7dbfa2d) had finished its
-route, so that stage has no routed database or sign-off yet, and the top's figures below are the second ECO's
-(10_eco), from a database that is no longer on this machine. The second full `make signoff` from an empty build
-folder (`runs/signoff_full_2.rst`) rebuilt and signed off the tile; its first start showed the top's tree hanging
-three SRAMs on a far register leaf (clocked 40 to 55 ps after their registers, 19,636 hold buffers, a global route
-that did not converge), which 8a33116 corrects (10,700 hold buffers); the second start's global route still
-needed three rounds of extra iterations, on M6 and M7 at the tile array's channels, and 9bb2bc2 gives the top's
-routing stages a layer adjustment of 0.15 there (the third start's route: no overflow after 14 extra iterations).
-Its detailed route then converged (0 violations after eight passes), the trunk kept to its channels, and the first
-ECO's session ran (2,059 hold buffers, 839 slew buffers, 1,316 cells upsized); its route was running when this was
-written, and the run goes on.
 
 ## Targets against results
 
@@ -54,33 +46,35 @@ written, and the run goes on.
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
 | full-rate mixed streams (triangle positions repeating every 20 requests) | 1 request a cycle | **miss of requirement 1**: worst 0.588 (burst of 8 triangles in 20; 0.589 on the RTL), and 0.770, 0.832, 0.834 and 0.844 for 7, 8, 9 and 13 triangles spread over 20; the other spacings, spreads and bursts 1.000 | `model/grant_check.py` (the five misses listed there); burst of 8 on the RTL: bench run `spacing`, `runs/signoff.csv` (`bench_burst8_rate`) |
-| coverage | 90% of lines and branches | 100% and 100% on both levels | `make coverage` (`signoff run --only coverage`), a72533a |
-| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 28 of 30 and 17 of 20 | `signoff run --only mutants` of the top, 32e5211; the five survivors are explained in `tb/README.rst` |
-| tile setup at the slow corner | met | +25.4 ps (SIGNOFF PASS, figures recorded) | `runs/top_cts_5.rst`, tile of 9293781 (ICGx4 gates, SLVT clock buffers), eight threads; before it +29.8 ps (`runs/signoff_full_1.rst`, 76d555f) |
-| tile hold | met | +4.0 ps at the fast corner | same run |
-| tile clock latency and skew | at most 595 ps and 100 ps | 219.0 ps and 50.9 ps (tile alone; 269.2 ps and 47.7 ps before) | same run |
+| coverage | 90% of lines and branches | 100% and 100% on both levels | `signoff run --only coverage` of the top on the RTL of f53fb77, and the tile's sign-off in `runs/signoff_full_3.rst` (45b56ec) |
+| mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 (top's draw); 28 of 30 and 17 of 20 (tile's) | `signoff run --only mutants` of the top on the RTL of f53fb77, and the tile's sign-off in `runs/signoff_full_3.rst`; the survivors are explained in `tb/README.rst` |
+| tile setup at the slow corner | met | +30.0 ps (SIGNOFF PASS within the figures recorded from +25.4 ps) | `runs/signoff_full_3.rst`, tile sources of 822068a, eight threads; recorded in `runs/top_cts_5.rst` |
+| tile hold | met | +3.5 ps at the fast corner | same run |
+| tile clock latency and skew | at most 595 ps and 100 ps | 219.2 ps and 50.9 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
-| top setup at the slow corner | met | -1.5 ps after the second ECO (3 endpoints, the core reset into the fill unit), AXI ready outputs -21.1 ps; hold +2.8 ps at FF, met; first ECO -74.6 ps (29 endpoints) | `runs/top_route_7.rst` (sign-off of 10_eco, flow of 99477e2), `runs/top_route_6.rst` |
-| top detailed route | no violations | 0 after the second ECO's route (seven passes); DRC, LVS and the routing check pass on 10_eco | `runs/top_route_7.rst`, `runs/top_route_6.rst` |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
+| top setup at the slow corner | met | RTL before f53fb77: -1.5 ps after the second ECO (3 endpoints, the core reset into the fill unit), AXI ready outputs -21.1 ps; hold +2.8 ps at FF, met; first ECO -74.6 ps (29 endpoints) | `runs/top_route_7.rst` (sign-off of 10_eco, flow of 99477e2), `runs/top_route_6.rst` |
+| top detailed route | no violations | RTL before f53fb77: 0 after the second ECO's route (seven passes); DRC, LVS and the routing check pass on 10_eco | `runs/top_route_7.rst`, `runs/top_route_6.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.4% of the routed tile (3,803 of 45,350, `runs/top_cts_5.rst`; 5.6% before the SLVT tree); top: 2.7% of the top's standard cells after its second ECO (1,428 of 52,810; 2.0% after the first) | `scripts/slvt_share.tcl` on the top's 10_eco, `runs/top_route_7.rst` |
-| per-stage slack band in the tile | within 100 ps | 692.3 ps (operand delay stages keep their slack; 714.4 ps in the first full run) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_2.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top: 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
-| top LVS and DRC | clean | both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
-| flat timing | met | fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| full rebuild | `make signoff` from a clean checkout | second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
+| SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top (RTL before f53fb77): 2.7% of the top's standard cells after its second ECO (1,428 of 52,810; 2.0% after the first) | `scripts/slvt_share.tcl` on the top's 10_eco, `runs/top_route_7.rst` |
+| per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top (RTL before f53fb77): 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
+| top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
+| flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top (RTL before f53fb77): 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The fall of `rst_n` must reach the core ports within 320 ps (270 ps to `fill_ready`): 130.5 to 139.0 ps on the unplaced top, not yet measured on the routed top | sign-off bench, `scripts/reset_fall.tcl`, `runs/signoff_full_3.rst` |
+| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
+| full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top in its detailed route at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | top-level testbench (eleven runs) |
+| `tb/` | top-level testbench (twelve runs) |
 | `model/` | reference model (`rtu_model`), case generator, grant cycle model, schedule search |
 | `tests/cases/` | vectors written by `model/gen_cases.py` and `tb/gen_fill_cases.py` |
 | `tests/unit/` | unit tests of the FP32 units, the tile, the grant, the fill unit, the result path and the AXI slave |
@@ -100,9 +94,9 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | command | what it does |
 |---|---|
 | `make test` | model tests, unit tests, the four-state reset check, `signoff run --only lock,design,bench` and `--only coverage` on both levels, mutants, the flow's CI part (the tile through global placement with its checks and views, `signoff run --early` on the placed tile and on the top's synthesized netlist), and the scan shift simulation of the placed tile |
-| `make tile`, `make top` | the tile to GDS with its views, then the top |
+| `make tile`, `make top` | the tile to GDS with its hand-off views (LEF, Liberty, netlist, SPEF, SDC), then the top |
 | `make coverage` | the bench's line and branch coverage on both levels (in CI since the RTL freeze) |
-| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check); outside CI |
+| `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check, the fall of `rst_n` to the core ports); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
 15 targets passed) in 38 minutes on this machine at commit 99477e2, beside other work, coverage and mutants included
