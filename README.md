@@ -99,5 +99,5 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check, the fall of `rst_n` to the core ports); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
-15 targets passed) in 38 minutes on this machine at commit 99477e2, beside other work, coverage and mutants included
-(33 minutes at cee9dc7 before); cdb45a9 after it only adds Icarus Verilog to the tools that `.ci/run` installs.
+15 targets passed) in 49 minutes on this machine at commit beee764, at the lowest priority beside the top's detailed
+route, coverage and mutants included (38 minutes at 99477e2 beside other work).
