@@ -118,9 +118,31 @@ second ECO's sign-off read -21.1 ps there, ``signoff/pending``); the next is -51
 collector. ``u_node_store.g_box[2]`` came out 111 ps ahead of its target, hung on a register-tree leaf at 318.6 ps;
 its write paths have not been examined.
 
+The detailed route converged in eight passes and 65.8 minutes at twelve threads (peak 31.1 GB), with the CI
+check of beee764 running beside it at the lowest priority:
+
+.. code-block:: text
+
+   violations after each pass   15400  2285  1240  50  6  2  2  0
+   stage 8_detail_route         setup at slow: wns -257.8 ps, tns -775.1 ps     hold: worst slack -36.1 ps
+
+The worst setup path is again the core reset to ``s_axi_arready``; the next is -3.8 ps, from the core reset into a
+beat register of the fill unit (``u_fill.g_node_beat[5].beat_q[18]``), the endpoint family of the second ECO's -1.5
+ps. The second full run's routed top read -385.9 ps on the broadcast into tile 2_3 at this stage. The trunk route
+gave no clock net a new guide, and the first ECO's session added 1,111 hold buffers (hold +8.1 ps at fast in the
+flow, two inputs left short where setup had less than 40 ps) and swapped 55 cells:
+
+.. code-block:: text
+
+   [INFO FLW-0096] 0 clock nets get new guides and a new route.
+   [INFO FLW-0072] 1111 hold buffers in all; 2 inputs left short of hold where setup had less than 40 ps
+   [INFO FLW-0074] 1928 new cells and 2 resized; 4676 nets to route again
+
+The picture (``runs/signoff_full_3.png``) is the detailed route's database.
+
 Not yet run
 -----------
 
-At the time of writing the top was in its detailed route. Its trunk route, three ECO stages, GDS, hand-off views and
-sign-off, flat timing, the top's clone list, floorplan check, scan shift, SLVT share and ``scripts/reset_fall.tcl``
-on the routed top have not run in this build.
+At the time of writing the top was in its first ECO's route. Its second and third ECO stages, GDS, hand-off views
+and sign-off, flat timing, the top's clone list, floorplan check, scan shift, SLVT share and
+``scripts/reset_fall.tcl`` on the routed top have not run in this build.

@@ -5,11 +5,12 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_7.png)
+![routed top](runs/signoff_full_3.png)
 
-The picture is the routed top after its second ECO, of the RTL before f53fb77 (`runs/top_route_7.rst`): the SRAM columns and the top's logic in
-the west region, and the 4 x 3 tile array at the east with its 8 um channels, which carry the trunk and the
-broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
+The picture is the routed top of the current RTL after its detailed route, before its ECO stages
+(`runs/signoff_full_3.rst`): the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
+east with its 8 um channels, which carry the trunk and the broadcast. The routed tile is pictured in
+`runs/tile_route_2.rst`.
 
 **Status: the tile is signed off; the top is not.** After the RTL freeze (1c87d24) the RTL changed once, at
 f53fb77, because the testbench run `reset_pulse` failed: a reset pulse shorter than the synchronizers' clocked
@@ -22,9 +23,10 @@ core ports, whose path the constraints cannot time (interface notes, Resets).
 The third full run (`runs/signoff_full_3.rst`, on a replaced machine from an empty build folder) rebuilt the tile and
 its hand-off views, and the tile's sign-off ends in **SIGNOFF PASS** (27 passed) within its recorded figures: setup
 +30.0 ps, hold +3.5 ps, latency 219.2 ps, skew 50.9 ps. Its own steps pass except the per-stage report (band 697.1
-ps, RTL cause). The top with the reset hold was in its detailed route when this was written (floorplan to global
-route in 34 minutes, 8,417 hold buffers after the tree, no overflow after 9 extra iterations); its ECO stages, GDS,
-hand-off views and sign-off have not run yet.
+ps, RTL cause). The top with the reset hold is routed (no overflow after 9 extra iterations, 0 violations after
+eight detailed-route passes; setup -3.8 ps in the flow's report apart from the AXI ready outputs' reading) and was
+in its first ECO's route when this was written; its later ECO stages, GDS, hand-off views and sign-off have not run
+yet.
 
 The top's last sign-off is therefore of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -67,7 +69,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top (RTL before f53fb77): 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
 | no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The fall of `rst_n` must reach the core ports within 320 ps (270 ps to `fill_ready`): 130.5 to 139.0 ps on the unplaced top, not yet measured on the routed top | sign-off bench, `scripts/reset_fall.tcl`, `runs/signoff_full_3.rst` |
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
-| full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top in its detailed route at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
+| full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed (0 violations) and in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
