@@ -146,8 +146,8 @@ what has been run.
      - high
      - Each synchronizer gives a hold from the pin's fall to the release. It takes ``req_ready``, ``fill_ready`` and
        ``res_valid`` low for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. The
-       fall of ``rst_n`` reaches the ports within 320 ps (270 ps to ``fill_ready``, ``scripts/reset_fall.tcl``), so
-       the ports refuse at every edge at least 740 ps after the fall.
+       fall of ``rst_n`` reaches the ports within 380 ps (330 ps to ``fill_ready``, ``scripts/reset_fall.tcl``), so
+       the ports refuse at every edge at least 800 ps after the fall, and that of ``axi_rst_n`` within 344 ps.
      - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
        edge, held responses across AXI pulses of one and two), which fails on the RTL without the hold and passes
        with it.

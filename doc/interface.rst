@@ -234,15 +234,16 @@ its reset pin until its internal reset is released.
 If ``rst_n`` falls before clock edge e1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low from the fall, so no
 request or fill beat is accepted at e1 or later. The last result presented is the one due in the cycle that ends at
 the edge before e1. The fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop
-within 320 ps (270 ps for ``fill_ready``, checked by ``scripts/reset_fall.tcl`` on the routed top), so the ports
-refuse at e1 when ``rst_n`` falls at least 740 ps before it, that is up to 197 ps after the edge before e1. A later
+within 380 ps (330 ps for ``fill_ready``, checked by ``scripts/reset_fall.tcl`` on the routed top), so the ports
+refuse at e1 when ``rst_n`` falls at least 800 ps before it, that is up to 137 ps after the edge before e1. A later
 fall within the 360 ps input budget is refused from the edge after e1, and a transfer taken at e1 counts as one taken
 before the reset (a request is dropped with the others in flight, and a last fill beat has its entry written). The
 core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and an AXI
 handshake can still take place at e2 if it is a rising edge of ``aclk``.
 
 If ``axi_rst_n`` falls before ``aclk`` edge a1, the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from
-the fall, so no AXI handshake takes place at a1 or later. After the release, ``s_axi_bvalid`` and ``s_axi_rvalid``
+the fall, so no AXI handshake takes place at a1 or later. The fall reaches these ports within 344 ps, which a fall
+within the 750 ps input budget leaves before a1 (``scripts/reset_fall.tcl``). After the release, ``s_axi_bvalid`` and ``s_axi_rvalid``
 stay low until a transfer accepted after it is answered. The AXI reset asserts at a2 and returns ``CTRL`` and
 ``TILE_EN`` to their reset values at a3. The ready flags act on these values from the second ``clk`` cycle after
 a3.

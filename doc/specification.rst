@@ -283,10 +283,13 @@ counters or ``STATUS`` is cleared by that reset. The hold reaches only port hand
 still takes its accept from its own flops until the core's reset asserts, and that reset drops such a request with
 the rest.
 
-The fall of ``rst_n`` reaches the ports through the asynchronous flop's set arc, from the south edge to the west edge.
-The port budgets leave 127 ps within a cycle (77 ps to ``fill_ready``), too little for that path, and OpenSTA does not
-trace the set arc, so the constraints leave it out. ``scripts/reset_fall.tcl`` bounds it instead at 320 ps from pin to
-port (270 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse.
+A reset pin's fall reaches the ports through the set arc of its synchronizer's asynchronous flop, which OpenSTA does
+not trace. The flow places both asynchronous flops of each synchronizer beside their pin on the south edge, and the
+constraints hold the way from the second one to the ports to 280 ps (230 ps to ``fill_ready``, 250 ps to the AXI
+ports) from its clock. For ``rst_n`` the port budgets would leave only 127 ps within a cycle (77 ps to
+``fill_ready``) for the path from the south edge to the west edge, so the rule is looser: ``scripts/reset_fall.tcl``
+holds the whole path to 380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports
+refuse. For ``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
 Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches

@@ -1,7 +1,10 @@
-# Delay from the fall of rst_n at its pin to the ports that the core
-# synchronizer's hold takes low, at the slow corner with the constraints'
-# late derate, without the port budgets. Fails above the interface's bounds, which let the ports refuse
-# at every clock edge at least 740 ps after the fall.
+# Delay from the fall of each reset pin to the ports that its synchronizer's
+# hold takes low, at the slow corner with the constraints' late derate and
+# without the port budgets. Fails above the interface's bounds: 380 ps to
+# req_ready and res_valid and 330 ps to fill_ready, so that every clock edge
+# at least 800 ps after the fall of rst_n sees them refuse, and 344 ps to the
+# AXI ports, so that a fall of axi_rst_n within its 750 ps budget is refused
+# at the next aclk edge.
 source [file join [file dirname [info script]] .. flow lib load.tcl]
 set stage $::env(STAGE)
 read_db $out_dir/$stage.odb
@@ -12,24 +15,29 @@ if {[file exists $out_dir/$stage.spef]} {
   estimate_parasitics -placement
 }
 
-# The synchronizer's set arc is left out of path tracing unless asked for.
+# The synchronizers' set arcs are left out of path tracing unless asked for.
 set sta_preset_clear_arcs_enabled 1
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports rst_n]
-set_load 10 [get_ports {req_ready fill_ready res_valid}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {rst_n axi_rst_n}]
+set_load 10 [all_outputs]
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+set limits {
+  rst_n req_ready 380 rst_n res_valid 380 rst_n fill_ready 330
+  axi_rst_n s_axi_awready 344 axi_rst_n s_axi_wready 344 axi_rst_n s_axi_arready 344
+  axi_rst_n s_axi_bvalid 344 axi_rst_n s_axi_rvalid 344
+}
 set failed 0
-foreach {port limit} {req_ready 320 res_valid 320 fill_ready 270} {
-  set ends [find_timing_paths -unconstrained -fall_from [get_ports rst_n] -to [get_ports $port]]
+foreach {pin port limit} $limits {
+  set ends [find_timing_paths -unconstrained -fall_from [get_ports $pin] -to [get_ports $port]]
   if {![llength $ends]} {
-    puts "FAIL: no path from the fall of rst_n to $port"
+    puts "FAIL: no path from the fall of $pin to $port"
     set failed 1
     continue
   }
   set delay [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
   set verdict [expr {$delay <= $limit ? "pass" : "FAIL"}]
-  puts [format "rst_n fall to %-10s %6.1f ps, at most %d: %s" $port $delay $limit $verdict]
+  puts [format "%-9s fall to %-13s %6.1f ps, at most %d: %s" $pin $port $delay $limit $verdict]
   if {$verdict ne "pass"} {
     set failed 1
   }
