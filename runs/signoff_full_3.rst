@@ -89,8 +89,8 @@ SLVT 3,786 of 45,350 cells (8.3%) and the reset X-check pass. The stage report f
 stages against 100 ps (RTL cause, ``signoff/pending``). The tile's hand-off views (``build/flow/rtu_tile/views``)
 hold the LEF, the three Liberty models, the netlist, the SPEF and both modes' SDC.
 
-Top
----
+Top, first start
+----------------
 
 .. code-block:: text
 
@@ -140,9 +140,34 @@ flow, two inputs left short where setup had less than 40 ps) and swapped 55 cell
 
 The picture (``runs/signoff_full_3.png``) is the detailed route's database.
 
+``scripts/reset_fall.tcl`` on the detailed route's database failed:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      283.9 ps, at most 380: pass
+   rst_n     fall to res_valid      350.1 ps, at most 380: pass
+   rst_n     fall to fill_ready     347.0 ps, at most 330: FAIL
+   axi_rst_n fall to s_axi_awready  438.2 ps, at most 344: FAIL
+   axi_rst_n fall to s_axi_rvalid   465.0 ps, at most 344: FAIL      (wready, arready, bvalid: 452.2 to 463.0 ps)
+
+(With the bounds of 45b56ec, 320 ps and 270 ps and no AXI ports, ``res_valid`` failed too.) No flow step repairs
+these paths, since OpenSTA does not trace the set arc. On the way to ``fill_ready`` the set-to-QN delay was 119 ps
+on a long wire from the flop at the pin's end of the core, and the AXI synchronizer sat far from its pin: about 300
+ps from pin through QN, against 215 to 247 ps from the flop's clock to the AXI ports. The run was stopped at 08:45 in
+the first ECO's route. e24b890 places each synchronizer's asynchronous flops beside their pin at the placement stage
+and holds the clocked path from the second flop to the ports to 280 ps (230 ps to ``fill_ready``, 250 ps to the AXI
+ports) in the functional constraints. The early sign-off of the synthesized top passes its sdc, exceptions and
+constrained checks with them.
+
+Top, second start
+-----------------
+
+The top's layout was started again at 08:45 from its floorplan (its synthesis kept), with the flow and constraints
+of e24b890.
+
 Not yet run
 -----------
 
-At the time of writing the top was in its first ECO's route. Its second and third ECO stages, GDS, hand-off views
-and sign-off, flat timing, the top's clone list, floorplan check, scan shift, SLVT share and
-``scripts/reset_fall.tcl`` on the routed top have not run in this build.
+At the time of writing the second start was in progress. The top's ECO stages, GDS, hand-off views and sign-off,
+flat timing, the top's clone list, floorplan check, scan shift, SLVT share and ``scripts/reset_fall.tcl`` on the
+final top have not run in this build.
