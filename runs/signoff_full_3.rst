@@ -153,7 +153,7 @@ The picture (``runs/signoff_full_3.png``) is the detailed route's database.
 (With the bounds of 45b56ec, 320 ps and 270 ps and no AXI ports, ``res_valid`` failed too.) No flow step repairs
 these paths, since OpenSTA does not trace the set arc. On the way to ``fill_ready`` the set-to-QN delay was 119 ps
 on a long wire from the flop at the pin's end of the core, and the AXI synchronizer sat far from its pin: about 300
-ps from pin through QN, against 215 to 247 ps from the flop's clock to the AXI ports. The run was stopped at 08:45 in
+ps from pin through QN, against 215 to 247 ps from the flop's clock to the AXI ports. The run was stopped at 08:33 in
 the first ECO's route. e24b890 places each synchronizer's asynchronous flops beside their pin at the placement stage
 and holds the clocked path from the second flop to the ports to 280 ps (230 ps to ``fill_ready``, 250 ps to the AXI
 ports) in the functional constraints. The early sign-off of the synthesized top passes its sdc, exceptions and
@@ -162,7 +162,7 @@ constrained checks with them.
 Top, second start
 -----------------
 
-The top's layout was started again at 08:45 from its floorplan (its synthesis kept), with the flow and constraints
+The top's layout was started again at 08:33 from its floorplan (its synthesis kept), with the flow and constraints
 of e24b890.
 
 Not yet run
