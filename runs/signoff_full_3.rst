@@ -163,7 +163,23 @@ Top, second start
 -----------------
 
 The top's layout was started again at 08:33 from its floorplan (its synthesis kept), with the flow and constraints
-of e24b890.
+of e24b890. The floorplan to the global route took 31 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0022] Moved u_core_reset.meta$_DFF_PN1_, u_core_reset.sync$_DFF_PN1_ beside rst_n.
+   [INFO FLW-0022] Moved u_axi_reset.meta$_DFF_PN1_, u_axi_reset.sync$_DFF_PN1_ beside axi_rst_n.
+   [INFO FLW-0031] u_node_store.g_box\[2\].sram.macro clocked at 466.5 ps (target 489.3) from clock_gate94_delay2_clk at 413.2 ps, 36.6 um away.
+   [INFO FLW-0044] Register arrivals with the SRAMs hung: first 528.8, mean 539.8, last 560.7 ps.
+   [INFO RSZ-0032] Inserted 8837 hold buffers.
+   [INFO GRT-0018] Total wirelength: 1728143 um                          (5 extra iterations)
+   [INFO FLW-0010] global route: setup -271.9 ps, hold -108.7 ps
+
+The new bound is not met: from the core synchronizer's flop to ``fill_ready`` the tree stage read -158.5 ps and the
+global route -145.8 ps, a path of 388.5 ps at the tree stage against 230 (75.6 ps to QN, then a buffer, an AND4x1 at
+98.7 ps and a BUFx12f at 100.7 ps on the way up the west edge, about 310 um from the pin). The tree stage's timing
+repair spent its passes on the AXI ready outputs' reading (-251.8 ps) and stopped with RSZ-0062. The hold estimate
+before the detailed route is -108.7 ps, on the result collector's scan inputs, against -25.2 ps in the first start.
 
 Not yet run
 -----------
