@@ -205,10 +205,10 @@ Runs
      - tile 0; top 0 router violations
      - tile 6,761.5 um2 of cells; top 67,371 cells after the tree
    * - signoff_full_3
-     - Empty build folder on a replaced machine, after the reset hold at the ports (f53fb77; flow and constraints of 45b56ec), in parts: tile to GDS and hand-off views and its ``make signoff`` steps, SIGNOFF PASS within its record; top routed (0 violations after eight passes), then started again from its floorplan (e24b890) after ``scripts/reset_fall.tcl`` failed on it (347.0 ps to ``fill_ready``, 438 to 465 ps to the AXI ports); second start through its global route at the time of writing
-     - tile +30.0 ps (sign-off); top, first start: -257.8 ps (flow, detailed route, AXI ready outputs), -3.8 ps otherwise; second start: -271.9 ps (flow, global route, AXI ready outputs), -145.8 ps (reset synchronizer to ``fill_ready``)
-     - tile 0; top, first start: -775.1 ps (flow, detailed route)
-     - tile +3.5 ps (sign-off); top, first start: -36.1 ps (flow, detailed route); second start: -108.7 ps (flow, global route)
+     - Empty build folder on a replaced machine, after the reset hold at the ports (f53fb77; flow and constraints of 45b56ec), in parts: tile to GDS and hand-off views and its ``make signoff`` steps, SIGNOFF PASS within its record; top routed (0 violations after eight passes), then started again from its floorplan (e24b890) after ``scripts/reset_fall.tcl`` failed on it (347.0 ps to ``fill_ready``, 438 to 465 ps to the AXI ports); second start routed (0 violations after seven passes), ``scripts/reset_fall.tcl`` failing on it (504 to 532 ps, hold buffers on the pins' way to the synchronizers), in its first ECO at the time of writing
+     - tile +30.0 ps (sign-off); top, first start: -257.8 ps (flow, detailed route, AXI ready outputs), -3.8 ps otherwise; second start: -242.4 ps (flow, detailed route, AXI ready outputs), -68.9 ps (reset synchronizer to ``fill_ready``)
+     - tile 0; top, first start: -775.1 ps, second start: -789.3 ps (flow, detailed route)
+     - tile +3.5 ps (sign-off); top, first start: -36.1 ps (flow, detailed route); second start: -60.1 ps (flow, detailed route)
      - top 0 after 9 extra iterations (first start) and after 5 (second)
-     - tile 0; top, first start: 0 router violations
+     - tile 0; top 0 router violations in both starts
      - tile 6,761.5 um2 of cells; top 65,652 cells after the tree

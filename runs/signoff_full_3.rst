@@ -138,8 +138,6 @@ flow, two inputs left short where setup had less than 40 ps) and swapped 55 cell
    [INFO FLW-0072] 1111 hold buffers in all; 2 inputs left short of hold where setup had less than 40 ps
    [INFO FLW-0074] 1928 new cells and 2 resized; 4676 nets to route again
 
-The picture (``runs/signoff_full_3.png``) is the detailed route's database.
-
 ``scripts/reset_fall.tcl`` on the detailed route's database failed:
 
 .. code-block:: text
@@ -181,9 +179,42 @@ global route -145.8 ps, a path of 388.5 ps at the tree stage against 230 (75.6 p
 repair spent its passes on the AXI ready outputs' reading (-251.8 ps) and stopped with RSZ-0062. The hold estimate
 before the detailed route is -108.7 ps, on the result collector's scan inputs, against -25.2 ps in the first start.
 
+The detailed route converged in seven passes and 59.0 minutes (peak 30.6 GB):
+
+.. code-block:: text
+
+   violations after each pass   16343  2473  1296  62  3  3  0
+   stage 8_detail_route         setup at slow: wns -242.4 ps, tns -789.3 ps     hold: worst slack -60.1 ps
+   u_core_reset.sync to fill_ready (bound)    -68.89 slack
+   u_core_reset.rst to s_axi_wready           -242.44 slack  (the AXI ready outputs' reading)
+   req_data[422] to req_ready                 -16.55 slack
+
+``scripts/reset_fall.tcl`` on it fails on every port, worse than in the first start:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      504.4 ps, at most 380: FAIL
+   rst_n     fall to res_valid      513.2 ps, at most 380: FAIL
+   rst_n     fall to fill_ready     527.7 ps, at most 330: FAIL
+   axi_rst_n fall to s_axi_awready  505.6 ps, at most 344: FAIL     (the other AXI ports 506.8 to 532.4 ps)
+
+   rst_n (in)                                   3.99
+   hold29032 ... hold29035 (six BUFx2), wire   237.22   at u_core_reset.sync SETN: 241.21
+   u_core_reset.sync QN                        57.34
+   BUFx10, AND4x1, BUFx6f, BUFx12f, output    228.11   at fill_ready: 527.65
+
+With the flops beside the pin, the pin's path to their SETN was short enough that the removal check (the release,
+with its minimum input delay of 0 at the registers' mean clock arrival, against the flops' later clock) failed, and
+the tree stage's hold repair put six hold buffers on that path (241.2 ps); in shift mode the AXI synchronizer's
+SETN read -39.4 ps before the same repair. The buffers delay the fall as much as the release. The way from the flop
+to ``fill_ready`` improved under its bound (228.1 ps from QN against 294 in the first start) but still misses it by
+68.9 ps. A fix has to keep the release's removal margin without delaying the fall, for example by clocking the
+synchronizers from an earlier point of the tree than the registers' mean; it has not been tried. The picture in the
+README (``runs/signoff_full_3.png``) is this database.
+
 Not yet run
 -----------
 
-At the time of writing the second start was in progress. The top's ECO stages, GDS, hand-off views and sign-off,
-flat timing, the top's clone list, floorplan check, scan shift, SLVT share and ``scripts/reset_fall.tcl`` on the
-final top have not run in this build.
+At the time of writing the second start was in its first ECO. The top's later ECO stages, GDS, hand-off views and
+sign-off, flat timing, the top's clone list, floorplan check, scan shift, SLVT share and ``scripts/reset_fall.tcl``
+on the final top have not run in this build.
