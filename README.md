@@ -7,8 +7,8 @@ returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 
 
 ![routed top](runs/signoff_full_3.png)
 
-The picture is the first routed top of the current RTL after its detailed route, before its ECO stages and before
-the synchronizers were placed beside their pins (`runs/signoff_full_3.rst`): the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
+The picture is the routed top of the current RTL (second start of `runs/signoff_full_3.rst`) after its detailed
+route, before its ECO stages: the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
 east with its 8 um channels, which carry the trunk and the broadcast. The routed tile is pictured in
 `runs/tile_route_2.rst`.
 
@@ -27,8 +27,11 @@ ps, RTL cause). The top with the reset hold was routed once (no overflow after 9
 after eight detailed-route passes; setup -3.8 ps in the flow's report apart from the AXI ready outputs' reading), but
 `scripts/reset_fall.tcl` failed on it (the fall of `rst_n` reached `fill_ready` in 347.0 ps against 330, and the fall
 of `axi_rst_n` the AXI ports in 438 to 465 ps against 344), so its layout was started again from the floorplan with
-each synchronizer's asynchronous flops beside their pin and their way to the ports bounded (e24b890). Its ECO stages,
-GDS, hand-off views and sign-off have not run yet.
+each synchronizer's asynchronous flops beside their pin and their way to the ports bounded (e24b890). The second
+start routed too (0 violations after seven passes), but there the check fails on every port (504 to 532 ps): with the
+flops beside the pins, the release's removal check made the tree stage's hold repair put six buffers on the pins' way
+to them, which delay the fall as well. That fix is not yet found. The second start was in its first ECO when this was
+written; its later ECO stages, GDS, hand-off views and sign-off have not run.
 
 The top's last sign-off is therefore of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -69,9 +72,9 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top (RTL before f53fb77): 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): the first routed top failed (347.0 ps to `fill_ready`, 438 to 465 ps to the AXI ports); not yet measured on the second | sign-off bench, `scripts/reset_fall.tcl`, `runs/signoff_full_3.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): **missed**: the first routed top read 283.9, 350.1 and 347.0 ps to `req_ready`, `res_valid` and `fill_ready` and 438 to 465 ps to the AXI ports; the second, with the synchronizers beside their pins, 504 to 532 ps (hold buffers on the pins' way) | sign-off bench, `scripts/reset_fall.tcl`, `runs/signoff_full_3.rst` |
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
-| full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed once (0 violations) and restarted from its floorplan after `scripts/reset_fall.tcl` failed on it (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
+| full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed twice (0 violations each time; the second start after `scripts/reset_fall.tcl` failed on the first, and it fails on the second too), in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
 
