@@ -209,8 +209,9 @@ the tree stage's hold repair put six hold buffers on that path (241.2 ps); in sh
 SETN read -39.4 ps before the same repair. The buffers delay the fall as much as the release. The way from the flop
 to ``fill_ready`` improved under its bound (228.1 ps from QN against 294 in the first start) but still misses it by
 68.9 ps. A fix has to keep the release's removal margin without delaying the fall, for example by clocking the
-synchronizers from an earlier point of the tree than the registers' mean; it has not been tried. The picture in the
-README (``runs/signoff_full_3.png``) is this database.
+synchronizers from an earlier point of the tree than the registers' mean; it has not been tried. 124e3af takes the
+placement step out again for the next run and keeps the bound. The picture in the README
+(``runs/signoff_full_3.png``) is this database.
 
 Not yet run
 -----------

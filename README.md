@@ -30,7 +30,8 @@ of `axi_rst_n` the AXI ports in 438 to 465 ps against 344), so its layout was st
 each synchronizer's asynchronous flops beside their pin and their way to the ports bounded (e24b890). The second
 start routed too (0 violations after seven passes), but there the check fails on every port (504 to 532 ps): with the
 flops beside the pins, the release's removal check made the tree stage's hold repair put six buffers on the pins' way
-to them, which delay the fall as well. That fix is not yet found. The second start was in its first ECO when this was
+to them, which delay the fall as well. 124e3af takes the move out again for the next run and keeps the bound; a fix that
+meets the check is not yet found. The second start was in its first ECO when this was
 written; its later ECO stages, GDS, hand-off views and sign-off have not run.
 
 The top's last sign-off is therefore of the RTL before f53fb77: the second ECO's database (10_eco,
