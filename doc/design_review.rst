@@ -150,4 +150,5 @@ what has been run.
        the ports refuse at every edge at least 800 ps after the fall, and that of ``axi_rst_n`` within 344 ps.
      - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
        edge, held responses across AXI pulses of one and two), which fails on the RTL without the hold and passes
-       with it.
+       with it. ``scripts/reset_fall.tcl`` fails on both routed tops of ``runs/signoff_full_3.rst`` (up to 347.0 ps
+       to ``fill_ready`` and 465.0 ps to the AXI ports in the first). Open.
