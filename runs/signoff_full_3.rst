@@ -213,9 +213,17 @@ synchronizers from an earlier point of the tree than the registers' mean; it has
 placement step out again for the next run and keeps the bound. The picture in the README
 (``runs/signoff_full_3.png``) is this database.
 
+The trunk route gave no clock net a new guide, and the first ECO's session added 1,154 hold buffers (hold +10.0 ps
+at fast in the flow, no input left short):
+
+.. code-block:: text
+
+   [INFO FLW-0072] 1154 hold buffers in all; 0 inputs left short of hold where setup had less than 40 ps
+   [INFO FLW-0074] 1962 new cells and 4 resized; 4625 nets to route again
+
 Not yet run
 -----------
 
-At the time of writing the second start was in its first ECO. The top's later ECO stages, GDS, hand-off views and
+At the time of writing the second start was in its first ECO's route. The top's later ECO stages, GDS, hand-off views and
 sign-off, flat timing, the top's clone list, floorplan check, scan shift, SLVT share and ``scripts/reset_fall.tcl``
 on the final top have not run in this build.
