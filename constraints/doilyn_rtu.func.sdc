@@ -58,12 +58,12 @@ set_input_delay {*}$outside -max 360 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
 # The fall of rst_n takes req_ready, fill_ready and res_valid low through the
-# synchronizer's asynchronous flop, whose set arc OpenSTA does not trace. Its
-# way to the ports is held to 280 ps (230 ps to fill_ready) from its clock,
-# tighter than the port budget, so that the pin's fall reaches the ports within
-# the bounds that scripts/reset_fall.tcl checks on the routed top.
+# synchronizer's asynchronous flop, whose set arc OpenSTA does not trace. The
+# flop sits beside the pin, and its way to the ports is held to 340 ps (290 ps
+# to fill_ready) from its clock, 40 ps inside the bounds that
+# scripts/reset_fall.tcl checks from the pin on the routed top.
 set reset_sync [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" u_core_reset.sync*]
-set_max_delay 700 -ignore_clock_latency -from $reset_sync -to [get_ports {req_ready res_valid fill_ready}]
+set_max_delay 760 -ignore_clock_latency -from $reset_sync -to [get_ports {req_ready res_valid fill_ready}]
 set_output_delay {*}$outside -max 420 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # In functional operation scan_en is held at 0 (MODE above), so every scan

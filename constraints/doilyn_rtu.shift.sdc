@@ -8,7 +8,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # Scan shift: every clock gate is open and every flop takes its scan input.
+# Both reset pins are held high while the chains shift (interface, Scan).
 set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports {rst_n axi_rst_n}]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

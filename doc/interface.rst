@@ -394,4 +394,5 @@ Scan
 In shift mode ``scan_en`` is high and every clock gate is open. Chain k runs from ``scan_in[k]`` through scan chains
 3k, 3k + 1 and 3k + 2 of the tiles (tile chain n is chain n mod 4 of tile n div 4) and flops of the top to
 ``scan_out[k]``. The chains' order is set by placement and listed by the flow. The asynchronous flops of the two
-reset synchronizers are not on any chain.
+reset synchronizers are not on any chain. ``rst_n`` and ``axi_rst_n`` are held high while the chains shift; the
+shift constraints time nothing from them.

@@ -815,6 +815,86 @@ set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_ma
 utl::info FLW 44 [format "Register arrivals with the SRAMs hung: first %.1f, mean %.1f, last %.1f ps." \
   [lindex $arrivals 0] [mean_arrival $register_pins] [lindex $arrivals end]]
 
+# RESET SYNCHRONIZER
+# The core reset synchronizer's two asynchronous flops stand beside rst_n
+# (scan.tcl), so that the pin's fall reaches SETN over a few um. The pin's
+# release is budgeted with a minimum delay of 0 at the registers' mean clock
+# arrival, so on flops clocked at that mean the removal check wants the way
+# to SETN delayed: the tree stage's hold repair put seven buffers there
+# (100 ps at fast), which delay the fall as much as the release. The flops
+# are clocked reset_clock_lead ahead of the registers' mean instead, from the
+# net of the ungated register tree that best meets that, through a buffer of
+# their own beside that net. Their clocked path to the next stage gets its
+# hold repair as any other, behind the inverter that feeds it alone.
+#
+# The AXI synchronizer keeps its leaf. Clocked early as well, in a trial
+# tree, its paths through the hold logic to the AXI registers' enables
+# missed hold at aclk's later leaves, and the repair put six buffers after
+# its QN, on the fall's way to the ports; on its leaf the removal takes two
+# or three buffers on the pin's way instead.
+set register_mean [mean_arrival $register_pins]
+set reset_flops {}
+foreach inst [$block getInsts] {
+  if {[string match DFFASRHQN* [[$inst getMaster] getName]] && [string first u_core_reset. [$inst getName]] == 0} {
+    lappend reset_flops $inst
+  }
+}
+if {[llength $reset_flops] != 2} {
+  error "expected two asynchronous flops of u_core_reset, found [llength $reset_flops]"
+}
+set clock_pins [lmap flop $reset_flops {$flop findITerm CLK}]
+lassign [centroid $clock_pins] x y
+set reset_target [expr {$register_mean - $reset_clock_lead}]
+
+# The repeaters that placement left on the pins' way to their synchronizers
+# go beside them: one build's sat 30 um away from rst_n's and took 64 ps of
+# the fall.
+foreach {pin prefix} {rst_n u_core_reset. axi_rst_n u_axi_reset.} {
+  set net [[$block findBTerm $pin] getNet]
+  set sync [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${prefix}sync*] 0]
+  lassign [[$block findInst $sync] getLocation] sync_x sync_y
+  while {[llength [set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]]] == 1} {
+    set repeater [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$repeater getMaster] getName]]} {
+      break
+    }
+    $repeater setLocation $sync_x $sync_y
+    utl::info FLW 46 "Moved [$repeater getName] on the way from $pin beside $sync."
+    set net [[$repeater findITerm Y] getNet]
+  }
+}
+
+# The net is chosen before the flops leave their leaf, since a net that loses
+# its last clock pin goes, with the buffers above it that then drive nothing.
+lassign [sram_net $x $y [expr {$reset_target - $sram_buffer_delay}]] net distance px py
+set source [clock_buffer clock_reset_core $register_master $net [micron $px] [micron $py]]
+set old_nets {}
+foreach iterm $clock_pins {
+  lappend old_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $source
+}
+foreach name [lsort -unique $old_nets] {
+  set old [$block findNet $name]
+  while {$old ne "NULL" && [llength [$old getITerms]] == 1} {
+    set driver [$old getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set above [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $old
+    set old $above
+  }
+}
+global_connect
+estimate_parasitics -placement
+foreach iterm $clock_pins {
+  utl::info FLW 45 [format "[[$iterm getInst] getName] clocked at %.1f ps (target %.1f, registers' mean %.1f) from [$net getName] at %.1f ps." \
+    [sram_arrival $iterm] $reset_target $register_mean [net_arrival $net]]
+}
+
 # CLOCK LAYERS
 # The global router puts a clock net that drives no register on the clock
 # layers (M6 and M7, setup.tcl) and a leaf on the signal layers. Only the

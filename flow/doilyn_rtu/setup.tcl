@@ -52,6 +52,10 @@ set hold_buffer_percent 40
 set legalise_window 100 ;# um, after the tree's repair (flow/lib/cts.tcl)
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
+# ps at slow, the core reset synchronizer's clock ahead of the registers'
+# mean (clock.tcl). A trial tree with 110 met its removal at fast by 12.8 ps
+# without delay on the pin's way; the rest is for what routing takes.
+set reset_clock_lead 140
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the
 # AXI outputs read hold misses of 104 ps at the fast corner, and after global
 # route the AXI registers -10 ps before repair and -76 ps after the setup
@@ -59,12 +63,15 @@ set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # tree. Their repair cost setup and ran for over 30 minutes.
 set generated_clocks aclk
 # In shift mode aclk is clk, and the AXI ports are budgeted to clk's mean
-# arrival, not aclk's: the third tree's sign-off read removal -9.1 ps at FF
-# from axi_rst_n there (flow/lib/mode_hold.tcl). Their functional setup
-# budget is 750 ps of aclk's 1874, which leaves room for hold delay.
-set mode_hold_ports {axi_rst_n s_axi_*}
-# The fourth tree left +10.9 ps from them at the tree stage and read removal
-# -11.9 ps at FF from axi_rst_n in shift mode at sign-off.
+# arrival, not aclk's, so their hold is repaired there too
+# (flow/lib/mode_hold.tcl). Their functional setup budget is 750 ps of
+# aclk's 1874, which leaves room for hold delay. Both reset pins are held
+# high in shift (constraints/doilyn_rtu.shift.sdc): the third tree's
+# sign-off had read removal -9.1 ps at FF from axi_rst_n there, and the
+# repair of it put buffers on the way of the pin's fall.
+set mode_hold_ports {s_axi_*}
+# The fourth tree left +10.9 ps from them at the tree stage and read
+# -11.9 ps at FF at sign-off.
 set mode_hold_margin 30
 
 # PLACEMENT
