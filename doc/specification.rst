@@ -284,14 +284,16 @@ still takes its accept from its own flops until the core's reset asserts, and th
 the rest.
 
 A reset pin's fall reaches the ports through the set arc of its synchronizer's asynchronous flop, which OpenSTA does
-not trace. Both asynchronous flops stand beside their pin, and the constraints hold the way from the second one to
-the ports to 340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The core's flops are clocked
-about 140 ps (slow corner) ahead of the registers' mean clock arrival, so that the release meets its removal check
-without delay on the pin's way to them, which would delay the fall as well. The AXI synchronizer keeps the clock of
-the AXI registers, which its hold logic reaches; its removal takes a short delay on the pin's way. For ``rst_n`` the port budgets would leave only 127 ps within a cycle (77 ps to
-``fill_ready``) for the path from the south edge to the west edge, so the rule is looser: ``scripts/reset_fall.tcl``
-holds the whole path to 380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports
-refuse. For ``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.
+not trace. ``rst_n`` sits on the west edge between the request and the result ports, in the middle of the three
+ports that its fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers'
+asynchronous flops stand beside their pin, and the constraints hold the way from the second one to the ports to
+340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The core's flops are clocked ahead of the
+registers' mean clock arrival, so that the release meets its removal check with little delay on the pin's way to
+them, which would delay the fall as well. The AXI synchronizer keeps the clock of the AXI registers, which its hold
+logic reaches; its removal takes a short delay on the pin's way. For ``rst_n`` the port budgets would leave only 127
+ps within a cycle (77 ps to ``fill_ready``), so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to
+380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse. For
+``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.
 Every pipeline stage has a clock gate whose test enable is ``scan_en``. Each tile has four chains, and the top stitches

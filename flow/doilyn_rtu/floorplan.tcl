@@ -159,7 +159,11 @@ utl::info FLW 13 [format "Cells %.0f um2 on about %.0f um2 left for rows, %.1f%%
 
 # PINS
 # The clock enters at the southwest corner. Request, result and fill ports
-# use the west edge, AXI and the resets the south edge, scan east of AXI.
+# use the west edge, with rst_n between the request and the result ports, in
+# the middle of the three ports that its fall takes low (req_ready,
+# res_valid, fill_ready). AXI and its reset use the south edge, scan east of
+# AXI. With rst_n on the south edge beside axi_rst_n, its fall had over
+# 300 um to go to fill_ready.
 
 # The grant selects ready late in the cycle by the request's kind, so the
 # inputs with a path to req_ready in the same cycle sit beside it, in the
@@ -178,14 +182,14 @@ set half [expr {[llength $request_data] / 2}]
 set request_ports [concat [lrange $request_data 0 [expr {$half - 1}]] $ready_group [lrange $request_data $half end]]
 utl::info FLW 12 "Ports beside req_ready: [join $ready_group {, }]."
 
-set west_ports [concat $request_ports \
+set west_ports [concat $request_ports rst_n \
   res_valid res_ready [bus_ports res_data*] \
   fill_valid fill_ready [bus_ports fill_addr*] [bus_ports fill_data*]]
 place_edge_pins west $west_layer $west_ports 2.0 [expr {$die_height - 2.0}]
 
 set pitch 0.288
 place_edge_pins south $south_layer clk 1.5 1.5
-set axi_ports [concat rst_n axi_rst_n axi_clk_en [bus_ports s_axi_*]]
+set axi_ports [concat axi_rst_n axi_clk_en [bus_ports s_axi_*]]
 set axi_end [expr {3.0 + ([llength $axi_ports] - 1) * $pitch}]
 place_edge_pins south $south_layer $axi_ports 3.0 $axi_end
 set scan_ports [concat scan_en [bus_ports scan_in*] [bus_ports scan_out*]]

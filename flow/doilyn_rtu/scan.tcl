@@ -15,13 +15,19 @@ stitch_scan_chains $heads [scan_flops]
 # RESET SYNCHRONIZERS
 # A reset pin's fall reaches the ports through its synchronizer's asynchronous
 # flops, whose set arc no timing repair sees. Those flops go beside their pin,
-# on the south edge, and the constraints bound the way from them to the ports.
+# on the west or the south edge, and the constraints bound the way from them
+# to the ports.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
 foreach {pin prefix} {rst_n u_core_reset. axi_rst_n u_axi_reset.} {
   set box [[$block findBTerm $pin] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2 + round(2.0 * $dbu)}]
-  set y [expr {[$core yMin] + round(1.0 * $dbu)}]
+  if {[$box xMax] <= [$core xMin]} {
+    set x [expr {[$core xMin] + round(1.0 * $dbu)}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    set x [expr {([$box xMin] + [$box xMax]) / 2 + round(2.0 * $dbu)}]
+    set y [expr {[$core yMin] + round(1.0 * $dbu)}]
+  }
   set moved {}
   foreach inst [$block getInsts] {
     if {[string match DFFASRHQN* [[$inst getMaster] getName]] && [string first $prefix [$inst getName]] == 0} {
