@@ -1,0 +1,122 @@
+Top with the reset fall mended: rst_n on the west edge, synchronizers beside their pins
+======================================================================================
+
+This run lays out the top of the current RTL (f53fb77) once more, after ``scripts/reset_fall.tcl`` had failed on both
+routed tops of ``runs/signoff_full_3.rst``. The tile is the one of that record (sources of 822068a, SIGNOFF PASS);
+its views were not rebuilt. The build folder held the third full run's stages, and the top was started again from
+its floorplan (its synthesis kept, since the RTL and ``flow/lib/synth.tcl`` have not changed).
+
+Trial tree stages
+-----------------
+
+Before the run, the tree stage was tried twice in scratch folders on the second start's placed database
+(``5_detail_place`` of e24b890, with both synchronizers' asynchronous flops beside their pins on the south edge),
+followed by the stage's two hold sessions and ``scripts/reset_fall.tcl`` on the result (estimated parasitics):
+
+.. code-block:: text
+
+   trial 1: both synchronizers clocked 110 ps (slow) ahead of the registers' mean, the AXI one through a copy
+            of the AXI clock gate
+            rst_n to req_ready 356.3, res_valid 413.1, fill_ready 437.0 ps      axi_rst_n to the AXI ports 471.2 to 518.7 ps
+   trial 2: the core's 140 ps ahead, the AXI's 90, the repeaters on the pins' way moved beside the flops
+            rst_n to req_ready 352.4, res_valid 361.1, fill_ready 409.3 ps      axi_rst_n to the AXI ports 510.7 to 536.1 ps
+
+No buffer was left on the way from ``rst_n`` to its synchronizer (the removal at fast read +12.8 ps in trial 1). The
+AXI synchronizer, clocked early, reached the AXI registers' enables through its hold logic before aclk's later
+leaves: the fast-corner session for aclk read -64.6 ps of hold there and put six to eight buffers after its QN, on
+the fall's way to the AXI ports, while the shift-mode session put three to five more on the pin's way for the
+removal from ``axi_rst_n``, which the shift constraints budget at clk's earlier mean. In trial 1 a repeater that
+placement had left 30 um from ``rst_n``'s pin took 64 ps of the core fall.
+
+fc2a76a therefore clocks only the core synchronizer early (through its own buffer on the register tree), keeps the
+AXI one on its leaf, moves the repeaters on each pin's way beside its synchronizer, and holds both reset pins high
+in the shift constraints (case analysis; ``signoff run --early`` on the placed top passed its sdc, exceptions,
+constrained and placement checks in both modes with it).
+
+First start (fc2a76a, rst_n on the south edge)
+----------------------------------------------
+
+Floorplan to tree stage at twelve threads. On the tree stage's database:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      330.5 ps, at most 380: pass
+   rst_n     fall to res_valid      371.6 ps, at most 380: pass
+   rst_n     fall to fill_ready     410.5 ps, at most 330: FAIL
+   axi_rst_n fall to s_axi_awready  280.0 ps, at most 344: pass     (the other AXI ports 281.1 to 304.8 ps)
+
+The AXI ports met their bound. ``fill_ready`` sits 321 um up the west edge: from QN the fall took 287 ps over a
+repeater at 160 um and a BUFx24 at 249 um, and one hold buffer (35 ps) stood on the pin's way. The run was stopped
+in its global route.
+
+Second start (304f64d, rst_n on the west edge)
+----------------------------------------------
+
+304f64d puts ``rst_n`` on the west edge right before ``res_valid``, in the middle of the three ports that its fall
+takes low (``req_ready`` at 104 um, ``res_valid`` at 205 um, ``fill_ready`` at 321 um), and the placement step puts
+the synchronizer's flops beside it. ``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12
+build/flow/doilyn_rtu/8_trunk.odb`` from the floorplan:
+
+.. code-block:: text
+
+   [INFO FLW-0011] Die 567.216 x 378.000 um, top region 141.1 um, central strip 9.26 um.
+   [INFO FLW-0022] Moved u_core_reset.meta$_DFF_PN1_, u_core_reset.sync$_DFF_PN1_ beside rst_n.
+   [INFO FLW-0022] Moved u_axi_reset.meta$_DFF_PN1_, u_axi_reset.sync$_DFF_PN1_ beside axi_rst_n.
+   [INFO FLW-0034] Register arrivals: first 524.1, tenth percentile 532.6, mean 540.8, ninetieth 550.2, last 563.1 ps.
+   [INFO FLW-0046] Moved input28150 on the way from rst_n beside u_core_reset.sync$_DFF_PN1_.
+   [INFO FLW-0046] Moved input27663 on the way from axi_rst_n beside u_axi_reset.sync$_DFF_PN1_.
+   [INFO FLW-0045] u_core_reset.sync$_DFF_PN1_ clocked at 410.7 ps (target 401.3, registers' mean 541.3) from clock_leaf0_589_delay2_clk at 389.8 ps.
+   [INFO RSZ-0032] Inserted 9837 hold buffers.                       (tree stage)
+   [INFO FLW-0063] hold to aclk at fast, after repair: 11.7 ps       (32 buffers)
+   [INFO FLW-0085] hold from the listed ports at fast under doilyn_rtu.shift.sdc, after repair: 31.1 ps   (189 buffers)
+
+``scripts/reset_fall.tcl`` on the tree stage's database (``CHECK_STAGE=6_cts``) passes on every port:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      235.3 ps, at most 380: pass
+   rst_n     fall to res_valid      305.8 ps, at most 380: pass
+   rst_n     fall to fill_ready     273.6 ps, at most 330: pass
+   axi_rst_n fall to s_axi_awready  282.7 ps, at most 344: pass
+   axi_rst_n fall to s_axi_wready   309.0 ps, at most 344: pass
+   axi_rst_n fall to s_axi_arready  283.9 ps, at most 344: pass
+   axi_rst_n fall to s_axi_bvalid   307.6 ps, at most 344: pass
+   axi_rst_n fall to s_axi_rvalid   308.7 ps, at most 344: pass
+
+   rst_n (in) 3.25, input28150 (BUFx2) 26.75, u_core_reset.sync SETN to QN 39.48, then a buffer, AND4x1,
+   BUFx6f, BUFx24, BUFx6f and the output buffer: 273.56 ps at fill_ready
+
+No buffer stands between the pin's input buffer and SETN. The global route converged after 4 extra iterations (wire
+1,713,096 um); its repair ended at -293.9 ps on six endpoints, the AXI ready outputs' two-corner reading among
+them, and the report after it names a path from ``u_broadcast.kind_c1`` to the fill unit's triangle beat registers at
+-296.5 ps, 463.7 ps of it in one repeater (``wire25499``, BUFx16f) on a net of high fanout.
+
+The detailed route converged in six passes and 63.6 minutes at twelve threads (peak 30.7 GB), and the trunk route
+gave no clock net a new guide:
+
+.. code-block:: text
+
+   violations after each pass   17547  2792  1646  77  18  0
+   stage 8_detail_route, setup at slow (flow, both corners loaded):
+     rst_n to u_core_reset.sync (recovery)         +356.42 slack
+     u_axi_reset.sync to s_axi_rvalid (bound)      +13.73 slack
+     u_core_reset.rst to s_axi_arready             -281.48 slack  (the AXI ready outputs' two-corner reading)
+     u_fill.pending_q to g_triangle_beat[0].beat_q[102]   -192.62 slack
+
+The last path ends in 386.2 ps through the repeater ``wire25499`` (BUFx16f at 102, 160 um), of which nearly all is
+the wire into it: the net from ``place18363`` (BUFx5, 62 um away) was routed over 113 segments, mostly on M2 and M3,
+with 11.4 kOhm and 48 fF in the extracted parasitics, where x = 102 um is the 9.26 um strip between the SRAM
+columns.
+
+``scripts/reset_fall.tcl`` on the routed database with its parasitics (``CHECK_STAGE=8_detail_route``) passes:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      210.4 ps, at most 380: pass
+   rst_n     fall to res_valid      264.9 ps, at most 380: pass
+   rst_n     fall to fill_ready     253.8 ps, at most 330: pass
+   axi_rst_n fall to s_axi_awready  284.7 ps, at most 344: pass
+   axi_rst_n fall to s_axi_wready   298.1 ps, at most 344: pass
+   axi_rst_n fall to s_axi_arready  286.8 ps, at most 344: pass
+   axi_rst_n fall to s_axi_bvalid   309.6 ps, at most 344: pass
+   axi_rst_n fall to s_axi_rvalid   312.0 ps, at most 344: pass
