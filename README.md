@@ -5,10 +5,10 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/signoff_full_3.png)
+![routed top](runs/top_route_8.png)
 
-The picture is the routed top of the current RTL (second start of `runs/signoff_full_3.rst`) after its detailed
-route, before its ECO stages: the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
+The picture is the routed top of the current RTL (`runs/top_route_8.rst`, flow of 304f64d) after its detailed route,
+before its ECO stages: the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
 east with its 8 um channels, which carry the trunk and the broadcast. The routed tile is pictured in
 `runs/tile_route_2.rst`.
 
@@ -17,24 +17,29 @@ f53fb77, because the testbench run `reset_pulse` failed: a reset pulse shorter t
 stages let the ports take transfers that the late internal reset then dropped (DR-19). Each reset synchronizer now
 gives a hold from the pin's fall to the release, which takes `req_ready`, `fill_ready` and `res_valid` low for a core
 reset and the AXI readies, `bvalid` and `rvalid` low for an AXI reset. The change is in the top's modules only. The
-flow now writes each level's hand-off views, and `scripts/reset_fall.tcl` bounds the fall of `rst_n` to the three
-core ports, whose path the constraints cannot time (interface notes, Resets).
+flow writes each level's hand-off views, and `scripts/reset_fall.tcl` bounds the fall of each reset pin to its ports,
+whose path the constraints cannot time (interface notes, Resets).
 
 The third full run (`runs/signoff_full_3.rst`, on a replaced machine from an empty build folder) rebuilt the tile and
 its hand-off views, and the tile's sign-off ends in **SIGNOFF PASS** (27 passed) within its recorded figures: setup
 +30.0 ps, hold +3.5 ps, latency 219.2 ps, skew 50.9 ps. Its own steps pass except the per-stage report (band 697.1
-ps, RTL cause). The top with the reset hold was routed once (no overflow after 9 extra iterations, 0 violations
-after eight detailed-route passes; setup -3.8 ps in the flow's report apart from the AXI ready outputs' reading), but
-`scripts/reset_fall.tcl` failed on it (the fall of `rst_n` reached `fill_ready` in 347.0 ps against 330, and the fall
-of `axi_rst_n` the AXI ports in 438 to 465 ps against 344), so its layout was started again from the floorplan with
-each synchronizer's asynchronous flops beside their pin and their way to the ports bounded (e24b890). The second
-start routed too (0 violations after seven passes), but there the check fails on every port (504 to 532 ps): with the
-flops beside the pins, the release's removal check made the tree stage's hold repair put six buffers on the pins' way
-to them, which delay the fall as well. 124e3af takes the move out again for the next run and keeps the bound; a fix that
-meets the check is not yet found. The second start was in its first ECO when this was
-written; its later ECO stages, GDS, hand-off views and sign-off have not run.
+ps, RTL cause). Both tops routed in that run failed `scripts/reset_fall.tcl` (up to 347.0 ps to `fill_ready` and
+465.0 ps to the AXI ports with the synchronizers where placement put them; 504 to 532 ps with them beside the
+south-edge pins, where the release's removal check put hold buffers on the pins' way).
 
-The top's last sign-off is therefore of the RTL before f53fb77: the second ECO's database (10_eco,
+The top was then laid out again (`runs/top_route_8.rst`): `rst_n` now sits on the west edge among the three ports
+it takes low, both synchronizers' asynchronous flops stand beside their pins, the core's are clocked ahead of the
+registers so that the removal check adds no buffer on the pin's way (fc2a76a, 304f64d), and the shift constraints
+hold both reset pins high. That top routed with 0 violations after six passes, and `scripts/reset_fall.tcl` passes
+on it: 210.4, 264.9 and 253.8 ps from the fall of `rst_n` to `req_ready`, `res_valid` and `fill_ready` (at most
+380, 380 and 330), and 284.7 to 312.0 ps from the fall of `axi_rst_n` to the AXI ports (at most 344). In the flow's
+report of the routed database, setup reads -281.5 ps on the AXI ready outputs (their two-corner reading) and -192.6
+ps otherwise, on the fill unit's beat and link registers, behind nets that the router took over long detours on M2
+and M3 in the strip between the SRAM columns (slews up to 727.6 ps). The first ECO (slew repair, 822 buffers, and
+1,977 hold buffers) was in its route when this was written; its sign-off, the top's hand-off views and the other
+ECO stages have not run.
+
+The top's last sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
 unit), the AXI ready outputs (-21.1 ps), slew (2 pins), the VDD drop (2.02% against 2%) and the record; its flat
 timing misses insertion (649.8 ps) and skew (155.5 ps) at the slow corner and setup by 57.3 ps. The top figures in
@@ -73,7 +78,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top (RTL before f53fb77): 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): **missed**: the first routed top read 283.9, 350.1 and 347.0 ps to `req_ready`, `res_valid` and `fill_ready` and 438 to 465 ps to the AXI ports; the second, with the synchronizers beside their pins, 504 to 532 ps (hold buffers on the pins' way) | sign-off bench, `scripts/reset_fall.tcl`, `runs/signoff_full_3.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the routed top of `runs/top_route_8.rst` (304f64d): 210.4, 264.9 and 253.8 ps to `req_ready`, `res_valid` and `fill_ready`, 284.7 to 312.0 ps to the AXI ports; not yet checked on its ECO stages; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_8.rst`, `runs/signoff_full_3.rst` |
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
 | full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed twice (0 violations each time; the second start after `scripts/reset_fall.tcl` failed on the first, and it fails on the second too), in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
