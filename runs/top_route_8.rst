@@ -120,3 +120,35 @@ columns.
    axi_rst_n fall to s_axi_arready  286.8 ps, at most 344: pass
    axi_rst_n fall to s_axi_bvalid   309.6 ps, at most 344: pass
    axi_rst_n fall to s_axi_rvalid   312.0 ps, at most 344: pass
+
+First ECO (9_eco)
+-----------------
+
+``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12 build/flow/doilyn_rtu/9_eco.odb`` from 8_trunk. The ECO
+session (``flow/lib/hold_eco.tcl``) on the extracted routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0070] routed: setup -281.5 ps at slow, hold -54.0 ps at fast
+   [INFO RSZ-0034] Found 145 slew violations.
+   [INFO RSZ-0038] Inserted 822 buffers in 882 nets.
+   [INFO FLW-0071] round 0: 910 buffers; hold -68.3 ps at fast, setup -281.3 ps at slow
+   [INFO FLW-0071] round 7: 1 buffers; hold -3.7 ps at fast, setup -281.3 ps at slow
+   [INFO FLW-0072] 1977 hold buffers in all; 43 inputs left short of hold where setup had less than 40 ps
+   [INFO FLW-0074] 2799 new cells and 13 resized; 6535 nets to route again
+
+The ECO's route (``flow/lib/eco_route.tcl``) stopped after 22 minutes with DRT-1231 (a pin without an access point,
+``u_grant.triangle_q[0][42]/SE``, on a net that the ECO had not changed); the stage destroyed that net's wires and
+routed again. That second route did not converge:
+
+.. code-block:: text
+
+   violations after each pass   35659  19584  18377  16487  16364  16347  (then 16347 in each pass to the twelfth)
+   shorts on M2 to M7 (2432, 1812, 1397, 954, 1520, 766 after the fifth pass), eolKeepOut, metal and cut spacing
+
+The stage was written with those violations; extracted, the flow read setup -273.4 ps at slow (the AXI ready
+outputs' two-corner reading; -80.2 ps otherwise, ``u_collect.first_q[255]`` to ``scan_out[14]``) and hold +2.9 ps at
+fast, and slews up to 718.5 ps remain on the fill unit's link registers. ``scripts/reset_fall.tcl`` on it passes
+(212.6, 265.9 and 253.6 ps to the core ports, 270.8 to 296.6 ps to the AXI ports). The stage's second session
+(``flow/lib/eco_reroute.tcl``), a detailed route in a session of its own, which on the fifth tree had taken 1,599
+such violations to 0, was running on the 16,347 violations at the time of writing.
