@@ -151,4 +151,12 @@ outputs' two-corner reading; -80.2 ps otherwise, ``u_collect.first_q[255]`` to `
 fast, and slews up to 718.5 ps remain on the fill unit's link registers. ``scripts/reset_fall.tcl`` on it passes
 (212.6, 265.9 and 253.6 ps to the core ports, 270.8 to 296.6 ps to the AXI ports). The stage's second session
 (``flow/lib/eco_reroute.tcl``), a detailed route in a session of its own, which on the fifth tree had taken 1,599
-such violations to 0, was running on the 16,347 violations at the time of writing.
+such violations to 0, stopped at once with DRT-1231 on the same pin, and make deleted 9_eco.odb (its DEF,
+netlist and SPEF of the first session stay in the build folder).
+
+In the ECO's placed database (``9_eco_placed.odb``) the flop ``u_grant.triangle_q[0][42]`` (SDFHx1, x 10.746 to
+12.096 um, row at y 93.69 um) has the ECO's hold buffer ``eco_hold_0_88040404`` (BUFx2) abutting it on its west
+side, at 10.476 to 10.746 um. That the abutment blocks every access point of SE is what the router's message and
+the placement suggest; it was not checked further. A next attempt wants the ECO's new cells kept off such pins (for
+example with placement padding around scan flops in the ECO's legalization) or the blocking cell moved, and then the
+ECO's route again.

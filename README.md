@@ -36,8 +36,10 @@ on it: 210.4, 264.9 and 253.8 ps from the fall of `rst_n` to `req_ready`, `res_v
 report of the routed database, setup reads -281.5 ps on the AXI ready outputs (their two-corner reading) and -192.6
 ps otherwise, on the fill unit's beat and link registers, behind nets that the router took over long detours on M2
 and M3 in the strip between the SRAM columns (slews up to 727.6 ps). The first ECO (slew repair, 822 buffers, and
-1,977 hold buffers) was in its route when this was written; its sign-off, the top's hand-off views and the other
-ECO stages have not run.
+1,977 hold buffers) did not finish: its route stopped with DRT-1231 (a flop's scan enable pin without an access
+point, beside one of the ECO's hold buffers), the retry that the stage makes ended at 16,347 violations, and its
+second session stopped on the same pin. So the top of the current RTL has no finished ECO stage, no hand-off views
+and no sign-off yet; the sign-off of its routed database without ECO (8_trunk) was started at the time of writing.
 
 The top's last sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -78,7 +80,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top (RTL before f53fb77): 22 clones (broadcast kind and tile reset, 11 each) on the second ECO's netlist (10_eco); both PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_7.rst` |
-| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the routed top of `runs/top_route_8.rst` (304f64d): 210.4, 264.9 and 253.8 ps to `req_ready`, `res_valid` and `fill_ready`, 284.7 to 312.0 ps to the AXI ports; not yet checked on its ECO stages; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_8.rst`, `runs/signoff_full_3.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the routed top of `runs/top_route_8.rst` (304f64d): 210.4, 264.9 and 253.8 ps to `req_ready`, `res_valid` and `fill_ready`, 284.7 to 312.0 ps to the AXI ports; 212.6 to 296.6 ps on its unfinished first ECO (route violations left); not checked on a finished ECO stage; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_8.rst`, `runs/signoff_full_3.rst` |
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
 | full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed twice (0 violations each time; the second start after `scripts/reset_fall.tcl` failed on the first, and it fails on the second too), in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
