@@ -2,9 +2,9 @@
 # The tree stage repairs hold under the functional constraints. A mode whose
 # constraints give some ports another reference clock (at the top, the AXI
 # ports are budgeted to aclk in the functional mode and to clk in shift,
-# where aclk is clk) can then miss hold from those ports alone: sign-off of
-# the third tree read removal -9.1 ps at FF from axi_rst_n into its
-# synchronizer in shift mode, which passed in the functional one. This
+# where aclk is clk) can then miss hold from those ports alone: the top's
+# tree stage in runs/top_route_8.rst read -32.6 ps at fast from the AXI
+# inputs in shift mode before this session's repair. This
 # session loads the fast corner alone and each other mode's constraints in
 # turn, and repairs hold on paths from the ports in mode_hold_ports only;
 # every other start point is set aside. A block lists there only ports
