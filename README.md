@@ -114,5 +114,6 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check, the fall of `rst_n` to the core ports); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
-15 targets passed) in 48 minutes on this machine at commit 2c30f93, at the lowest priority beside the top's first
-ECO, coverage and mutants included (49 minutes at beee764).
+15 targets passed) in 39 minutes on this machine at commit fc2a76a, at the lowest priority beside the top's tree
+stage, coverage and mutants included (48 minutes at 2c30f93). The commits after fc2a76a change the top's floorplan
+and placement scripts, which CI does not run, and documents and run records.
