@@ -45,6 +45,8 @@ set targets {
   }
 }
 set target [dict get $targets $block_name]
+# A block's setup names cells through the flow's procedures (vt_tag).
+source $flow_dir/lib/procs.tcl
 source $flow_dir/$block_name/setup.tcl
 read_db $::env(CHECK_DB)
 
