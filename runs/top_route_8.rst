@@ -160,3 +160,19 @@ side, at 10.476 to 10.746 um. That the abutment blocks every access point of SE 
 the placement suggest; it was not checked further. A next attempt wants the ECO's new cells kept off such pins (for
 example with placement padding around scan flops in the ECO's legalization) or the blocking cell moved, and then the
 ECO's route again.
+
+Checks on the routed database without ECO (8_trunk)
+---------------------------------------------------
+
+.. code-block:: text
+
+   CLONE_INPUT=build/flow/doilyn_rtu/8_trunk.v sta -no_init -exit scripts/clone_list.tcl
+     clone_list: 22 clones of doilyn_rtu ...; PASS
+   CHECK_DB=build/flow/doilyn_rtu/8_trunk.odb openroad -exit -no_init scripts/slvt_share.tcl
+     SLVT 362 of 47322 standard cells, 0.8%; PASS
+   make -f flow/lib/block.mk BLOCK=doilyn_rtu CHECK_STAGE=8_trunk check_floorplan   (with fc976b1)
+     note: utilization 7.6% at the floorplan, 14.4% now with taps and repair, on 53914 um2 of rows
+     note: chain 0 to 15: 487 or 488 flops, 3 tile chains each
+     FAIL: starting utilization 7.6% is off the 52% target          (the listed miss; nothing else fails)
+
+Before fc976b1 the floorplan check stopped on the top with ``invalid command name "vt_tag"`` before judging anything.
