@@ -176,3 +176,23 @@ Checks on the routed database without ECO (8_trunk)
      FAIL: starting utilization 7.6% is off the 52% target          (the listed miss; nothing else fails)
 
 Before fc976b1 the floorplan check stopped on the top with ``invalid command name "vt_tag"`` before judging anything.
+
+Sign-off of the routed database without ECO (8_trunk)
+------------------------------------------------------
+
+``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12 FINAL_STAGE=8_trunk gds``, then ``signoff run
+signoff/doilyn_rtu.toml -D stage=8_trunk -j 12 --out build/signoff/doilyn_rtu_8_trunk``, for the figures of the
+current RTL's layout; this stage has had no hold or slew repair after routing, so its hold and slew misses are
+expected. The checks that had ended at the time of writing:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, equiv, placement, bench, gatesim, coverage, rtl, mutants, grid, lvs,
+         crossings, parasitics, corners, power, macros                      (N/A: rebuilt, frozen, antenna)
+   OPEN  electrical   slew over 320 ps on 232 pins at SS (worst wire25499/A 727.6 ps), 158 at TT, 148 at FF
+   OPEN  slack        setup/func/SS -192.6 ps, u_fill.pending_q to u_fill.g_triangle_beat[0].beat_q[102]; 73 of 23,205 endpoints
+                      output_setup/func/SS -114.3 ps, u_core_reset.rst to s_axi_arready; 4 of 333 endpoints (-20.6 ps at FF)
+                      hold/func/SS -55.7 ps, u_collect.triangle_c35[47] to triangle_c35[108]/SI; 130 endpoints (331 at FF)
+
+OPEN marks items that ``signoff/pending`` lists from the older top; the figures above are this layout's. Crossings
+pass with the reset pins held high in shift mode.
