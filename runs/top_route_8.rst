@@ -156,10 +156,13 @@ netlist and SPEF of the first session stay in the build folder).
 
 In the ECO's placed database (``9_eco_placed.odb``) the flop ``u_grant.triangle_q[0][42]`` (SDFHx1, x 10.746 to
 12.096 um, row at y 93.69 um) has the ECO's hold buffer ``eco_hold_0_88040404`` (BUFx2) abutting it on its west
-side, at 10.476 to 10.746 um. That the abutment blocks every access point of SE is what the router's message and
-the placement suggest; it was not checked further. A next attempt wants the ECO's new cells kept off such pins (for
-example with placement padding around scan flops in the ECO's legalization) or the blocking cell moved, and then the
-ECO's route again.
+side, at 10.476 to 10.746 um. The router named a second such pin in its first session,
+``u_fill.g_triangle_beat[0].beat_q[32]/SE`` (x 103.518 to 104.868 um, row at y 52.38 um): there the cell abutting on
+the west, ``hold37525``, comes from the tree stage and stood there in the routed database, where the pin was
+reached, and no cell of the ECO lies within 2 um. So abutment by an ECO cell does not explain both; the cause was not
+found. Both pins are scan enables (SE of SDFHx1). A next attempt starts from finding
+why the router's pin access fails there (for example by routing the ECO's placed database with only those nets
+changed).
 
 Checks on the routed database without ECO (8_trunk)
 ---------------------------------------------------

@@ -36,8 +36,8 @@ on it: 210.4, 264.9 and 253.8 ps from the fall of `rst_n` to `req_ready`, `res_v
 report of the routed database, setup reads -281.5 ps on the AXI ready outputs (their two-corner reading) and -192.6
 ps otherwise, on the fill unit's beat and link registers, behind nets that the router took over long detours on M2
 and M3 in the strip between the SRAM columns (slews up to 727.6 ps). The first ECO (slew repair, 822 buffers, and
-1,977 hold buffers) did not finish: its route stopped with DRT-1231 (a flop's scan enable pin without an access
-point, beside one of the ECO's hold buffers), the retry that the stage makes ended at 16,347 violations, and its
+1,977 hold buffers) did not finish: its route stopped with DRT-1231 (two flops' scan enable pins without an access
+point, cause not found), the retry that the stage makes ended at 16,347 violations, and its
 second session stopped on the same pin. So the top of the current RTL has no finished ECO stage, no hand-off views
 and no sign-off yet; a sign-off of its routed database without ECO (8_trunk), run for this layout's figures, passes LVS, crossings,
 the bench, gate simulation and equivalence, and misses setup (-192.6 ps on the fill unit's registers), the AXI ready
