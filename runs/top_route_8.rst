@@ -184,18 +184,31 @@ Sign-off of the routed database without ECO (8_trunk)
 ------------------------------------------------------
 
 ``make -f flow/lib/block.mk BLOCK=doilyn_rtu NUM_CORES=12 FINAL_STAGE=8_trunk gds``, then ``signoff run
-signoff/doilyn_rtu.toml -D stage=8_trunk -j 12 --out build/signoff/doilyn_rtu_8_trunk``, for the figures of the
-current RTL's layout; this stage has had no hold or slew repair after routing, so its hold and slew misses are
-expected. The checks that had ended at the time of writing:
+signoff/doilyn_rtu.toml -D stage=8_trunk -j 12 --out build/signoff/doilyn_rtu_8_trunk`` (62 minutes), for the
+figures of the current RTL's layout; this stage has had no hold or slew repair after routing, so its hold and slew
+misses are expected:
 
 .. code-block:: text
 
+   SIGNOFF FAIL doilyn_rtu (not signed off): 25 passed; failed: clocks; open: ir, slack, electrical, record
    PASS  lock, size, design, structure, equiv, placement, bench, gatesim, coverage, rtl, mutants, grid, lvs,
-         crossings, parasitics, corners, power, macros                      (N/A: rebuilt, frozen, antenna)
-   OPEN  electrical   slew over 320 ps on 232 pins at SS (worst wire25499/A 727.6 ps), 158 at TT, 148 at FF
+         crossings, parasitics, corners, power, macros, exceptions, constrained, sdc, drc, routing
+   FAIL  clocks       port_skew/func/SS/clk: 131.0 ps (at most 46.85), u_core_reset.sync CLK at 354.4, mean 485.4;
+                      2 of 854 port registers over (100.5 ps at TT, 84.1 ps at FF)
    OPEN  slack        setup/func/SS -192.6 ps, u_fill.pending_q to u_fill.g_triangle_beat[0].beat_q[102]; 73 of 23,205 endpoints
                       output_setup/func/SS -114.3 ps, u_core_reset.rst to s_axi_arready; 4 of 333 endpoints (-20.6 ps at FF)
                       hold/func/SS -55.7 ps, u_collect.triangle_c35[47] to triangle_c35[108]/SI; 130 endpoints (331 at FF)
+   OPEN  electrical   slew over 320 ps on 232 pins at SS (worst wire25499/A 727.6 ps), 158 at TT, 148 at FF
+   OPEN  ir           VDD 2.18% (15.2 mV at clkbuf_0_u_collect.g_tag[10].clk_stage, (98.2, 174.7) um),
+                      VSS 2.40% (16.8 mV at clkbuf_3_0_0_clock_register_feed2_clk_regs, (1.7, 90.7) um)
+   figures: cell_area_um2=7176.3 wire_length_um=1.6314e+06 power_mw=183.45 setup_slack_ns=-0.19262 hold_slack_ns=-0.055664
 
-OPEN marks items that ``signoff/pending`` lists from the older top; the figures above are this layout's. Crossings
+The OPEN items are those that ``signoff/pending`` lists from the older top; the figures are this layout's. Crossings
 pass with the reset pins held high in shift mode.
+
+The clocks check fails because of fc2a76a: the core reset synchronizer's two flops take ``rst_n`` and so count as
+port registers, and the sign-off holds every port register within 46.85 ps of their mean clock arrival. Clocked
+ahead by design, they came 131.0 ps early at SS and 84.1 ps at FF. The lead that the removal check wants must
+therefore stay within that window; with ``rst_n`` now among its ports, the fall has 76 to 170 ps to spare on the
+routed top (253.8 ps to ``fill_ready`` against 330), which is room for a short delay on the pin's way instead. This
+was found after the run, and no layout with a smaller lead has been made.

@@ -53,9 +53,16 @@ set legalise_window 100 ;# um, after the tree's repair (flow/lib/cts.tcl)
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # ps at slow, the core reset synchronizer's clock ahead of the registers'
-# mean (clock.tcl). A trial tree with 110 met its removal at fast by 12.8 ps
-# without delay on the pin's way; the rest is for what routing takes.
-set reset_clock_lead 140
+# mean as the tree stage estimates it (clock.tcl). The synchronizer's flops
+# take rst_n, so sign-off holds them, as port registers, within 46.85 ps of
+# the port registers' mean. With 140, the routed top of runs/top_route_8.rst
+# had them 131.0 ps early at SS (354.4 ps against 485.4) and 84.1 ps at FF,
+# and no buffer on the pin's way. The port registers' mean came 56 ps before
+# the tree stage's register mean, and the flops 47 ps before their target, so
+# 55 aims at that mean; it has not been laid out, and the removal check may
+# then want a buffer or two on the pin's way, for which the fall has 76 ps
+# to spare at fill_ready.
+set reset_clock_lead 55
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the
 # AXI outputs read hold misses of 104 ps at the fast corner, and after global
 # route the AXI registers -10 ps before repair and -76 ps after the setup
