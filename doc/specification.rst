@@ -288,8 +288,8 @@ not trace. ``rst_n`` sits on the west edge between the request and the result po
 ports that its fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers'
 asynchronous flops stand beside their pin, and the constraints hold the way from the second one to the ports to
 340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The core's flops are clocked ahead of the
-registers' mean clock arrival, so that the release meets its removal check with little delay on the pin's way to
-them, which would delay the fall as well. The AXI synchronizer keeps the clock of the AXI registers, which its hold
+registers' mean clock arrival, within the 46.85 ps that the sign-off allows port registers, so that the release
+meets its removal check with little delay on the pin's way to them, which would delay the fall as well. The AXI synchronizer keeps the clock of the AXI registers, which its hold
 logic reaches; its removal takes a short delay on the pin's way. For ``rst_n`` the port budgets would leave only 127
 ps within a cycle (77 ps to ``fill_ready``), so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to
 380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse. For

@@ -213,7 +213,7 @@ Runs
      - tile 0; top 0 router violations in both starts
      - tile 6,761.5 um2 of cells; top 65,652 cells after the tree
    * - top_route_8
-     - Top of the current RTL started again from its floorplan with ``rst_n`` on the west edge and the reset synchronizers beside their pins (304f64d; the tile of signoff_full_3): routed (0 violations after six passes), ``scripts/reset_fall.tcl`` passing on it; first ECO (9_eco) not finished: its route stopped with DRT-1231, 16,347 violations after the retry
+     - Top of the current RTL started again from its floorplan with ``rst_n`` on the west edge and the reset synchronizers beside their pins (304f64d; the tile of signoff_full_3): routed (0 violations after six passes), ``scripts/reset_fall.tcl`` passing on it; first ECO (9_eco) not finished: its route stopped with DRT-1231, 16,347 violations after the retry; sign-off of 8_trunk SIGNOFF FAIL (port skew of the early-clocked reset synchronizer, 131.0 ps against 46.85)
      - -281.5 ps (flow, detailed route, AXI ready outputs), -192.6 ps otherwise (a net routed over 113 segments on M2 and M3 between the SRAM columns)
      - -4,796.3 ps (flow, detailed route)
      - -55.7 ps (flow, detailed route)

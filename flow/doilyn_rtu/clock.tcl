@@ -822,7 +822,8 @@ utl::info FLW 44 [format "Register arrivals with the SRAMs hung: first %.1f, mea
 # arrival, so on flops clocked at that mean the removal check wants the way
 # to SETN delayed: the tree stage's hold repair put seven buffers there
 # (100 ps at fast), which delay the fall as much as the release. The flops
-# are clocked reset_clock_lead ahead of the registers' mean instead, from the
+# are clocked reset_clock_lead ahead of the registers' mean instead (within
+# the sign-off's skew window for port registers, setup.tcl), from the
 # net of the ungated register tree that best meets that, through a buffer of
 # their own beside that net. Their clocked path to the next stage gets its
 # hold repair as any other, behind the inverter that feeds it alone.

@@ -39,10 +39,13 @@ and M3 in the strip between the SRAM columns (slews up to 727.6 ps). The first E
 1,977 hold buffers) did not finish: its route stopped with DRT-1231 (two flops' scan enable pins without an access
 point, cause not found), the retry that the stage makes ended at 16,347 violations, and its
 second session stopped on the same pin. So the top of the current RTL has no finished ECO stage, no hand-off views
-and no sign-off yet; a sign-off of its routed database without ECO (8_trunk), run for this layout's figures, passes LVS, crossings,
-the bench, gate simulation and equivalence, and misses setup (-192.6 ps on the fill unit's registers), the AXI ready
-outputs (-114.3 ps), hold (-55.7 ps, no hold repair after routing at that stage) and slew (232 pins); its DRC, IR
-drop and clock checks had not ended when this was written (`runs/top_route_8.rst`).
+and no sign-off yet; a sign-off of its routed database without ECO (8_trunk), run for this layout's figures, ends in **SIGNOFF FAIL**
+(`runs/top_route_8.rst`): 25 checks pass, LVS, DRC, routing, crossings, the bench, gate simulation and equivalence
+among them; the clocks check fails, because the early-clocked core synchronizer's flops are port registers and came
+131.0 ps before the port registers' mean at SS against 46.85 ps (its lead is now set to 55 ps in
+`flow/doilyn_rtu/setup.tcl`, not yet laid out); setup (-192.6 ps on the fill unit's registers), the AXI ready
+outputs (-114.3 ps), hold (-55.7 ps, no hold repair after routing at that stage), slew (232 pins), the IR drop
+(VDD 2.18%, VSS 2.40%) and the record are open.
 
 The top's last sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
