@@ -212,3 +212,27 @@ ahead by design, they came 131.0 ps early at SS and 84.1 ps at FF. The lead that
 therefore stay within that window; with ``rst_n`` now among its ports, the fall has 76 to 170 ps to spare on the
 routed top (253.8 ps to ``fill_ready`` against 330), which is room for a short delay on the pin's way instead. This
 was found after the run, and no layout with a smaller lead has been made.
+
+After the sign-off: a trial tree stage with a smaller lead
+----------------------------------------------------------
+
+The tree stage and its two hold sessions were run once more in a scratch folder on this run's placed database, with
+``reset_clock_lead`` at 55 in place of 140 (12 threads), followed by ``scripts/reset_fall.tcl`` and a scratch session
+at each corner (functional constraints, estimated parasitics):
+
+.. code-block:: text
+
+   [INFO FLW-0045] u_core_reset.sync$_DFF_PN1_ clocked at 487.3 ps (target 486.3, registers' mean 541.3)
+   sync CLK arrival, late and early       slow 510.9 / 443.3 ps (lead 140: 433.1 / 373.8)
+                                          fast 322.5 / 281.8 ps (lead 140: 277.4 / 241.4)
+   removal at u_core_reset.sync SETN      fast -4.6 ps after the stage (lead 140: +6.6 ps)
+   rst_n     fall to req_ready      291.8 ps, at most 380: pass
+   rst_n     fall to res_valid      362.0 ps, at most 380: pass
+   rst_n     fall to fill_ready     336.2 ps, at most 330: FAIL       (two hold buffers, 62 ps, on the pin's way)
+
+Against the routed sign-off with 140, the flops move 73 ps later at SS and 43 ps at FF (midway between early and
+late), which would still leave them about 57 ps before the port registers' mean at SS, against 46.85. The window
+that port skew leaves and the delay that the removal check then wants on the pin's way do not fit the fall to
+``fill_ready`` (321 um up the west edge) with ``rst_n`` at 205 um. ``flow/doilyn_rtu/setup.tcl`` now holds 40 for the
+SS window, not laid out; the fall then wants more room, for example ``rst_n`` nearer ``fill_ready``, which has not
+been tried.

@@ -57,12 +57,14 @@ set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # take rst_n, so sign-off holds them, as port registers, within 46.85 ps of
 # the port registers' mean. With 140, the routed top of runs/top_route_8.rst
 # had them 131.0 ps early at SS (354.4 ps against 485.4) and 84.1 ps at FF,
-# and no buffer on the pin's way. The port registers' mean came 56 ps before
-# the tree stage's register mean, and the flops 47 ps before their target, so
-# 55 aims at that mean; it has not been laid out, and the removal check may
-# then want a buffer or two on the pin's way, for which the fall has 76 ps
-# to spare at fill_ready.
-set reset_clock_lead 55
+# and no buffer on the pin's way. A trial tree stage with 55 put them 73 ps
+# later at SS (midway between early and late) and 43 ps at FF, which would
+# still leave about 57 ps at SS, and took two buffers (62 ps at slow) on the
+# pin's way, so that the fall reached fill_ready in 336.2 ps at that stage
+# (273.6 with 140; 253.8 once routed). 40 is chosen for the SS window; it has
+# not been laid out, and with it the fall to fill_ready is expected to need
+# more room than the west-edge place of rst_n of 304f64d gives.
+set reset_clock_lead 40
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the
 # AXI outputs read hold misses of 104 ps at the fast corner, and after global
 # route the AXI registers -10 ps before repair and -76 ps after the setup
