@@ -42,8 +42,9 @@ second session stopped on the same pin. So the top of the current RTL has no fin
 and no sign-off yet; a sign-off of its routed database without ECO (8_trunk), run for this layout's figures, ends in **SIGNOFF FAIL**
 (`runs/top_route_8.rst`): 25 checks pass, LVS, DRC, routing, crossings, the bench, gate simulation and equivalence
 among them; the clocks check fails, because the early-clocked core synchronizer's flops are port registers and came
-131.0 ps before the port registers' mean at SS against 46.85 ps (its lead is now set to 55 ps in
-`flow/doilyn_rtu/setup.tcl`, not yet laid out); setup (-192.6 ps on the fill unit's registers), the AXI ready
+131.0 ps before the port registers' mean at SS against 46.85 ps (a trial tree stage with a smaller lead
+put two buffers on `rst_n`'s way and the fall to `fill_ready` over its bound, so window, removal and fall do not
+yet fit together; `flow/doilyn_rtu/setup.tcl` holds a lead of 40, not laid out); setup (-192.6 ps on the fill unit's registers), the AXI ready
 outputs (-114.3 ps), hold (-55.7 ps, no hold repair after routing at that stage), slew (232 pins), the IR drop
 (VDD 2.18%, VSS 2.40%) and the record are open.
 
