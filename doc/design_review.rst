@@ -114,7 +114,7 @@ what has been run.
      - high
      - The search also required the triangle table to be free of self collisions at 8, 10, 16, 20 and 24, and L_T -
        L_N is set to 20. Every spacing that divides 20 runs at 1.0.
-     - ``model/grant_check.py``, run: spacing 4 at 1.000. Spreads of 7, 8, 9 and 13 triangles in 20 (0.770 to 0.844)
+     - ``model/grant_check.py``, run: spacing 4 at 1.000. Spreads of 7, 8, 9 and 13 triangles in 20 (0.769 to 0.870)
        and the burst of 8 in 20 (0.588) miss requirement 1. They are listed in the script with their rates, and the
        check fails if the list stops matching. Testbench run ``spacing`` measures the burst of 8 on the RTL at
        0.589 (``runs/signoff.csv``). Open.

@@ -6,7 +6,7 @@ cycle, each a full ray record and either a node index (four child boxes) or a tr
 triangle from its own SRAM stores, runs the arithmetic on twelve identical tiles and returns one result a cycle, each
 at a fixed latency: 16 cycles for a node and 36 for a triangle. It sustains one request a cycle, which is four box tests
 or one triangle test, on node-only and triangle-only streams. Of the full-rate mixed streams in the rate table, five
-run at 0.588 to 0.844 requests a cycle, which misses requirement 1 (see Grant and return slots).
+run at 0.588 to 0.870 requests a cycle, which misses requirement 1 (see Grant and return slots).
 
 The unit is built on ASAP7 at 0.937 ns (1.067 GHz, one eighth of the 8,533 MT/s LPDDR5X data rate) in two hardened
 levels: the tile ``rtu_tile`` and the top ``doilyn_rtu`` with twelve instances of it. Ports, words and registers are
@@ -183,7 +183,8 @@ kind (16 or 36 cycles ahead) must be free. ``req_ready`` is the flag selected by
 between two pins on the west edge. A request whose slot is taken is held off, never accepted and discarded.
 
 A full-rate mixed stream is one whose triangle cycles repeat every 20 cycles. The mixed stream of the workload issues
-one triangle in every four requests. The cycle model (``model/grant_check.py``) gives these rates:
+one triangle in every four requests. The cycle model (``model/grant_check.py``) gives these sustained rates, each
+measured over 4,000 requests after the first 2,000 from an idle unit:
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,7 @@ one triangle in every four requests. The cycle model (``model/grant_check.py``) 
    * - 3, 6, 15 triangles spread over 20 cycles
      - 1.000
    * - 7, 8, 9, 13 triangles spread over 20 cycles
-     - 0.770, 0.832, 0.834, 0.844
+     - 0.769, 0.833, 0.833, 0.870
    * - bursts of 2, 4 and 8 triangles in 20 cycles
      - 1.000, 1.000, 0.588
 

@@ -5,7 +5,8 @@ sys.path.insert(0, "model")
 from rtu_model import grant
 from rtu_model import schedule
 
-REQUESTS = 3000
+WARM_UP = 2000
+MEASURED = 4000
 PERIOD = schedule.TRIANGLE_LATENCY - schedule.NODE_LATENCY
 
 # STREAMS
@@ -23,13 +24,13 @@ for burst in (2, 4, 8):
     streams[f"burst {burst}/{PERIOD}"] = "t" * burst + "n" * (PERIOD - burst)
 
 # KNOWN MISSES
-# These full-rate mixed streams run below one request a cycle. Each is listed with the rate it gives here, and the
-# check fails when another stream falls below full rate or a listed stream's rate changes.
+# These full-rate mixed streams run below one request a cycle. Each is listed with the sustained rate it gives here, and
+# the check fails when another stream falls below full rate or a listed stream's rate changes.
 KNOWN_MISSES = {
-    "spread 7/20": "0.770",
-    "spread 8/20": "0.832",
-    "spread 9/20": "0.834",
-    "spread 13/20": "0.844",
+    "spread 7/20": "0.769",
+    "spread 8/20": "0.833",
+    "spread 9/20": "0.833",
+    "spread 13/20": "0.870",
     "burst 8/20": "0.588",
 }
 
@@ -39,13 +40,22 @@ for old in ("box", "triangle"):
         print(f"forbidden {old} -> {new}: {sorted(schedule.forbidden(old, new))}")
 print(f"latency node {schedule.NODE_LATENCY} triangle {schedule.TRIANGLE_LATENCY} period {PERIOD}")
 
+# SUSTAINED RATES
+# A stream from an idle unit takes a few hundred requests to settle, so the rate is taken after the warm-up requests.
+# The measured count is a whole number of 20-request patterns, so a settled stream gives an exact figure.
 passed = 0
 failed = 0
 missed = 0
 for name, pattern in streams.items():
-    accepted, cycles, stalls = grant.run(grant.periodic(pattern, REQUESTS), 20 * REQUESTS)
-    rate = f"{accepted / cycles:.3f}"
-    full_rate = accepted == REQUESTS and stalls == 0
+    handshakes = grant.run(grant.periodic(pattern, WARM_UP + MEASURED), 20 * (WARM_UP + MEASURED))
+    if len(handshakes) < WARM_UP + MEASURED:
+        print(f"{name:15} FAIL (stopped after {len(handshakes)} requests)")
+        failed += 1
+        continue
+    cycles = handshakes[-1] - handshakes[WARM_UP - 1]
+    stalls = cycles - MEASURED
+    rate = f"{MEASURED / cycles:.3f}"
+    full_rate = stalls == 0
     listed = KNOWN_MISSES.get(name)
     if full_rate and listed is None:
         verdict = "pass"

@@ -86,25 +86,20 @@ class Grant:
 
 
 def run(kinds, cycles, **options):
-    """Issue the kind sequence in order, one request held until accepted. Returns (accepted, cycles, latencies ok)."""
+    """Issue the kind sequence in order, one request held until accepted. Returns the cycle of each handshake."""
     grant = Grant(**options)
-    index = 0
-    accepted = 0
-    stalls = 0
+    handshakes = []
     for cycle in range(cycles):
         grant.retire(cycle)
-        if index >= len(kinds):
+        if len(handshakes) >= len(kinds):
             break
-        kind = kinds[index]
+        kind = kinds[len(handshakes)]
         if grant.ready(kind, cycle):
             grant.accept(kind, cycle)
-            index += 1
-            accepted += 1
-        else:
-            stalls += 1
+            handshakes.append(cycle)
     if grant.collisions:
         raise AssertionError(f"{grant.collisions} unit collisions")
-    return accepted, cycle + 1, stalls
+    return handshakes
 
 
 def periodic(pattern, count):

@@ -67,7 +67,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | node-only rate | 1 request a cycle | 1.000 | same run (`FIGURE node_rate`) |
 | triangle-only rate | 1 request a cycle | 1.000 | same run (`FIGURE triangle_rate`) |
 | mixed rate (one triangle in four) | 1 request a cycle | 1.000 | same run (`FIGURE mixed_rate`) |
-| full-rate mixed streams (triangle positions repeating every 20 requests) | 1 request a cycle | **miss of requirement 1**: worst 0.588 (burst of 8 triangles in 20; 0.589 on the RTL), and 0.770, 0.832, 0.834 and 0.844 for 7, 8, 9 and 13 triangles spread over 20; the other spacings, spreads and bursts 1.000 | `model/grant_check.py` (the five misses listed there); burst of 8 on the RTL: bench run `spacing`, `runs/signoff.csv` (`bench_burst8_rate`) |
+| full-rate mixed streams (triangle positions repeating every 20 requests) | 1 request a cycle | **miss of requirement 1**: worst sustained rate 0.588 (burst of 8 triangles in 20; 0.589 on the RTL), and 0.769, 0.833, 0.833 and 0.870 for 7, 8, 9 and 13 triangles spread over 20; the other spacings, spreads and bursts 1.000 | `model/grant_check.py` (the five misses listed there); burst of 8 on the RTL: bench run `spacing`, `runs/signoff.csv` (`bench_burst8_rate`) |
 | coverage | 90% of lines and branches | 100% and 100% on both levels | `signoff run --only coverage` of the top on the RTL of f53fb77, and the tile's sign-off in `runs/signoff_full_3.rst` (45b56ec) |
 | mutants | 26 of 30 over all modules, 14 of 20 in control logic | 29 of 30 and 17 of 20 (top's draw); 28 of 30 and 17 of 20 (tile's) | `signoff run --only mutants` of the top on the RTL of f53fb77, and the tile's sign-off in `runs/signoff_full_3.rst`; the survivors are explained in `tb/README.rst` |
 | tile setup at the slow corner | met | +30.0 ps (SIGNOFF PASS within the figures recorded from +25.4 ps) | `runs/signoff_full_3.rst`, tile sources of 822068a, eight threads; recorded in `runs/top_cts_5.rst` |
