@@ -236,8 +236,12 @@ request or fill beat is accepted at e1 or later. The last result presented is th
 the edge before e1. The fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop
 within 380 ps (330 ps for ``fill_ready``, checked by ``scripts/reset_fall.tcl`` on the routed top), so the ports
 refuse at e1 when ``rst_n`` falls at least 800 ps before it, that is up to 137 ps after the edge before e1. A later
-fall within the 360 ps input budget is refused from the edge after e1, and a transfer taken at e1 counts as one taken
-before the reset (a request is dropped with the others in flight, and a last fill beat has its entry written). The
+fall within the 360 ps input budget is refused from the edge after e1. Because the L1 may then see ``req_ready`` or
+``fill_ready`` high at e1, the unit decides a transfer offered at e1 from its ready flags alone, whichever value the L1
+saw. A request offered at e1 is dropped with the others in flight. A fill beat offered at e1 while the fill flag is
+high is taken: a last beat completes its entry, which is written with its link word, and any other beat is cleared
+with the held beats. An L1 that sees such a last beat refused (always when ``rst_n`` falls at least 800 ps before e1)
+finds the entry written after the release, and sending the entry again from its first beat writes the same contents. The
 core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and an AXI
 handshake can still take place at e2 if it is a rising edge of ``aclk``.
 

@@ -47,6 +47,7 @@ module doilyn_rtu
   logic aclk;
   logic core_rst;
   logic core_hold;
+  logic core_seen;
   logic axi_rst;
   logic axi_hold;
   logic axi_seen;
@@ -63,7 +64,7 @@ module doilyn_rtu
     .arst_n (rst_n),
     .rst    (core_rst),
     .hold   (core_hold),
-    .seen   ()
+    .seen   (core_seen)
   );
 
   rtu_reset_sync u_axi_reset (
@@ -161,6 +162,7 @@ module doilyn_rtu
     .clk                  (clk),
     .rst                  (core_rst),
     .hold                 (core_hold),
+    .seen                 (core_seen),
     .scan_en              (scan_en),
     .fill_valid           (fill_valid),
     .fill_ready           (fill_ready),

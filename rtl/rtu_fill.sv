@@ -5,6 +5,7 @@ module rtu_fill
   input  logic         clk,
   input  logic         rst,
   input  logic         hold,           // pin reset, ahead of rst
+  input  logic         seen,           // the fall as the reset's clocked stages have taken it
   input  logic         scan_en,
   input  logic         fill_valid,
   output logic         fill_ready,
@@ -43,7 +44,11 @@ module rtu_fill
   logic       complete;
   logic       last_offered;
 
-  assign accept = fill_valid && fill_ready;
+  // The unit's own accept follows the ready flag and the clocked stages of the
+  // reset, never the asynchronous hold: a late fall may reach fill_ready after
+  // the L1 has taken its value for the next edge, so a beat offered at the first
+  // edge after the fall is taken here whenever the flag is high.
+  assign accept = fill_valid && ready && !seen;
   assign offered = fill_valid && ready;
   assign beat = fill_addr[2:0];
   assign entry = fill_addr[10:3];
@@ -72,11 +77,10 @@ module rtu_fill
   assign flush = rst && (&reset_history_q);
 
   // WRITE SEQUENCER
-  // The accept of a last beat follows the asynchronous reset hold, so only
-  // completed_q, a one-cycle flag, takes it. The sequencer outlives a core
-  // reset and sees that flag's output, never the hold. The entry's index, kind
-  // and wait count are loaded from the beat as offered, which is free of the
-  // hold and matters only once the entry is pending.
+  // The sequencer outlives a core reset. It takes a last beat through
+  // completed_q, whose accept is clocked, and never sees the hold. The entry's
+  // index, kind and wait count are loaded from the beat as offered, which
+  // matters only once the entry is pending.
   logic       completed_q;
   logic       pending_q;
   logic       pending;

@@ -117,6 +117,8 @@ module doilyn_rtu_tb;
   bit s_rvalid;
   logic [31:0] s_rdata;
   logic [1:0] s_rresp;
+  bit s_res_valid;
+  logic [287:0] s_res_data;
 
   // offered request
   int current_index = -1;
@@ -254,6 +256,8 @@ module doilyn_rtu_tb;
     s_rvalid = s_axi_rvalid === 1'b1;
     s_rdata = s_axi_rdata;
     s_rresp = s_axi_rresp;
+    s_res_valid = res_valid === 1'b1;
+    s_res_data = res_data;
 
     if (checking) begin
       if ($isunknown({req_ready, fill_ready, res_valid}))
@@ -1154,6 +1158,147 @@ module doilyn_rtu_tb;
     expect_counters();
   endtask
 
+  // LAST FILL BEAT AT A CORE RESET
+  // Node 20 (lines 24 to 30 of the fill_traffic beats, requests 340 to 379) and triangle 21 (lines 21 to 23,
+  // requests 300 to 339) are rewritten with rst_n falling in the cycle of their last beat.
+  localparam int ENTRY_REQUESTS = 40;
+  localparam real OFFER_NS = 0.050;
+  localparam real LATE_FALL_NS = 0.300;
+  localparam real EARLY_FALL_NS = 0.100;
+
+  // Reads the entry with its 40 requests from the fill_traffic set and counts the results of each version.
+  task automatic read_entry(input int first, input bit new_expected, input string name);
+    int order[$];
+    int new_results = 0;
+    int old_results = 0;
+    int other_results = 0;
+    longint start;
+    for (int i = first; i < first + ENTRY_REQUESTS; i++)
+      order.push_back(EXTRA_BASE + i);
+    start = cycle;
+    fork
+      run_stream(order);
+      while (new_results + old_results + other_results < ENTRY_REQUESTS && cycle < start + 300) begin
+        int tag;
+        @(sampled);
+        tag = int'(s_res_data[15:0]);
+        if (!s_res_valid)
+          continue;
+        if (tag < first || tag >= first + ENTRY_REQUESTS)
+          other_results++;
+        else if (s_res_data === res_mem[EXTRA_BASE + tag])
+          new_results++;
+        else if (s_res_data === old_mem[tag])
+          old_results++;
+        else
+          other_results++;
+      end
+    join
+    drain();
+    $display("%s: %0d results of the new entry, %0d of the old, %0d other", name, new_results, old_results,
+             other_results);
+    if ((new_expected ? new_results : old_results) != ENTRY_REQUESTS)
+      fail($sformatf("%s: %0d of %0d results from the %s entry", name, new_expected ? new_results : old_results,
+                     ENTRY_REQUESTS, new_expected ? "new" : "old"));
+  endtask
+
+  task automatic reset_at_last_beat(input bit store, input bit late, input int low_edges);
+    string name;
+    int entry;
+    int first_line;
+    int last_line;
+    int first_request;
+    bit ready_before_fall;
+    longint release_edge;
+    longint fill_edge = -1;
+    entry = store ? 21 : 20;
+    first_line = store ? 21 : 24;
+    last_line = store ? 23 : 30;
+    first_request = store ? 300 : 340;
+    name = $sformatf("%s %0d, rst_n falling %0d ps after e0 and low at %0d edges", store ? "triangle" : "node",
+                     entry, late ? 300 : 100, low_edges);
+
+    // old entry back from the random stores
+    for (int line = 0; line < fill_total; line++) begin
+      if (fill_mem[2 * line][11] == store && fill_mem[2 * line][10:3] == 8'(entry))
+        fill_beat(fill_mem[2 * line][11:0], fill_mem[2 * line + 1]);
+    end
+    fill_end();
+    drain();
+    written[store][entry] = 1'b0;
+    read_entry(first_request, 1'b0, {name, ", before"});
+
+    // Beats before the last, the last of them accepted at e0. It is sent twice where needed, so that e5 after the
+    // release is not an AXI clock edge, because the monitor holds the AXI readies low up to e5.
+    fill_extra(first_line, last_line - first_line);
+    if (s_aclk == (low_edges % 2 == 1))
+      fill_extra(last_line - 1, 1);
+
+    // The last beat is offered right after e0. With the late fall the L1 takes fill_ready for e1 before the fall
+    // has reached the port, as it can in the layout, and with the early fall it takes the handshake at e1.
+    #(OFFER_NS);
+    fill_addr = extra_fill_mem[2 * last_line][11:0];
+    fill_data = extra_fill_mem[2 * last_line + 1];
+    ready_before_fall = fill_ready === 1'b1;
+    #((late ? LATE_FALL_NS : EARLY_FALL_NS) - OFFER_NS);
+    rst_n = 1'b0;
+    core_fall = cycle;
+    core_release = 64'h7fff_ffff;
+    step();
+    if (late && !ready_before_fall)
+      fail($sformatf("%s: fill_ready low before the fall", name));
+    if (!late && s_fill_fire)
+      fail($sformatf("%s: last beat accepted at e1 on the port", name));
+    fill_end();
+
+    // release, then a dropped beat and the requests offered from the release on
+    if (low_edges > 1) begin
+      wait_cycles(low_edges - 1);
+      @(negedge clk);
+    end
+    rst_n = 1'b1;
+    core_release = cycle;
+    release_edge = cycle;
+    clear_mirrors();
+    written[store][entry] = 1'b1;
+    write_cycle[store][entry] = core_fall + 1;
+    fire_cycles = {};
+    fill_valid = 1'b1;
+    fill_addr = {store, 8'(entry), 3'd7};
+    fill_data = {4{$urandom}};
+    fork
+      begin
+        while (fill_edge < 0 && cycle < release_edge + 20) begin
+          @(sampled);
+          if (s_fill_fire)
+            fill_edge = cycle;
+        end
+        fill_end();
+      end
+      read_entry(first_request, 1'b1, {name, ", after"});
+    join
+    $display("%s: first fill beat accepted at e%0d, first request at e%0d after the release", name,
+             fill_edge < 0 ? -99 : fill_edge - release_edge,
+             fire_cycles.size() == 0 ? -99 : fire_cycles[0] - release_edge);
+    if (fill_edge != release_edge + 5)
+      fail($sformatf("%s: first fill beat not accepted at e5 after the release", name));
+    if (fire_cycles.size() == 0 || fire_cycles[0] != release_edge + 6)
+      fail($sformatf("%s: first request not accepted at e6 after the release", name));
+  endtask
+
+  task automatic test_reset_fill();
+    load_case("random");
+    load_extra();
+    forget_writes();
+    for (int late = 1; late >= 0; late--) begin
+      reset_at_last_beat(1'b0, late == 1, 1);
+      reset_at_last_beat(1'b0, late == 1, 44);
+      reset_at_last_beat(1'b1, late == 1, 1);
+      reset_at_last_beat(1'b1, late == 1, 44);
+    end
+    expect_counters();
+  endtask
+
   task automatic test_reset_axi();
     int order[$];
     int accepted_before;
@@ -1827,6 +1972,7 @@ module doilyn_rtu_tb;
       "fill_traffic": test_fill_traffic();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
+      "reset_fill": test_reset_fill();
       "reset_pulse": begin
         test_reset_pulse_core();
         test_reset_pulse_axi();
