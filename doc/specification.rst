@@ -280,18 +280,25 @@ fall until the release. The core's hold takes ``req_ready``, ``fill_ready`` and 
 takes the AXI readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
 asserted, but they do not take the core's hold, because the AXI handshake state and the configuration outlive a core
 reset. An AXI transfer in the edges before the core's reset asserts therefore completes, and any effect it has on the
-counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags. The grant
-still takes its accept from its own flops until the core's reset asserts, and that reset drops such a request with
-the rest.
+counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags.
+
+A late fall can reach ``req_ready`` or ``fill_ready`` after the L1 has taken its value for the next edge, so the grant
+and the fill unit take their own accept from their flags and the synchronizer's ordinary flops, never from the hold. A
+transfer offered at the first edge after the fall is therefore handled the same way whichever value the L1 saw. The
+grant accepts until the core's reset asserts, and that reset drops such a request with the rest. The fill unit stops
+accepting once the first ordinary flop has taken the fall, so it takes a beat at the first edge after the fall only. A
+last beat taken there completes its entry, which is written, and any other beat is cleared with the held beats.
 
 A reset pin's fall reaches the ports through the set arc of its synchronizer's asynchronous flop, which OpenSTA does
 not trace. ``rst_n`` sits on the west edge between the request and the result ports, in the middle of the three
 ports that its fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers'
 asynchronous flops stand beside their pin, and the constraints hold the way from the second one to the ports to
-340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The core's flops are clocked ahead of the
-registers' mean clock arrival, within the 46.85 ps that the sign-off allows port registers, so that the release
-meets its removal check with little delay on the pin's way to them, which would delay the fall as well. The AXI synchronizer keeps the clock of the AXI registers, which its hold
-logic reaches; its removal takes a short delay on the pin's way. For ``rst_n`` the port budgets would leave only 127
+340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. For ``rst_n`` the release is checked for
+removal at the first asynchronous flop only. The second flop takes the first one's output, which the same pin sets,
+so at the edge next to its release it takes the value it is set to, however early or late the release comes. Hold
+repair therefore delays only the first flop's branch of the pin's net, and the fall's way through the second flop
+keeps no hold delay. The AXI synchronizer is checked at both flops, and its removal takes a short delay on the pin's
+way. For ``rst_n`` the port budgets would leave only 127
 ps within a cycle (77 ps to ``fill_ready``), so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to
 380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse. For
 ``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.

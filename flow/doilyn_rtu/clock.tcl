@@ -819,14 +819,13 @@ utl::info FLW 44 [format "Register arrivals with the SRAMs hung: first %.1f, mea
 # The core reset synchronizer's two asynchronous flops stand beside rst_n
 # (scan.tcl), so that the pin's fall reaches SETN over a few um. The pin's
 # release is budgeted with a minimum delay of 0 at the registers' mean clock
-# arrival, so on flops clocked at that mean the removal check wants the way
-# to SETN delayed: the tree stage's hold repair put seven buffers there
-# (100 ps at fast), which delay the fall as much as the release. The flops
-# are clocked reset_clock_lead ahead of the registers' mean instead (within
-# the sign-off's skew window for port registers, setup.tcl), from the
-# net of the ungated register tree that best meets that, through a buffer of
-# their own beside that net. Their clocked path to the next stage gets its
-# hold repair as any other, behind the inverter that feeds it alone.
+# arrival, so the removal check at the first flop wants the way to its SETN
+# delayed. The second flop, whose output takes the ports low, is left out of
+# that check (functional SDC), so hold repair delays only the first flop's
+# branch. Both flops are clocked from a buffer of their own beside the
+# net of the ungated register tree that best meets reset_clock_lead ahead of
+# the registers' mean (setup.tcl). Their clocked path to the next stage gets
+# its hold repair as any other, behind the inverter that feeds it alone.
 #
 # The AXI synchronizer keeps its leaf. Clocked early as well, in a trial
 # tree, its paths through the hold logic to the AXI registers' enables

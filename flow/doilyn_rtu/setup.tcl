@@ -53,18 +53,13 @@ set legalise_window 100 ;# um, after the tree's repair (flow/lib/cts.tcl)
 set sram_clock_lead 50 ;# ps, the SRAMs' clock ahead of their registers' leaves
 set sram_buffer_delay 20 ;# ps, an SRAM's own clock buffer
 # ps at slow, the core reset synchronizer's clock ahead of the registers'
-# mean as the tree stage estimates it (clock.tcl). The synchronizer's flops
-# take rst_n, so sign-off holds them, as port registers, within 46.85 ps of
-# the port registers' mean. With 140, the routed top of runs/top_route_8.rst
-# had them 131.0 ps early at SS (354.4 ps against 485.4) and 84.1 ps at FF,
-# and no buffer on the pin's way. A trial tree stage with 55 put them 73 ps
-# later at SS (midway between early and late) and 43 ps at FF, which would
-# still leave about 57 ps at SS, and took two buffers (62 ps at slow) on the
-# pin's way, so that the fall reached fill_ready in 336.2 ps at that stage
-# (273.6 with 140; 253.8 once routed). 40 is chosen for the SS window; it has
-# not been laid out, and with it the fall to fill_ready is expected to need
-# more room than the west-edge place of rst_n of 304f64d gives.
-set reset_clock_lead 40
+# mean as the tree stage estimates it (clock.tcl). Its flops take rst_n, so
+# sign-off holds them, as port registers, within 46.85 ps of the port
+# registers' mean; with 140 they came 131.0 ps early at SS
+# (runs/top_route_8.rst). The lead had kept hold repair off the pin's way to
+# the second flop, which the functional SDC now leaves out of the removal
+# check, so the synchronizer is clocked with the registers.
+set reset_clock_lead 0
 # aclk, the AXI clock, is a generated clock. With both corners loaded, the
 # AXI outputs read hold misses of 104 ps at the fast corner, and after global
 # route the AXI registers -10 ps before repair and -76 ps after the setup
