@@ -107,11 +107,15 @@ export ECO_SOURCE
 # ECO_ROUTE_SCRIPT, and eco_reroute.tcl where that route left violations),
 # as the block's ECO_SCRIPT says.
 ECO_SCRIPT ?= $(LIB)/eco.tcl
+# eco_reroute.tcl exits with 2 when it has moved cells whose pins had no
+# access point, and then runs again, up to four sessions in all.
+reroute = for attempt in 1 2 3 4; do $(1) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/$(2)_reroute_$$attempt.log; \
+  code=$$?; test $$code -eq 2 || break; done; test $$code -eq 0
 $(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl \
   $(if $(ECO_ROUTE_SCRIPT),$(LIB)/eco_reroute.tcl)
 	$(OPENROAD) $(ECO_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco.log
 	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(ECO_ROUTE_SCRIPT) 2>&1 | tee $(LOG_DIR)/9_eco_route.log)
-	$(if $(ECO_ROUTE_SCRIPT),$(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/9_eco_reroute.log)
+	$(if $(ECO_ROUTE_SCRIPT),$(call reroute,,9_eco))
 
 # SECOND ECO
 # A block with ECO2 set repairs its first ECO's database once more: the
@@ -132,7 +136,7 @@ $(OUT_DIR)/10_eco.odb: $(OUT_DIR)/9_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LIB
 	$(ECO2_ENV) ECO_SIZE_PASSES=0 ECO_SLEW_MARGIN=$(ECO2_SLEW_MARGIN) $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 \
 	  | tee $(LOG_DIR)/10_eco.log
 	$(ECO2_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/10_eco_route.log
-	$(ECO2_ENV) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/10_eco_reroute.log
+	$(call reroute,$(ECO2_ENV),10_eco)
 endif
 
 # THIRD ECO
@@ -164,7 +168,7 @@ $(OUT_DIR)/11_eco.odb: $(OUT_DIR)/10_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LI
 	$(ECO3_ENV) ECO_MASTERS="$(ECO3_MASTERS) $(ECO3_FLAT_MASTERS)" ECO_ROW_ENDS=1 ECO_SIZE_PASSES=0 ECO_SLEW_MARGIN=$(ECO3_SLEW_MARGIN) \
 	  $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
 	$(ECO3_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/11_eco_route.log
-	$(ECO3_ENV) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/11_eco_reroute.log
+	$(call reroute,$(ECO3_ENV),11_eco)
 endif
 
 # GDS

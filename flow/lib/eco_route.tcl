@@ -9,37 +9,30 @@ set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_routing_adjustments
 
-# On the top's third tree the route stopped after two passes with DRT-1231,
-# a pin without an access point on a net that the ECO had not touched. That
-# net's wires go too, and the route runs again, at most three times.
-# The router's message goes to the log, not into the Tcl error, so the
-# log is teed into a string.
-for {set attempt 0} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}.rpt -droute_end_iter $route_iterations \
-      -verbose 1} message]
-  set routed_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\w+) does not have access point} $routed_log -> inst_name pin_name]} {
+# The route can stop with DRT-1231, a pin without an access point, on a cell
+# that the ECO did not touch (the top's third tree, and twice on a later
+# one, where destroying the net's wires and routing again in the same
+# session changed nothing). Such cells move aside (procs.tcl), and the
+# stage is written unfilled for eco_reroute.tcl to route in a new session.
+# The router's message goes to the log, not into the Tcl error, so the log
+# is teed into a string.
+set moved_marker $out_dir/reports/route_moved_${eco_stage}.txt
+file delete $moved_marker
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}.rpt -droute_end_iter $route_iterations \
+    -verbose 1} message]
+set routed_log [utl::teeStringEnd]
+if {$failed} {
+  set pins [inaccessible_pins $routed_log]
+  if {![llength $pins]} {
     error $message
   }
-  regsub -all {\\} $inst_name {} plain_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst $plain_name]
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $inst_name/$pin_name, which the database does not hold: $message"
-  }
-  set net [[$inst findITerm $pin_name] getNet]
-  utl::warn FLW 73 "Route stopped at $inst_name/$pin_name; the wires of [$net getName] go, and the route runs again."
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
+  move_inaccessible $block $pins
+  set channel [open $moved_marker w]
+  puts $channel [join $pins \n]
+  close $channel
+  write_stage $eco_stage
+  exit
 }
 
 check_antennas -report_file $out_dir/reports/antenna_${eco_stage}.rpt

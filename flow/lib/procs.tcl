@@ -182,3 +182,116 @@ proc report_stage {stage} {
   report_checks -path_delay max -corner slow -format full_clock_expanded
   utl::teeFileEnd
 }
+
+# PIN ACCESS AFTER AN ECO
+# An ECO's route can stop with DRT-1231 on a pin that the ECO did not
+# touch. Such a cell moves to the nearest place, in its row or up to 40
+# rows away, with a free site on each side, and the wires of its nets go, so
+# that a new session routes it in its new surroundings.
+proc inaccessible_pins {log} {
+  set pins {}
+  foreach {match inst pin} [regexp -all -inline {Pin (\S+)/(\w+) does not have access point} $log] {
+    lappend pins [list $inst $pin]
+  }
+  return [lsort -unique $pins]
+}
+
+proc move_aside {block inst} {
+  set box [$inst getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set width [$box getDX]
+  set height [$box getDY]
+  set reach [expr {30 * [$block getDefUnits]}]
+  set near {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMax] > $x - $reach && [$other_box xMin] < $x + $width + $reach &&
+        [$other_box yMax] > $y - 41 * $height && [$other_box yMin] < $y + 42 * $height} {
+      lappend near [list [$other_box xMin] [$other_box yMin] [$other_box xMax] [$other_box yMax]]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    set row_y [$bounds yMin]
+    if {[$bounds dy] != $height || abs($row_y - $y) > 40 * $height} {
+      continue
+    }
+    if {[$bounds xMax] < $x - $reach || [$bounds xMin] > $x + $width + $reach} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other $near {
+      lassign $other low bottom high top
+      if {$top > $row_y && $bottom < $row_y + $height} {
+        lappend taken [list [expr {$low - $site}] [expr {$high + $site}]]
+      }
+    }
+    set origin [$bounds xMin]
+    set start [expr {$origin + round(double($x - $origin) / $site) * $site}]
+    for {set step 0} {$step * $site <= $reach} {incr step} {
+      set found 0
+      foreach sign {1 -1} {
+        set candidate [expr {$start + $sign * $step * $site}]
+        if {($candidate == $x && $row_y == $y) || $candidate < [$bounds xMin] || $candidate + $width > [$bounds xMax]} {
+          continue
+        }
+        set free 1
+        foreach interval $taken {
+          lassign $interval low high
+          if {$candidate < $high && $candidate + $width > $low} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set cost [expr {abs($candidate - $x) + abs($row_y - $y)}]
+          if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $candidate $row_y [$row getOrient]]
+          }
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "no free place near [$inst getName]"
+  }
+  lassign $best cost new_x new_y orient
+  $inst setOrient $orient
+  $inst setLocation $new_x $new_y
+  return [list [expr {$new_x - $x}] [expr {$new_y - $y}]]
+}
+
+proc move_inaccessible {block pins} {
+  set dbu [$block getDefUnits]
+  global_route -start_incremental
+  foreach pin $pins {
+    lassign $pin log_name pin_name
+    set name $log_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      regsub -all {\\} $log_name {} name
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $log_name/$pin_name, which the database does not hold"
+    }
+    lassign [move_aside $block $inst] dx dy
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::warn FLW 73 [format "No access point on %s/%s: the cell moved by (%.3f, %.3f) um, and its nets lost their wires." \
+      $name $pin_name [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]]
+  }
+  global_route -end_incremental
+}
