@@ -60,7 +60,6 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=reset_pulse",
-      "+test=reset_fill",
       "+test=res_ready_low",
       "+test=slot",
       "+test=axi",

@@ -136,9 +136,9 @@ what has been run.
      - medium
      - A core reset discards only a partly received entry. The write sequencer writes complete entries and their links
        before it takes the reset.
-     - Testbench runs ``reset_core`` (node 20's last beat just before the reset is written) and ``reset_fill`` (a
-       last beat offered at the first edge after the fall of ``rst_n``, seen taken or refused by the L1, is written),
-       pass.
+     - Testbench runs ``reset_core`` (node 20's last beat just before the reset is written) and ``reset_pulse``
+       (its first part, also run alone as ``reset_fill``: a last beat offered at the first edge after the fall of
+       ``rst_n``, seen taken or refused by the L1, is written), pass.
    * - DR-19
      - A reset pulse shorter than the synchronizer's two clocked stages lets the ports take transfers that the late
        internal reset then drops. With ``rst_n`` low at one edge, a request and a fill beat are accepted at that edge

@@ -1974,6 +1974,7 @@ module doilyn_rtu_tb;
       "reset_axi": test_reset_axi();
       "reset_fill": test_reset_fill();
       "reset_pulse": begin
+        test_reset_fill();
         test_reset_pulse_core();
         test_reset_pulse_axi();
         test_reset_pulse_response();
