@@ -96,3 +96,6 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 set axi_reset_sync [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" u_axi_reset.sync*]
 set axi_reset_ports [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
 set_max_delay 1000 -ignore_clock_latency -from $axi_reset_sync -to $axi_reset_ports
+# As for rst_n, the release at the second asynchronous flop is not checked
+# for removal.
+set_false_path -hold -to [get_pins -of_objects $axi_reset_sync -filter "direction == input && name != CLK && name != D"]

@@ -293,12 +293,11 @@ A reset pin's fall reaches the ports through the set arc of its synchronizer's a
 not trace. ``rst_n`` sits on the west edge between the request and the result ports, in the middle of the three
 ports that its fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers'
 asynchronous flops stand beside their pin, and the constraints hold the way from the second one to the ports to
-340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. For ``rst_n`` the release is checked for
-removal at the first asynchronous flop only. The second flop takes the first one's output, which the same pin sets,
-so at the edge next to its release it takes the value it is set to, however early or late the release comes. Hold
-repair therefore delays only the first flop's branch of the pin's net, and the fall's way through the second flop
-keeps no hold delay. The AXI synchronizer is checked at both flops, and its removal takes a short delay on the pin's
-way. For ``rst_n`` the port budgets would leave only 127
+340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The release is checked for removal at the
+first asynchronous flop only. The second flop takes the first one's output, which the same pin sets, so at the edge
+next to its release it takes the value it is set to, however early or late the release comes. The first flop is
+set through a buffer of its own, which hold repair may lengthen, and the pin's way to the second flop, which the fall
+to the ports takes, is kept from repair. Both synchronizers are clocked with the registers of their domain. For ``rst_n`` the port budgets would leave only 127
 ps within a cycle (77 ps to ``fill_ready``), so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to
 380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse. For
 ``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.

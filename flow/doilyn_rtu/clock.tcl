@@ -822,7 +822,7 @@ utl::info FLW 44 [format "Register arrivals with the SRAMs hung: first %.1f, mea
 # arrival, so the removal check at the first flop wants the way to its SETN
 # delayed. The second flop, whose output takes the ports low, is left out of
 # that check (functional SDC), so hold repair delays only the first flop's
-# branch. Both flops are clocked from a buffer of their own beside the
+# branch (below). Both flops are clocked from a buffer of their own beside the
 # net of the ungated register tree that best meets reset_clock_lead ahead of
 # the registers' mean (setup.tcl). Their clocked path to the next stage gets
 # its hold repair as any other, behind the inverter that feeds it alone.
@@ -862,6 +862,48 @@ foreach {pin prefix} {rst_n u_core_reset. axi_rst_n u_axi_reset.} {
     utl::info FLW 46 "Moved [$repeater getName] on the way from $pin beside $sync."
     set net [[$repeater findITerm Y] getNet]
   }
+}
+
+# Each synchronizer's first flop gets a buffer of its own on the pin's way,
+# which hold repair may lengthen for the removal check there. The second
+# flop, which the constraints leave out of that check, keeps the pin's way
+# as placed, and that way is kept from repair, since the fall to the ports
+# runs through it.
+foreach {pin prefix} {rst_n u_core_reset. axi_rst_n u_axi_reset.} {
+  set first [$block findInst ${prefix}meta\$_DFF_PN1_]
+  set second [$block findInst ${prefix}sync\$_DFF_PN1_]
+  if {$first eq "NULL" || $second eq "NULL"} {
+    error "no asynchronous flops ${prefix}meta and ${prefix}sync"
+  }
+  set first_set [$first findITerm SETN]
+  set reset_net [[$second findITerm SETN] getNet]
+  if {[$first_set getNet] ne $reset_net} {
+    error "[$first getName] and [$second getName] are not set from one net"
+  }
+  set driver [[$reset_net getFirstOutput] getInst]
+  set removal [odb::dbInst_create $block [$driver getMaster] ${prefix}removal_buffer]
+  lassign [$first getLocation] first_x first_y
+  $removal setLocation $first_x $first_y
+  $removal setPlacementStatus PLACED
+  [$removal findITerm A] connect $reset_net
+  set branch [odb::dbNet_create $block ${prefix}removal]
+  [$removal findITerm Y] connect $branch
+  $first_set disconnect
+  $first_set connect $branch
+  set net [[$block findBTerm $pin] getNet]
+  while {1} {
+    $net setDoNotTouch 1
+    if {$net eq $reset_net} {
+      break
+    }
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+    if {[llength $loads] != 1} {
+      error "the way from $pin to [$second getName] branches before its last net"
+    }
+    set net [[[lindex $loads 0] getInst] findITerm Y]
+    set net [$net getNet]
+  }
+  utl::info FLW 47 "[$first getName] set through [$removal getName]; the way from $pin to [$second getName] is kept from repair."
 }
 
 # The net is chosen before the flops leave their leaf, since a net that loses
