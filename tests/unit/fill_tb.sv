@@ -9,6 +9,7 @@ module fill_tb;
   logic         clk = 1'b0;
   logic         rst = 1'b1;
   logic         hold;
+  logic         seen;
   logic         scan_en = 1'b0;
   logic         fill_valid = 1'b0;
   logic         fill_ready;
@@ -38,6 +39,7 @@ module fill_tb;
   logic [319:0] triangle_read_data;
 
   assign hold = rst;
+  assign seen = rst;
 
   rtu_fill dut (.*);
 
