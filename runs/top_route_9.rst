@@ -1,0 +1,88 @@
+Top of the current RTL: fill unit accept, reset synchronizers without hold delay on the fall
+==========================================================================================
+
+This run lays out the top once more, with the RTL change of e7c88df (the fill unit's own accept follows its ready
+flag and the reset's clocked stages) and the constraint and flow changes of 48b23f7 and 90a04ef. The tile is the one
+of ``runs/signoff_full_3.rst`` (sources of 822068a); its views were not rebuilt, since nothing that the tile is built
+from has changed. The tile's sign-off was run again on it with the new bench (below).
+
+Reset synchronizers
+-------------------
+
+On the routed top of ``runs/top_route_8.rst`` the core synchronizer had been clocked 140 ps ahead of the registers so
+that the removal check of the pin's release put no delay on the pin's way, and the sign-off failed its port skew
+(131.0 ps at SS against 46.85). The conflict went away once the removal check was read for what it guards. The second
+asynchronous flop takes the first one's output, which the same pin sets, so at the edge next to its release it takes
+the value it is set to, however early or late the release is. The functional SDC therefore leaves the second flop of
+each synchronizer out of the removal check (with that reason). Recovery at both flops and removal at the first stay
+timed.
+
+With that alone, the tree stage's hold repair still put three BUFx2 between ``rst_n`` and its input buffer, which
+feeds both flops (fall to ``fill_ready`` 344.4 ps at that stage, against 330). ``flow/doilyn_rtu/clock.tcl`` now
+gives each first flop a buffer of its own on the pin's net (``removal_buffer``) and marks the nets from the pin to the
+second flop dont-touch, so the repair lengthens only the first flop's branch. ``reset_clock_lead`` is 0: both
+synchronizers are clocked with the registers.
+
+Floorplan to global route
+-------------------------
+
+``make top NUM_CORES=12``, from synthesis (the tile's stages and views restamped, being unchanged in content):
+
+.. code-block:: text
+
+   [INFO FLW-0011] Die 567.216 x 378.000 um, top region 141.1 um, central strip 9.22 um.
+   [INFO FLW-0044] Register arrivals with the SRAMs hung: first 531.8, mean 546.2, last 565.9 ps.
+   [INFO FLW-0047] u_core_reset.meta$_DFF_PN1_ set through u_core_reset.removal_buffer; the way from rst_n to
+                   u_core_reset.sync$_DFF_PN1_ is kept from repair.         (and the same for u_axi_reset)
+   [INFO FLW-0045] u_core_reset.sync$_DFF_PN1_ clocked at 543.5 ps (target 546.2, registers' mean 546.2)
+   [INFO RSZ-0032] Inserted 9260 hold buffers.                                   (tree stage)
+   [INFO FLW-0063] hold to aclk at fast, after repair: 10.6 ps                   (13 buffers)
+   [INFO FLW-0085] hold from the listed ports at fast under doilyn_rtu.shift.sdc, after repair: 30.0 ps   (231 buffers)
+   tree stage:    setup at slow: wns -231.1 ps, tns -720.5 ps; hold: worst slack 10.0 ps
+   global route:  setup at slow: wns -243.3 ps, tns -904.6 ps; hold: worst slack -32.4 ps; wire 1,856,369 um
+
+``scripts/reset_fall.tcl`` on the tree stage (estimated parasitics) passes on every port. The hold buffers for the
+removal at the first flops stand on their own branch (``u_core_reset.removal_buffer`` and three BUFx2 before
+``meta``'s SETN; removal +44.1 ps at fast for the core, +17.9 ps for the AXI synchronizer):
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      261.5 ps, at most 380: pass
+   rst_n     fall to res_valid      290.5 ps, at most 380: pass
+   rst_n     fall to fill_ready     261.1 ps, at most 330: pass
+   axi_rst_n fall to s_axi_awready  210.4 ps, at most 344: pass
+   axi_rst_n fall to s_axi_wready   204.6 ps, at most 344: pass
+   axi_rst_n fall to s_axi_arready  213.9 ps, at most 344: pass
+   axi_rst_n fall to s_axi_bvalid   230.0 ps, at most 344: pass
+   axi_rst_n fall to s_axi_rvalid   230.6 ps, at most 344: pass
+
+   rst_n (in) 3.25, input28311 (BUFx2) 25.50, u_core_reset.sync SETN to QN 58.29, AND4x2, BUFx10, BUFx16f and the
+   output buffer: 261.13 ps at fill_ready
+
+Detailed route
+--------------
+
+The detailed route converged in seven passes and 69.9 minutes at twelve threads (peak 30.9 GB; the CI ran beside it
+at nice 19), and the trunk route gave no clock net a new guide:
+
+.. code-block:: text
+
+   violations after each pass   15510  2410  1430  32  2  2  0
+   stage 8_detail_route, flow report (both corners loaded):
+     setup at slow: wns -209.9 ps (u_core_reset.rst to s_axi_arready, the AXI ready outputs' two-corner reading)
+     next worst: u_tile_0_3 to u_collect.g_id[25].id[13]    -50.26 slack
+     hold: worst slack -42.4 ps (no hold repair after the tree stage)
+
+Apart from the AXI ready outputs, the worst setup path is -50.3 ps, against -192.6 ps on the fill unit's registers in
+``runs/top_route_8.rst``. ``scripts/reset_fall.tcl`` on the routed database with its parasitics passes:
+
+.. code-block:: text
+
+   rst_n     fall to req_ready      212.2 ps, at most 380: pass
+   rst_n     fall to res_valid      248.6 ps, at most 380: pass
+   rst_n     fall to fill_ready     242.3 ps, at most 330: pass
+   axi_rst_n fall to s_axi_awready  196.6 ps, at most 344: pass
+   axi_rst_n fall to s_axi_wready   192.8 ps, at most 344: pass
+   axi_rst_n fall to s_axi_arready  198.9 ps, at most 344: pass
+   axi_rst_n fall to s_axi_bvalid   215.8 ps, at most 344: pass
+   axi_rst_n fall to s_axi_rvalid   215.1 ps, at most 344: pass
