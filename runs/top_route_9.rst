@@ -86,3 +86,82 @@ Apart from the AXI ready outputs, the worst setup path is -50.3 ps, against -192
    axi_rst_n fall to s_axi_arready  198.9 ps, at most 344: pass
    axi_rst_n fall to s_axi_bvalid   215.8 ps, at most 344: pass
    axi_rst_n fall to s_axi_rvalid   215.1 ps, at most 344: pass
+
+First ECO (9_eco)
+-----------------
+
+The ECO session (``flow/lib/hold_eco.tcl``) on the extracted routed database:
+
+.. code-block:: text
+
+   [INFO FLW-0070] routed: setup -209.9 ps at slow, hold -37.5 ps at fast
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0038] Inserted 749 buffers in 747 nets.
+   [INFO FLW-0042] round 0: 88 cells swapped, setup -209.9 ps at slow
+   [INFO FLW-0071] round 0: 1220 buffers; hold -38.1 ps at fast, setup -209.9 ps at slow
+   [INFO FLW-0071] round 6: 0 buffers; hold 10.0 ps at fast, setup -209.9 ps at slow
+   [INFO FLW-0072] 1714 hold buffers in all; 0 inputs left short of hold where setup had less than 40 ps
+   [INFO FLW-0074] 2463 new cells and 1 resized; 6142 nets to route again
+
+The ECO's route stopped once more with DRT-1231, after its second pass (68 minutes in), on a cell that the ECO had
+not changed:
+
+.. code-block:: text
+
+   violations after each pass   21032  2252
+   [ERROR DRT-1231] Pin u_fill.stage_data_q\[25\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0073] No access point on u_fill.stage_data_q\[25\]$_DFF_P_/D: the cell moved by (0.054, 0.000) um,
+                      and its nets lost their wires.
+
+The stage was written unfilled, and ``flow/lib/eco_reroute.tcl`` routed it in a new session (215e16f), which
+converged in nine passes and 95.6 minutes:
+
+.. code-block:: text
+
+   violations after each pass   19135  3448  2268  353  123  17  16  16  0
+   [INFO FLW-0070] after the second route, extracted: setup -209.8 ps at slow, hold 4.1 ps at fast
+
+The chain was stopped there, before the second ECO, so that this stage could be signed off in the session;
+``make -f flow/lib/block.mk BLOCK=doilyn_rtu FINAL_STAGE=9_eco gds handoff`` wrote its GDS and hand-off views.
+
+The project's own checks on 9_eco:
+
+.. code-block:: text
+
+   scripts/reset_fall.tcl (CHECK_STAGE=9_eco, extracted parasitics)
+     rst_n     fall to req_ready      212.8 ps, at most 380: pass
+     rst_n     fall to res_valid      248.7 ps, at most 380: pass
+     rst_n     fall to fill_ready     241.0 ps, at most 330: pass
+     axi_rst_n fall to s_axi_awready  197.5 ps, at most 344: pass
+     axi_rst_n fall to s_axi_wready   194.0 ps, at most 344: pass
+     axi_rst_n fall to s_axi_arready  200.2 ps, at most 344: pass
+     axi_rst_n fall to s_axi_bvalid   216.7 ps, at most 344: pass
+     axi_rst_n fall to s_axi_rvalid   216.8 ps, at most 344: pass
+   scripts/clone_list.tcl on 9_eco.v: 22 clones, PASS
+   scripts/slvt_share.tcl on 9_eco.odb: SLVT 524 of 49788 standard cells, 1.1%, PASS
+   scripts/check_floorplan.tcl on 9_eco.odb: FAIL only on the starting utilization, 7.6% against 52%
+     (14.8% now with taps and repair)
+
+.. image:: top_route_9.png
+
+The picture is 9_eco: the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array with its
+channels at the east.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/rtu_tile.toml -j 3 --out build/signoff/rtu_tile`` at 86b2ff9 (the tile of
+``runs/signoff_full_3.rst``, the current bench with ``reset_fill`` as the first part of ``reset_pulse``):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       27 of 27 items passed
+   figures: ... setup_slack_ns=0.03001 hold_slack_ns=0.00349 ...
+   SIGNOFF PASS rtu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+An earlier start of it, with a bench of thirteen runs and an assertion that read a flop inside the design, failed
+``design`` (at most twelve runs, and the bench must not reach inside the design); the assertion was taken out, and
+``reset_fill`` became part of ``reset_pulse``.
