@@ -151,12 +151,12 @@ what has been run.
        fall of ``rst_n`` reaches the ports within 380 ps (330 ps to ``fill_ready``, ``scripts/reset_fall.tcl``), so
        the ports refuse at every edge at least 800 ps after the fall, and that of ``axi_rst_n`` within 344 ps. For
        that, ``rst_n`` sits on the west edge among the ports it takes low, the synchronizers' asynchronous flops
-       stand beside their pins, and the core's are clocked ahead of the registers (within the sign-off's skew window
-       for port registers), so that the release's removal check adds little delay on the pin's way.
+       stand beside their pins, and only the first of them is checked for removal and set through a buffer of its
+       own, so that the removal's hold delay lies off the fall's way.
      - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
        edge, held responses across AXI pulses of one and two), which fails on the RTL without the hold and passes
        with it. ``scripts/reset_fall.tcl`` failed on both routed tops of ``runs/signoff_full_3.rst`` (up to 347.0 ps
        to ``fill_ready`` and 465.0 ps to the AXI ports in the first) and passes on the routed top of
-       ``runs/top_route_8.rst`` (210.4 to 264.9 ps to the core ports, 284.7 to 312.0 ps to the AXI ports). That top's
-       synchronizer was clocked 131.0 ps early, which fails the sign-off's port skew, and its ECO did not finish, so
-       the check has not passed on a layout that signs off. Open.
+       ``runs/top_route_9.rst`` (212.2 to 248.6 ps to the core ports, 192.8 to 215.8 ps to the AXI ports).
+       It passes on that top's first ECO stage as well (212.8 to 248.7 ps and 194.0 to 216.8 ps), which has not
+       been signed off yet. Open.

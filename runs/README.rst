@@ -220,3 +220,11 @@ Runs
      - 0 after 4 extra iterations
      - 0 router violations
      - 152,785 um2 of design area (flow report, tiles and SRAMs included)
+   * - top_route_9
+     - Top of the RTL of e7c88df (fill unit accept) with each reset synchronizer's second flop out of the removal check and its first flop set through its own buffer (48b23f7, 90a04ef; the tile of signoff_full_3, SIGNOFF PASS again with the current bench): routed (0 violations after seven passes), first ECO routed after a DRT-1231 stop (cell moved aside, new session, 0 violations after nine passes), ``scripts/reset_fall.tcl``, clone list and SLVT share passing on 9_eco; its sign-off started
+     - -209.8 ps (flow, 9_eco extracted, AXI ready outputs); -50.3 ps otherwise at the detailed route
+     - -795.0 ps (flow, detailed route)
+     - +4.1 ps (flow, 9_eco extracted)
+     - 0 after 11 extra iterations
+     - 0 router violations (detailed route and 9_eco)
+     - 153,006 um2 of design area (flow report of 9_eco, tiles and SRAMs included)

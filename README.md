@@ -5,55 +5,47 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_8.png)
+![routed top](runs/top_route_9.png)
 
-The picture is the routed top of the current RTL (`runs/top_route_8.rst`, flow of 304f64d) after its detailed route,
-before its ECO stages: the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the
-east with its 8 um channels, which carry the trunk and the broadcast. The routed tile is pictured in
-`runs/tile_route_2.rst`.
+The picture is the top of the current RTL after its first ECO (9_eco of `runs/top_route_9.rst`, flow of 90a04ef):
+the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the east with its 8 um channels,
+which carry the trunk and the broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
-**Status: the tile is signed off; the top is not.** After the RTL freeze (1c87d24) the RTL changed once, at
-f53fb77, because the testbench run `reset_pulse` failed: a reset pulse shorter than the synchronizers' clocked
-stages let the ports take transfers that the late internal reset then dropped (DR-19). Each reset synchronizer now
-gives a hold from the pin's fall to the release, which takes `req_ready`, `fill_ready` and `res_valid` low for a core
-reset and the AXI readies, `bvalid` and `rvalid` low for an AXI reset. The change is in the top's modules only. The
-flow writes each level's hand-off views, and `scripts/reset_fall.tcl` bounds the fall of each reset pin to its ports,
-whose path the constraints cannot time (interface notes, Resets).
+**Status: the tile is signed off; the top is not.** After the RTL freeze (1c87d24) the RTL changed twice, in the top's
+modules only. f53fb77 holds the ports low from a reset pin's fall (the bench run `reset_pulse` had failed: a pulse
+shorter than the synchronizers' clocked stages let the ports take transfers that the late internal reset dropped,
+DR-19). e7c88df takes the fill unit's own accept from its ready flag and the reset's clocked stages instead of that
+asynchronous hold (the bench run `reset_fill` had failed: a last fill beat that the L1 saw taken at the first edge after
+a late fall was refused inside, and its entry kept its old contents, DR-18). The flow writes each level's hand-off
+views, and `scripts/reset_fall.tcl` bounds the fall of each reset pin to its ports, whose path the constraints cannot
+time (interface notes, Resets).
 
-The third full run (`runs/signoff_full_3.rst`, on a replaced machine from an empty build folder) rebuilt the tile and
-its hand-off views, and the tile's sign-off ends in **SIGNOFF PASS** (27 passed) within its recorded figures: setup
-+30.0 ps, hold +3.5 ps, latency 219.2 ps, skew 50.9 ps. Its own steps pass except the per-stage report (band 697.1
-ps, RTL cause). Both tops routed in that run failed `scripts/reset_fall.tcl` (up to 347.0 ps to `fill_ready` and
-465.0 ps to the AXI ports with the synchronizers where placement put them; 504 to 532 ps with them beside the
-south-edge pins, where the release's removal check put hold buffers on the pins' way).
+The tile's sign-off, run again at 86b2ff9 on the tile of `runs/signoff_full_3.rst` with the current bench, ends in
+**SIGNOFF PASS** (27 passed) within its recorded figures: setup +30.0 ps, hold +3.5 ps. Its own steps pass except
+the per-stage report (band 697.1 ps, RTL cause).
 
-The top was then laid out again (`runs/top_route_8.rst`): `rst_n` now sits on the west edge among the three ports
-it takes low, both synchronizers' asynchronous flops stand beside their pins, the core's are clocked ahead of the
-registers so that the removal check adds no buffer on the pin's way (fc2a76a, 304f64d), and the shift constraints
-hold both reset pins high. That top routed with 0 violations after six passes, and `scripts/reset_fall.tcl` passes
-on it: 210.4, 264.9 and 253.8 ps from the fall of `rst_n` to `req_ready`, `res_valid` and `fill_ready` (at most
-380, 380 and 330), and 284.7 to 312.0 ps from the fall of `axi_rst_n` to the AXI ports (at most 344). In the flow's
-report of the routed database, setup reads -281.5 ps on the AXI ready outputs (their two-corner reading) and -192.6
-ps otherwise, on the fill unit's beat and link registers, behind nets that the router took over long detours on M2
-and M3 in the strip between the SRAM columns (slews up to 727.6 ps). The first ECO (slew repair, 822 buffers, and
-1,977 hold buffers) did not finish: its route stopped with DRT-1231 (two flops' scan enable pins without an access
-point, cause not found), the retry that the stage makes ended at 16,347 violations, and its
-second session stopped on the same pin. So the top of the current RTL has no finished ECO stage, no hand-off views
-and no sign-off yet; a sign-off of its routed database without ECO (8_trunk), run for this layout's figures, ends in **SIGNOFF FAIL**
-(`runs/top_route_8.rst`): 25 checks pass, LVS, DRC, routing, crossings, the bench, gate simulation and equivalence
-among them; the clocks check fails, because the early-clocked core synchronizer's flops are port registers and came
-131.0 ps before the port registers' mean at SS against 46.85 ps (a trial tree stage with a smaller lead
-put two buffers on `rst_n`'s way and the fall to `fill_ready` over its bound, so window, removal and fall do not
-yet fit together; `flow/doilyn_rtu/setup.tcl` holds a lead of 40, not laid out); setup (-192.6 ps on the fill unit's registers), the AXI ready
-outputs (-114.3 ps), hold (-55.7 ps, no hold repair after routing at that stage), slew (232 pins), the IR drop
-(VDD 2.18%, VSS 2.40%) and the record are open.
+The top of the current RTL was laid out in `runs/top_route_9.rst`. Each reset synchronizer's second asynchronous flop,
+whose output takes the ports low, is left out of the removal check (its D is the first flop's output, which the same
+pin sets), and the first flop is set through a buffer of its own. The removal's hold delay therefore no longer lies on
+the fall's way, and both synchronizers are clocked with their registers, which had failed the port skew in
+`runs/top_route_8.rst`. The top routed with 0 violations in seven passes, and `scripts/reset_fall.tcl` passes on the
+routed database: 212.2, 248.6 and 242.3 ps from the fall of `rst_n` to `req_ready`, `res_valid` and `fill_ready` (at
+most 380, 380 and 330), and 192.8 to 215.8 ps from the fall of `axi_rst_n` to the AXI ports (at most 344).
 
-The top's last sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
+The first ECO (9_eco) added 749 slew buffers and 1,714 hold
+buffers. Its route stopped once on a pin without an access point, which the flow now answers by moving the cell aside
+and routing in a new session (215e16f), and then converged to 0 violations. The flow's extracted report of 9_eco reads
+hold +4.1 ps at fast and setup -209.8 ps at slow, the latter the AXI ready outputs' two-corner reading. The fall
+still passes on 9_eco (212.8 to 248.7 ps to the core ports, 194.0 to 216.8 ps to the AXI ports), as do the clone list
+(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) was
+started on 9_eco's GDS and has no result in this commit.
+
+The top's last finished sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
 unit), the AXI ready outputs (-21.1 ps), slew (2 pins), the VDD drop (2.02% against 2%) and the record; its flat
 timing misses insertion (649.8 ps) and skew (155.5 ps) at the slow corner and setup by 57.3 ps. The top figures in
-the table below come from that database and say so. `signoff/pending` lists every open sign-off item with its
-figure.
+the table below that name the RTL before f53fb77 come from that database. `signoff/pending` lists every open sign-off
+item with its figure.
 
 The rate is also open. Five full-rate mixed streams run below one request a cycle and miss requirement 1, the worst
 at 0.588 (see the targets). `model/grant_check.py` lists them with their rates and fails if the list stops matching.
@@ -81,14 +73,14 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL, routed without ECO (8_trunk): 0.8% (362 of 47,322); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_8.rst`, `runs/top_route_7.rst` |
+| SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL after its first ECO (9_eco): 1.1% (524 of 49,788); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top (RTL before f53fb77): 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
 | top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's routed netlist without ECO (8_trunk) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_8.rst`, `runs/top_route_7.rst` |
-| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses); it failed with 98 errors on the RTL before f53fb77. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the routed top of `runs/top_route_8.rst` (304f64d): 210.4, 264.9 and 253.8 ps to `req_ready`, `res_valid` and `fill_ready`, 284.7 to 312.0 ps to the AXI ports; 212.6 to 296.6 ps on its unfinished first ECO (route violations left); not checked on a finished ECO stage; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_8.rst`, `runs/signoff_full_3.rst` |
-| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: not yet built with the current RTL | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst` |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's first ECO netlist (9_eco) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses, and a last fill beat offered at the first edge after a late or early fall of `rst_n`, which must be written); it failed with 98 errors on the RTL before f53fb77, and its `reset_fill` part with 328 errors on the RTL before e7c88df. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the current RTL's first ECO stage (9_eco): 212.8, 248.7 and 241.0 ps to `req_ready`, `res_valid` and `fill_ready`, 194.0 to 216.8 ps to the AXI ports; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_9.rst`, `runs/signoff_full_3.rst` |
+| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: built from 9_eco by `make -f flow/lib/block.mk BLOCK=doilyn_rtu FINAL_STAGE=9_eco gds handoff` (`make top` builds them from its final stage, 11_eco) | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst`, `runs/top_route_9.rst` |
 | full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed twice (0 violations each time; the second start after `scripts/reset_fall.tcl` failed on the first, and it fails on the second too), in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
@@ -121,6 +113,6 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check, the fall of `rst_n` to the core ports); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
-15 targets passed) in 39 minutes on this machine at commit fc2a76a, at the lowest priority beside the top's tree
-stage, coverage and mutants included (48 minutes at 2c30f93). The commits after fc2a76a change the top's floorplan
-and placement scripts, which CI does not run, and documents and run records.
+15 targets passed) in about 47 minutes on this machine at commit ce24936, at the lowest priority beside the top's
+detailed route, coverage and mutants included. The commit before it (90a04ef) failed the fill unit's unit test, whose
+bench lacked the fill unit's new input.
