@@ -221,10 +221,10 @@ Runs
      - 0 router violations
      - 152,785 um2 of design area (flow report, tiles and SRAMs included)
    * - top_route_9
-     - Top of the RTL of e7c88df (fill unit accept) with each reset synchronizer's second flop out of the removal check and its first flop set through its own buffer (48b23f7, 90a04ef; the tile of signoff_full_3, SIGNOFF PASS again with the current bench): routed (0 violations after seven passes), first ECO routed after a DRT-1231 stop (cell moved aside, new session, 0 violations after nine passes), ``scripts/reset_fall.tcl``, clone list and SLVT share passing on 9_eco; its sign-off started
-     - -209.8 ps (flow, 9_eco extracted, AXI ready outputs); -50.3 ps otherwise at the detailed route
+     - Top of the RTL of e7c88df (fill unit accept) with each reset synchronizer's second flop out of the removal check and its first flop set through its own buffer (48b23f7, 90a04ef; the tile of signoff_full_3, SIGNOFF PASS again with the current bench): routed (0 violations after seven passes), first ECO routed after a DRT-1231 stop (cell moved aside, new session, 0 violations after nine passes), ``scripts/reset_fall.tcl``, clone list and SLVT share passing on 9_eco; sign-off of 9_eco: LVS, DRC, bench, gate simulation, hold, port skew and IR drop pass, setup (-96.2 ps, 11 endpoints), AXI ready outputs (-53.8 ps) and slew (12 pins) open
+     - -96.2 ps (sign-off of 9_eco, SS; AXI ready outputs -53.8 ps); -209.8 ps in the flow's two-corner report
      - -795.0 ps (flow, detailed route)
-     - +4.1 ps (flow, 9_eco extracted)
+     - +8.8 ps at FF, +4.2 ps at SS (sign-off of 9_eco)
      - 0 after 11 extra iterations
      - 0 router violations (detailed route and 9_eco)
      - 153,006 um2 of design area (flow report of 9_eco, tiles and SRAMs included)

@@ -165,3 +165,31 @@ Tile sign-off
 An earlier start of it, with a bench of thirteen runs and an assertion that read a flop inside the design, failed
 ``design`` (at most twelve runs, and the bench must not reach inside the design); the assertion was taken out, and
 ``reset_fill`` became part of ``reset_pulse``.
+
+Top sign-off of 9_eco
+---------------------
+
+``signoff run signoff/doilyn_rtu.toml -D stage=9_eco -j 12 --out build/signoff/doilyn_rtu_9_eco`` at 1d23375's
+sources, on 9_eco and the GDS streamed from it (make ``FINAL_STAGE=9_eco gds``). Lines from its output:
+
+.. code-block:: text
+
+   PASS  design, equiv, structure, bench (15 of 15), gatesim (24 of 24), coverage, rtl, mutants, placement, power,
+         crossings, grid, lvs, parasitics, corners, drc, exceptions, constrained, sdc, macros
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 12 pins over; worst place22395/A 0.4236 ns (at most 0.32), place22275/A 0.3892 ns
+   OPEN  slack        39 of 42 items passed
+         fail output_setup/func/SS: -0.05375 ns, u_core_reset.rst$_DFF_P_/QN to s_axi_arready; 3 of 333 endpoints miss
+         fail setup/func/SS: -0.096248 ns, u_broadcast.bc_ray[214]$_DFF_P_/QN to u_tile_2_3/bc_ray[214];
+              11 of 23207 endpoints miss, by 0.3257 ns in all
+         fail output_setup/func/TT: -0.004021 ns, u_core_reset.rst$_DFF_P_/QN to s_axi_arready
+   FAIL  ir           fail pending/*: nothing fails under the pending row doilyn_rtu:ir: remove the row
+         (VDD 1.78%, VSS 1.66% against 2%)
+   FAIL  clocks       fail pending/port_skew/*: nothing fails under the pending row doilyn_rtu:clocks:port_skew/*:
+         remove the row
+
+Hold is met (+4.2 ps at SS, +8.8 ps at FF), and the port skew passes with both synchronizers clocked with their
+registers. The two rows that no longer fail (IR drop and port skew) were taken out of ``signoff/pending``, so those
+checks fail only on the rows as the run read them. The misses left are the ones that the second and third ECO stages
+were written for: eleven setup endpoints, mostly broadcast paths into tiles 2_2 and 2_3, the AXI ready outputs'
+budget from the core reset, and slew on twelve pins. Those stages were not run on this layout.

@@ -37,8 +37,12 @@ buffers. Its route stopped once on a pin without an access point, which the flow
 and routing in a new session (215e16f), and then converged to 0 violations. The flow's extracted report of 9_eco reads
 hold +4.1 ps at fast and setup -209.8 ps at slow, the latter the AXI ready outputs' two-corner reading. The fall
 still passes on 9_eco (212.8 to 248.7 ps to the core ports, 194.0 to 216.8 ps to the AXI ports), as do the clone list
-(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) was
-started on 9_eco's GDS and has no result in this commit.
+(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) passes
+LVS, DRC, the bench, gate simulation, equivalence, crossings, the exceptions and the grid, and hold (+4.2 ps at SS,
++8.8 ps at FF). The port skew and the IR drop (VDD 1.78%, VSS 1.66%) now pass too, and their pending rows are gone.
+Open on 9_eco: setup -96.2 ps at SS on 11 endpoints (broadcast paths into tiles 2_2 and 2_3), the AXI ready outputs
+(-53.8 ps at SS, -4.0 ps at TT, from the core reset) and slew on 12 pins (worst 423.6 ps). The second and third ECO
+stages, which size such paths, were not run on this layout, so the top is not signed off.
 
 The top's last finished sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -67,8 +71,8 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.2 ps and 50.9 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
-| top setup at the slow corner | met | RTL before f53fb77: -1.5 ps after the second ECO (3 endpoints, the core reset into the fill unit), AXI ready outputs -21.1 ps; hold +2.8 ps at FF, met; first ECO -74.6 ps (29 endpoints) | `runs/top_route_7.rst` (sign-off of 10_eco, flow of 99477e2), `runs/top_route_6.rst` |
-| top detailed route | no violations | RTL before f53fb77: 0 after the second ECO's route (seven passes); DRC, LVS and the routing check pass on 10_eco | `runs/top_route_7.rst`, `runs/top_route_6.rst` |
+| top setup at the slow corner | met | current RTL, first ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
+| top detailed route | no violations | current RTL: 0 after seven passes, and 0 on 9_eco after the ECO's route in a second session (nine passes); the routing check of 9_eco's sign-off had not ended at the time of writing; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
@@ -76,7 +80,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL after its first ECO (9_eco): 1.1% (524 of 49,788); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top (RTL before f53fb77): 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
-| top LVS and DRC | clean | RTL before f53fb77: both pass on the second ECO's database (10_eco), on 9_eco and as routed | `runs/top_route_7.rst`, `runs/top_route_6.rst`, `runs/top_route_5.rst` |
+| top LVS and DRC | clean | current RTL: both pass on 9_eco; RTL before f53fb77: both pass on the second ECO's database (10_eco) | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's first ECO netlist (9_eco) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses, and a last fill beat offered at the first edge after a late or early fall of `rst_n`, which must be written); it failed with 98 errors on the RTL before f53fb77, and its `reset_fill` part with 328 errors on the RTL before e7c88df. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the current RTL's first ECO stage (9_eco): 212.8, 248.7 and 241.0 ps to `req_ready`, `res_valid` and `fill_ready`, 194.0 to 216.8 ps to the AXI ports; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_9.rst`, `runs/signoff_full_3.rst` |
