@@ -187,6 +187,12 @@ sources, on 9_eco and the GDS streamed from it (make ``FINAL_STAGE=9_eco gds``).
          (VDD 1.78%, VSS 1.66% against 2%)
    FAIL  clocks       fail pending/port_skew/*: nothing fails under the pending row doilyn_rtu:clocks:port_skew/*:
          remove the row
+   PASS  routing      6 of 6 items passed
+   OPEN  record       19 of 27 items passed
+         setup -96.2 against -428.4 ps, hold +4.2 against -95.4 ps, cell area 7397.4 against 7017.1 um2, power
+         184.84 against 174.37 mW, wire 1.7491e6 against 1.5694e6 um, 8 exceptions against 2 with 26 endpoints
+         against 0, and max_delays_ns not yet in runs/signoff.csv
+   SIGNOFF FAIL doilyn_rtu (not signed off): 25 passed; failed: ir, clocks; open: slack, electrical, record
 
 Hold is met (+4.2 ps at SS, +8.8 ps at FF), and the port skew passes with both synchronizers clocked with their
 registers. The two rows that no longer fail (IR drop and port skew) were taken out of ``signoff/pending``, so those

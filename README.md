@@ -37,8 +37,8 @@ buffers. Its route stopped once on a pin without an access point, which the flow
 and routing in a new session (215e16f), and then converged to 0 violations. The flow's extracted report of 9_eco reads
 hold +4.1 ps at fast and setup -209.8 ps at slow, the latter the AXI ready outputs' two-corner reading. The fall
 still passes on 9_eco (212.8 to 248.7 ps to the core ports, 194.0 to 216.8 ps to the AXI ports), as do the clone list
-(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) passes
-LVS, DRC, the bench, gate simulation, equivalence, crossings, the exceptions and the grid, and hold (+4.2 ps at SS,
+(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) ends in
+**SIGNOFF FAIL** with 25 checks passing, among them LVS, DRC, routing, the bench, gate simulation, equivalence, crossings, the exceptions and the grid, and hold (+4.2 ps at SS,
 +8.8 ps at FF). The port skew and the IR drop (VDD 1.78%, VSS 1.66%) now pass too, and their pending rows are gone.
 Open on 9_eco: setup -96.2 ps at SS on 11 endpoints (broadcast paths into tiles 2_2 and 2_3), the AXI ready outputs
 (-53.8 ps at SS, -4.0 ps at TT, from the core reset) and slew on 12 pins (worst 423.6 ps). The second and third ECO
@@ -72,7 +72,7 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
 | top setup at the slow corner | met | current RTL, first ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
-| top detailed route | no violations | current RTL: 0 after seven passes, and 0 on 9_eco after the ECO's route in a second session (nine passes); the routing check of 9_eco's sign-off had not ended at the time of writing; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| top detailed route | no violations | current RTL: 0 after seven passes, and 0 on 9_eco after the ECO's route in a second session (nine passes), and the routing check passes on 9_eco; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
