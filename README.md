@@ -39,12 +39,12 @@ hold +4.1 ps at fast and setup -209.8 ps at slow, the latter the AXI ready outpu
 still passes on 9_eco (212.8 to 248.7 ps to the core ports, 194.0 to 216.8 ps to the AXI ports), as do the clone list
 (22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) ends in
 **SIGNOFF FAIL** with 25 checks passing, among them LVS, DRC, routing, the bench, gate simulation, equivalence, crossings, the exceptions and the grid, and hold (+4.2 ps at SS,
-+8.8 ps at FF). The port skew and the IR drop (VDD 1.78%, VSS 1.66%) now pass too, and their pending rows are gone.
-Open on 9_eco: setup -96.2 ps at SS on 11 endpoints (broadcast paths into tiles 2_2 and 2_3), the AXI ready outputs
++8.8 ps at FF). The port skew and the IR drop (VDD 1.78%, VSS 1.66%) met their limits; the run failed those two
+checks only because their pending rows had nothing left to cover, and the rows have been taken out. Open on 9_eco: setup -96.2 ps at SS on 11 endpoints (broadcast paths into tiles 2_2 and 2_3), the AXI ready outputs
 (-53.8 ps at SS, -4.0 ps at TT, from the core reset) and slew on 12 pins (worst 423.6 ps). The second and third ECO
 stages, which size such paths, were not run on this layout, so the top is not signed off.
 
-The top's last finished sign-off is of the RTL before f53fb77: the second ECO's database (10_eco,
+The top's best sign-off so far is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
 unit), the AXI ready outputs (-21.1 ps), slew (2 pins), the VDD drop (2.02% against 2%) and the record; its flat
 timing misses insertion (649.8 ps) and skew (155.5 ps) at the slow corner and setup by 57.3 ps. The top figures in
