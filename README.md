@@ -119,4 +119,5 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
 15 targets passed) in about 47 minutes on this machine at commit ce24936, at the lowest priority beside the top's
 detailed route, coverage and mutants included. The commit before it (90a04ef) failed the fill unit's unit test, whose
-bench lacked the fill unit's new input.
+bench lacked the fill unit's new input. The commits after ce24936 change documents, run records and
+`signoff/pending`, which CI was not run on again.
