@@ -129,6 +129,21 @@ set trim_max_slow 590.0
 set trim_rounds 8
 set trim_stage_pattern clock_skew_*
 set trim_hold_guard 10.0
+# The AXI ready outputs are launched by the core reset's register and
+# budgeted to aclk's mean arrival. On the current RTL's first ECO stage
+# they missed setup by 51.7 ps at slow (53.8 ps at SS in sign-off), with
+# the reset's register 32 ps after the core clock's mean: each stage ahead
+# of aclk's gate gave them 20 to 23 ps, and took as much from the paths
+# that aclk launches into the core clock (79.4 ps before any stage) and
+# from hold into aclk's registers (31.6 ps at fast). A third stage would
+# have left those launch paths 3.9 ps. The third ECO adds stages while the
+# outputs miss gate_port_target, and hold buffers between the clocks at
+# fast where an input's setup slack there keeps gate_hold_setup_fast
+# (flow/lib/trim_eco.tcl, gate_stages and gate_hold).
+set gate_stage_max 3
+set gate_port_target 10.0
+set gate_hold_setup_fast 150.0
+set gate_hold_rounds 3
 # Clock delay stages within 6 um of a row's end move 9 um inwards
 # (flow/lib/hold_eco.tcl, ROW ENDS).
 set row_end_pattern clock_skew_*

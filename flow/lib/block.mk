@@ -143,9 +143,11 @@ endif
 # A block with ECO3 set repairs its second ECO's database once more. At the
 # slow corner alone, the second ECO's clock delay stages nearest to
 # registers later than trim_max_slow go, and the hold buffers on paths that
-# then miss setup (trim_eco.tcl), before the sizing (eco_sizing.tcl); at
-# the fast corner alone, a hold buffer stays out only where hold can spare
-# it (trim_check.tcl); on the flat netlist of both levels at slow, the top's
+# then miss setup (trim_eco.tcl), and clock stages go ahead of the
+# generated clocks' gates for the outputs that they capture, before the
+# sizing (eco_sizing.tcl); at the fast corner alone, a hold buffer stays
+# out only where hold can spare it, and hold between a generated clock and
+# the others gets buffers (trim_check.tcl); on the flat netlist of both levels at slow, the top's
 # cells on paths into and out of the tiles are sized against the flat
 # timing, which the tile's model misreads (flat_sizing.tcl, sourced by
 # scripts/flat_timing.tcl); the ECO session applies all of it, repairs slew
@@ -154,7 +156,8 @@ ifdef ECO3
 ECO3_MASTERS := $(OUT_DIR)/reports/11_eco_masters.txt
 ECO3_FLAT_MASTERS := $(OUT_DIR)/reports/11_eco_flat_masters.txt
 ECO3_ENV := ECO_SOURCE=10_eco ECO_STAGE=11_eco ECO_MASTERS=$(ECO3_MASTERS) \
-  ECO_TRIM=$(OUT_DIR)/reports/11_eco_trim.txt ECO_TRIM_KEPT=$(OUT_DIR)/reports/11_eco_trim_kept.txt
+  ECO_TRIM=$(OUT_DIR)/reports/11_eco_trim.txt ECO_TRIM_KEPT=$(OUT_DIR)/reports/11_eco_trim_kept.txt \
+  ECO_GATE_COMMANDS=$(OUT_DIR)/reports/11_eco_gate.tcl
 $(OUT_DIR)/11_eco.odb: $(OUT_DIR)/10_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LIB)/trim_eco.tcl $(LIB)/trim_check.tcl \
   $(LIB)/flat_sizing.tcl $(LIB)/greedy_sizing.tcl scripts/flat_timing.tcl $(LIB)/hold_eco.tcl $(LIB)/skew_eco.tcl $(LIB)/vt_swap.tcl \
   $(LIB)/eco_route.tcl $(LIB)/eco_reroute.tcl $(ECO3_TILE_NETLIST) $(ECO3_TILE_SPEF)

@@ -16,6 +16,9 @@
 # stages nearest to registers that arrive after trim_max_slow at this
 # corner, and the hold buffers on paths that then miss setup here
 # (trim_eco.tcl); it lists them in ECO_TRIM and sizes with them gone.
+# Where ECO_GATE_COMMANDS is set, it then puts clock stages ahead of the
+# generated clocks' gates for the outputs that those clocks capture
+# (trim_eco.tcl, gate_stages) and sizes with them in place.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] skew_eco.tcl]
@@ -63,6 +66,14 @@ if {[info exists ::env(ECO_TRIM)]} {
   set trimmed [concat $stages $holds]
 }
 
+# Clock stages ahead of the generated clocks' gates (trim_eco.tcl,
+# gate_stages), with the trimmed clock in place and before the sizing.
+set gate_added {}
+if {[info exists ::env(ECO_GATE_COMMANDS)]} {
+  set gate_added [gate_stages $::env(ECO_GATE_COMMANDS)]
+  slow_line "after [llength $gate_added] clock stages ahead of the generated clocks' gates"
+}
+
 # The third ECO's own sizing (greedy_sizing.tcl), on every path under the
 # margin, after the clock stages and hold buffers are out: on the second
 # ECO's database the resizer's upsizing changed no cell there. It runs
@@ -96,6 +107,9 @@ set channel [open $::env(ECO_MASTERS) w]
 puts $channel "# Written by flow/lib/eco_sizing.tcl from $source_stage: instance and new master."
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $gate_added} {
+    continue
+  }
   if {![dict exists $masters_before $name]} {
     close $channel
     error "sizing added the cell $name; it may only change masters"

@@ -24,7 +24,8 @@ set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "
 # A third ECO (11_eco) first takes out the clock stages and hold buffers
 # that eco_sizing.tcl and trim_check.tcl listed (ECO_TRIM_KEPT;
 # trim_eco.tcl), then applies the masters of one or more files
-# (ECO_MASTERS).
+# (ECO_MASTERS) and the stages ahead of the generated clocks' gates with
+# their hold buffers (ECO_GATE_COMMANDS).
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
 read_db $out_dir/$source_stage.odb
 set ::clock_tree_built 1
@@ -132,6 +133,16 @@ if {[info exists ::env(ECO_MASTERS)]} {
 if {[info exists ::env(ECO_SKEW_COMMANDS)]} {
   set stages [skew_replay $::env(ECO_SKEW_COMMANDS)]
   timing_line "after $stages clock delay stages"
+}
+# A third ECO's clock stages ahead of the generated clocks' gates and its
+# hold buffers between the clocks (ECO_GATE_COMMANDS; trim_eco.tcl). OpenSTA
+# updates a generated clock's latency only when the constraints are read
+# again.
+if {[info exists ::env(ECO_GATE_COMMANDS)]} {
+  set stages [skew_replay $::env(ECO_GATE_COMMANDS)]
+  read_constraints
+  set_propagated_clock [all_clocks]
+  timing_line "after $stages cells ahead of the generated clocks' gates and between the clocks"
 }
 
 # ELECTRICAL AND SETUP

@@ -5,8 +5,9 @@
 # own delay there, keeps trim_hold_guard; the others stay in. With the kept
 # entries taken out, the registers' arrivals at fast are read against the
 # skew window's early edge (skew_min_fast). The kept list goes to
-# ECO_TRIM_KEPT for the ECO session (hold_eco.tcl). The database is not
-# written.
+# ECO_TRIM_KEPT for the ECO session (hold_eco.tcl). Where ECO_GATE_COMMANDS
+# is set, the generated clocks' gate stages are replayed and hold buffers
+# between the clocks added to those commands. The database is not written.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] skew_eco.tcl]
@@ -77,4 +78,13 @@ utl::info FLW 94 [format "%d registers' clocks moved at fast, earliest now %.1f 
   $moved $earliest $early $skew_min_fast]
 if {$early} {
   error "$early registers would arrive at fast before the skew window ($skew_min_fast ps)"
+}
+
+# The clock stages ahead of the generated clocks' gates that eco_sizing.tcl
+# chose, and hold buffers where the later clock leaves hold between the
+# clocks short (trim_eco.tcl, gate_hold), appended to the same commands.
+if {[info exists ::env(ECO_GATE_COMMANDS)]} {
+  set eco_hold_buffer BUFx2_ASAP7_75t_[vt_tag RVT]
+  lassign [gate_hold $::env(ECO_GATE_COMMANDS)] stages buffers
+  fast_line "after $stages clock stages ahead of the generated clocks' gates and $buffers hold buffers"
 }
