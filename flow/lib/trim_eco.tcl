@@ -293,7 +293,7 @@ proc gate_stages {commands} {
     set location [skew_pin_location [get_pins $gate/CLK]]
     set ports [gate_port_slack $clock]
     set launch [gate_cross_slack max $clock $others]
-    utl::info FLW 95 [format "%s: outputs %.1f ps, launch into %s %.1f ps, latest register %.1f ps at slow" \
+    utl::info FLW 101 [format "%s: outputs %.1f ps, launch into %s %.1f ps, latest register %.1f ps at slow" \
       $clock $ports [join $others ", "] $launch [gate_latest $clock]]
     for {set stage 0} {$stage < $gate_stage_max && $ports < $gate_port_target} {incr stage} {
       set name clock_gate_${clock}_$stage
@@ -311,7 +311,7 @@ proc gate_stages {commands} {
       set new_launch [gate_cross_slack max $clock $others]
       set latest [gate_latest $clock]
       set keep [expr {$new_ports > $ports && $new_launch >= $skew_launch_guard && $latest <= $skew_max_slow}]
-      utl::info FLW 96 [format "%s stage %d: outputs %.1f ps, launch %.1f ps, latest register %.1f ps at slow: %s" \
+      utl::info FLW 102 [format "%s stage %d: outputs %.1f ps, launch %.1f ps, latest register %.1f ps at slow: %s" \
         $clock $stage $new_ports $new_launch $latest [expr {$keep ? "kept" : "taken out"}]]
       if {!$keep} {
         gate_remove $name
@@ -361,7 +361,7 @@ proc gate_hold {commands} {
       set pin [get_pins $name]
       set setup [get_property $pin slack_max]
       if {![string is double -strict $setup] || $setup < $gate_hold_setup_fast} {
-        utl::warn FLW 97 [format "%s: hold %.1f ps at fast, setup %s ps: no hold buffer" $name $slack $setup]
+        utl::warn FLW 103 [format "%s: hold %.1f ps at fast, setup %s ps: no hold buffer" $name $slack $setup]
         continue
       }
       set buffer clock_gate_hold_${round}_$added
@@ -372,7 +372,7 @@ proc gate_hold {commands} {
       incr added
     }
     incr inserted $added
-    utl::info FLW 98 [format "gate hold round %d: %d buffers; worst hold %.1f ps at fast" $round $added \
+    utl::info FLW 104 [format "gate hold round %d: %d buffers; worst hold %.1f ps at fast" $round $added \
       [sta::worst_slack -min]]
     if {$added == 0} {
       break
