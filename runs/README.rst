@@ -228,3 +228,11 @@ Runs
      - 0 after 11 extra iterations
      - 0 router violations (detailed route and 9_eco)
      - 153,006 um2 of design area (flow report of 9_eco, tiles and SRAMs included)
+   * - top_route_10
+     - Second and third ECO stages on the layout of top_route_9 (RTL of e7c88df): 10_eco (sizing at slow, 547 clock stages, 2,164 hold buffers; its route ended at 8 violations in a second session after a DRT-1231 stop), 11_eco with two clock stages ahead of aclk's gate for the AXI ready outputs (a15cdf7), routed with 0 violations; ``scripts/reset_fall.tcl``, clone list and SLVT share pass on 11_eco; GDS and hand-off views built from it; its sign-off started at a15cdf7
+     - -6.7 ps (flow, slow corner alone, before the third ECO's route: the AXI ready outputs); -181.6 ps in the flow's two-corner report after the route
+     - -538.0 ps (flow, two-corner report of 11_eco)
+     - -0.8 ps at fast (flow, two-corner report of 11_eco)
+     - n/a (ECO stages)
+     - 0 router violations (11_eco); 8 left on 10_eco
+     - 52,917 standard cells (11_eco)

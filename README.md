@@ -5,9 +5,9 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_9.png)
+![routed top](runs/top_route_10.png)
 
-The picture is the top of the current RTL after its first ECO (9_eco of `runs/top_route_9.rst`, flow of 90a04ef):
+The picture is the top of the current RTL at its final stage (11_eco of `runs/top_route_10.rst`, flow of a15cdf7):
 the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the east with its 8 um channels,
 which carry the trunk and the broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
@@ -32,17 +32,23 @@ the fall's way, and both synchronizers are clocked with their registers, which h
 routed database: 212.2, 248.6 and 242.3 ps from the fall of `rst_n` to `req_ready`, `res_valid` and `fill_ready` (at
 most 380, 380 and 330), and 192.8 to 215.8 ps from the fall of `axi_rst_n` to the AXI ports (at most 344).
 
-The first ECO (9_eco) added 749 slew buffers and 1,714 hold
-buffers. Its route stopped once on a pin without an access point, which the flow now answers by moving the cell aside
-and routing in a new session (215e16f), and then converged to 0 violations. The flow's extracted report of 9_eco reads
-hold +4.1 ps at fast and setup -209.8 ps at slow, the latter the AXI ready outputs' two-corner reading. The fall
-still passes on 9_eco (212.8 to 248.7 ps to the core ports, 194.0 to 216.8 ps to the AXI ports), as do the clone list
-(22 clones) and the SLVT share (1.1%). Its sign-off (`signoff run signoff/doilyn_rtu.toml -D stage=9_eco`) ends in
-**SIGNOFF FAIL** with 25 checks passing, among them LVS, DRC, routing, the bench, gate simulation, equivalence, crossings, the exceptions and the grid, and hold (+4.2 ps at SS,
-+8.8 ps at FF). The port skew and the IR drop (VDD 1.78%, VSS 1.66%) met their limits; the run failed those two
-checks only because their pending rows had nothing left to cover, and the rows have been taken out. Open on 9_eco: setup -96.2 ps at SS on 11 endpoints (broadcast paths into tiles 2_2 and 2_3), the AXI ready outputs
-(-53.8 ps at SS, -4.0 ps at TT, from the core reset) and slew on 12 pins (worst 423.6 ps). The second and third ECO
-stages, which size such paths, were not run on this layout, so the top is not signed off.
+The first ECO (9_eco) added 749 slew buffers and 1,714 hold buffers, and its sign-off
+(`runs/top_route_9.rst`) ended in **SIGNOFF FAIL** with 25 checks passing, among them LVS, DRC, routing, the bench,
+gate simulation, equivalence, crossings, the port skew, the IR drop (VDD 1.78%, VSS 1.66%) and hold (+4.2 ps at SS,
++8.8 ps at FF); setup (-96.2 ps at SS, broadcast into tiles 2_2 and 2_3), the AXI ready outputs (-53.8 ps at SS, from
+the core reset) and slew on 12 pins were open.
+
+The second and third ECO stages then ran on that layout (`runs/top_route_10.rst`). The second ECO's sizing at the
+slow corner took the broadcast paths out of the misses, and its route ended, in a second session after a stop on a
+pin without an access point, at 8 violations, which the third ECO's route cleared. The AXI ready outputs are launched
+by the core reset's register and budgeted to aclk's mean arrival; their cells are already SLVT, and sizing left them
+at -51.7 ps in the flow. The third ECO now puts clock stages ahead of aclk's gate, measured at the slow corner alone
+(0d5e31d): two stages took the outputs to -6.7 ps in the flow, and a third, which would have met them, was taken out
+since it put aclk's latest register at 600.2 ps, past the 580 ps kept inside the insertion limit. The final stage
+(11_eco) routed with 0 violations, `scripts/reset_fall.tcl` passes on it (212.6 to 248.6 ps to the core ports, 201.7
+to 210.0 ps to the AXI ports), the clone list passes (22) and the SLVT share is 2.5%. Its GDS and the top's hand-off
+views are built from it. Its sign-off was started at a15cdf7 and had not ended when this was written, so the top is
+not signed off; from the flow's figures the AXI ready outputs are expected to stay a few ps short at SS.
 
 The top's best sign-off so far is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -71,20 +77,20 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.2 ps and 50.9 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
 | clock insertion and skew, flat | at most 595 ps and 100 ps | RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
-| top setup at the slow corner | met | current RTL, first ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
-| top detailed route | no violations | current RTL: 0 after seven passes, and 0 on 9_eco after the ECO's route in a second session (nine passes), and the routing check passes on 9_eco; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| top setup at the slow corner | met | current RTL, final stage (11_eco): sign-off not ended at the time of writing; the flow at slow alone read -6.7 ps on the AXI ready outputs and no other miss before the third ECO's route. First ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_10.rst`, `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
+| top detailed route | no violations | current RTL: 0 after seven passes, 0 on 9_eco after the ECO's route in a second session (nine passes), 8 left on 10_eco, 0 on the final stage 11_eco (eight passes), and the routing check passes on 9_eco; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
 | channels between tiles | at most 10 um | 8.064 um | `runs/top_place_1.rst` |
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
-| SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL after its first ECO (9_eco): 1.1% (524 of 49,788); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL at its final stage (11_eco): 2.5% (1,314 of 52,917), after its first ECO (9_eco): 1.1% (524 of 49,788); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top (RTL before f53fb77): 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
 | top LVS and DRC | clean | current RTL: both pass on 9_eco; RTL before f53fb77: both pass on the second ECO's database (10_eco) | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
-| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's first ECO netlist (9_eco) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
-| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses, and a last fill beat offered at the first edge after a late or early fall of `rst_n`, which must be written); it failed with 98 errors on the RTL before f53fb77, and its `reset_fill` part with 328 errors on the RTL before e7c88df. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the current RTL's first ECO stage (9_eco): 212.8, 248.7 and 241.0 ps to `req_ready`, `res_valid` and `fill_ready`, 194.0 to 216.8 ps to the AXI ports; missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_9.rst`, `runs/signoff_full_3.rst` |
-| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: built from 9_eco by `make -f flow/lib/block.mk BLOCK=doilyn_rtu FINAL_STAGE=9_eco gds handoff` (`make top` builds them from its final stage, 11_eco) | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst`, `runs/top_route_9.rst` |
+| clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's final netlist (11_eco) and first ECO netlist (9_eco) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses, and a last fill beat offered at the first edge after a late or early fall of `rst_n`, which must be written); it failed with 98 errors on the RTL before f53fb77, and its `reset_fill` part with 328 errors on the RTL before e7c88df. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the current RTL's final stage (11_eco): 212.6, 248.6 and 237.8 ps to `req_ready`, `res_valid` and `fill_ready`, 201.7 to 210.0 ps to the AXI ports (and on 9_eco); missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/signoff_full_3.rst` |
+| hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: built from its final stage (11_eco) by `make top` | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst`, `runs/top_route_10.rst` |
 | full rebuild | `make signoff` from a clean checkout | third run from an empty build folder, after the reset change, in parts: the tile to GDS and hand-off views, SIGNOFF PASS within its record and its own steps (stage report fails, the rest pass); the top routed twice (0 violations each time; the second start after `scripts/reset_fall.tcl` failed on the first, and it fails on the second too), in its first ECO at the time of writing (`runs/signoff_full_3.rst`). Second run from an empty build folder at 01fc6dd (8a33116 for the top from its tree stage, 9bb2bc2 from its global route): the tile to GDS, SIGNOFF PASS within its recorded figures, and its own steps (stage report fails, the rest pass); the top's first two starts stopped in global routes that did not converge (fixed by 8a33116 and 9bb2bc2), the third routed the top with 0 violations and was in its first ECO at the time of writing. Run once from an empty build folder at 76d555f: the tile to GDS and SIGNOFF PASS (after `--record`); the top's detailed route did not converge and was stopped. Run again at 863136f on a build folder that held the fourth tree's stages (not empty): tile SIGNOFF PASS, top SIGNOFF FAIL, flat timing, the top's floorplan check and the tile's stage report fail, the other eleven steps pass | `runs/signoff_full_2.rst`, `runs/signoff_full_1.rst`, `runs/top_route_4.rst` |
 
 ## Layout of the repository
