@@ -131,3 +131,42 @@ Top sign-off of 11_eco
 ``signoff run signoff/doilyn_rtu.toml -j 12 --out build/signoff/doilyn_rtu`` at a15cdf7, on 11_eco and the GDS
 streamed from it, started at 08:38 beside the hand-off views, the top's scan shift simulation
 (``scripts/scan_shift.sh doilyn_rtu 11_eco``) and the checks above.
+
+Lines from its output:
+
+.. code-block:: text
+
+   PASS  size, design, equiv, structure, bench (15 of 15), gatesim (24 of 24), coverage, rtl, grid, placement,
+         mutants, lvs, parasitics, corners, crossings, power, drc, exceptions, constrained, sdc, macros, ir
+   FAIL  electrical   13 of 14 items passed
+         fail pending/*: nothing fails under the pending row doilyn_rtu:electrical: remove the row
+   OPEN  slack        41 of 42 items passed
+         fail output_setup/func/SS: -0.005854 ns (at least 0), u_core_reset.rst$_DFF_P_/QN to s_axi_arready;
+              3 of 333 endpoints miss, by 0.01059 ns in all
+   FAIL  clocks       11 of 13 items passed
+         fail slew/func/TT: 63.255 ps (at most 60), u_collect.g_tag[8].g_place.place[2]$_DFF_P_/CLK; 8 of 7800 pins over
+         fail slew/shift/TT: (the same)
+
+From its timing reports (``sta.tsv`` of each mode and corner): register setup +20.1 ps at SS
+(``u_broadcast.axis_y_c2[1]`` to ``u_broadcast.g_lane[3].lane[142]``), the AXI ready outputs -5.9 ps at SS, +31.0 ps
+at TT and +51.9 ps at FF; hold +9.0 ps at SS (``u_collect.second_q[157]`` to ``u_collect.triangle_c34[27]``) and
++3.3 ps at FF (``u_fill.g_slot[0].link_q[57]`` to the link SRAM's ``wd_in[57]``). The slew on signal pins that 9_eco
+missed on 12 pins is met, so the electrical check failed only on its pending row, now taken out. Two misses stand:
+the AXI ready outputs by 5.9 ps at SS, which a third stage ahead of aclk's gate would have met at the cost of the
+insertion limit, and the clock slew at TT on 8 clock pins of the result collector's tag registers (63.3 ps against 60;
+9_eco read 58.5 ps there), which no ECO stage repairs. Both are rows in ``signoff/pending``.
+
+Flat timing (``scripts/flat_timing.sh`` on both levels' sign-off netlists and parasitics, three threads):
+
+.. code-block:: text
+
+   FIGURE setup_wns_slow              -17.5 ps  >= 0.0    FAIL at u_tile_0_3/lane1_s0[19]$_DFF_P_/D
+   FIGURE setup_tns_slow              -50.6 ps
+   FIGURE hold_wns_slow                 9.0 ps  >= 0.0    PASS at u_collect.triangle_c34[27]$_DFF_P_/D
+   FIGURE clock_insertion_slow        621.5 ps  <= 595.0  FAIL at u_collect.uv_q[17]$_DFF_P_/CLK
+   FIGURE clock_skew_slow             126.4 ps  <= 100.0  FAIL earliest at u_triangle_store.vertex_sram.macro/clk
+   FIGURE setup_wns_fast               51.9 ps  >= 0.0    PASS at s_axi_arready
+   FIGURE hold_wns_fast                 3.3 ps  >= 0.0    PASS at u_node_store.link_sram.macro/wd_in[57]
+   FIGURE clock_insertion_fast        415.0 ps  <= 595.0  PASS at u_tile_2_1/g_adder[3].adder.valid_s1$_SDFF_PP0_/CLK
+   FIGURE clock_skew_fast              97.7 ps  <= 100.0  PASS earliest at u_core_reset.rst$_DFF_P_/CLK
+   flat_timing: FAIL

@@ -47,8 +47,12 @@ at -51.7 ps in the flow. The third ECO now puts clock stages ahead of aclk's gat
 since it put aclk's latest register at 600.2 ps, past the 580 ps kept inside the insertion limit. The final stage
 (11_eco) routed with 0 violations, `scripts/reset_fall.tcl` passes on it (212.6 to 248.6 ps to the core ports, 201.7
 to 210.0 ps to the AXI ports), the clone list passes (22) and the SLVT share is 2.5%. Its GDS and the top's hand-off
-views are built from it. Its sign-off was started at a15cdf7 and had not ended when this was written, so the top is
-not signed off; from the flow's figures the AXI ready outputs are expected to stay a few ps short at SS.
+views are built from it. Its sign-off (`signoff run signoff/doilyn_rtu.toml`, at a15cdf7) passes LVS, DRC, the bench,
+gate simulation, equivalence, crossings, the exceptions, the IR drop and the slew on signal pins, with register setup
++20.1 ps at SS and hold +9.0 ps at SS and +3.3 ps at FF. Two misses stand, so **the top is not signed off**: the AXI
+ready outputs by 5.9 ps at SS (met at TT and FF), and the clock slew at TT on 8 clock pins of the result collector
+(63.3 ps against 60). Flat timing of both levels meets the fast corner and misses the slow one (setup -17.5 ps into
+tile 0_3, insertion 621.5 ps, skew 126.4 ps).
 
 The top's best sign-off so far is of the RTL before f53fb77: the second ECO's database (10_eco,
 `runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
@@ -76,8 +80,8 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | tile hold | met | +3.5 ps at the fast corner | same run |
 | tile clock latency and skew | at most 595 ps and 100 ps | 219.2 ps and 50.9 ps (tile alone) | same run |
 | tile DRC, routing, IR drop | clean, 1% drop | DRC, routing and LVS pass, 0.173% drop | same run |
-| clock insertion and skew, flat | at most 595 ps and 100 ps | RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
-| top setup at the slow corner | met | current RTL, final stage (11_eco): sign-off not ended at the time of writing; the flow at slow alone read -6.7 ps on the AXI ready outputs and no other miss before the third ECO's route. First ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_10.rst`, `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
+| clock insertion and skew, flat | at most 595 ps and 100 ps | current RTL's final stage (11_eco): fast corner met (415.0 ps, 97.7 ps); slow corner 621.5 ps and 126.4 ps; RTL before f53fb77: fast corner met: insertion 416.2 ps, skew 95.4 ps; slow corner: insertion 649.8 ps and skew 155.5 ps, set by 124 beat registers of the fill unit that the second ECO delayed (the first ECO's 9_eco: 588.4 and 103.3 ps at slow, 122.4 ps skew at fast); top sign-off (tiles by their model): latency 493.2 ps, port skew 36.8 ps | `runs/top_route_10.rst` (11_eco), `runs/top_route_7.rst` (10_eco), `scripts/flat_timing.sh` |
+| top setup at the slow corner | met | current RTL, final stage (11_eco): registers +20.1 ps at SS, AXI ready outputs -5.9 ps at SS (+31.0 at TT, +51.9 at FF); hold met (+9.0 ps at SS, +3.3 ps at FF). First ECO (9_eco): -96.2 ps at SS (11 endpoints, broadcast into tiles 2_2 and 2_3), AXI ready outputs -53.8 ps; hold met (+4.2 ps at SS, +8.8 ps at FF); RTL before f53fb77: -1.5 ps after its second ECO, AXI ready outputs -21.1 ps | `runs/top_route_10.rst` (sign-off of 11_eco), `runs/top_route_9.rst` (sign-off of 9_eco), `runs/top_route_7.rst` (sign-off of 10_eco) |
 | top detailed route | no violations | current RTL: 0 after seven passes, 0 on 9_eco after the ECO's route in a second session (nine passes), 8 left on 10_eco, 0 on the final stage 11_eco (eight passes), and the routing check passes on 9_eco; RTL before f53fb77: 0 after its second ECO, the routing check passes on 10_eco | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | tile cells | about 27,000 (`MULTS_PER_TILE` 3) | 40,736 synthesized, 46,008 standard cells placed and routed | `runs/tile_synthesis.rst`, `runs/signoff_full_1.rst` |
 | starting utilization | tile 58%, top 52% | tile 57.8%; top 7.6%, since placement in 52% strips did not converge | `scripts/check_floorplan.tcl` on `runs/tile_route_2.rst` and `runs/top_cts_2.rst` |
@@ -86,8 +90,8 @@ at 0.588 (see the targets). `model/grant_check.py` lists them with their rates a
 | SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL at its final stage (11_eco): 2.5% (1,314 of 52,917), after its first ECO (9_eco): 1.1% (524 of 49,788); RTL before f53fb77: 2.7% after its second ECO (1,428 of 52,810) | `scripts/slvt_share.tcl`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
 | scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top (RTL before f53fb77): 16 chains of 6,180 to 6,185 flops (three tile chains each) shift 6,693 cycles on the second ECO's netlist (10_eco), on the first ECO's (9_eco, about 70 minutes in Icarus) and on the fifth and fourth trees' routed netlists | `scripts/scan_shift.sh`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
-| top LVS and DRC | clean | current RTL: both pass on 9_eco; RTL before f53fb77: both pass on the second ECO's database (10_eco) | `runs/top_route_9.rst`, `runs/top_route_7.rst` |
-| flat timing | met | RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-off of 10_eco |
+| top LVS and DRC | clean | current RTL: both pass on the final stage (11_eco) and on 9_eco; RTL before f53fb77: both pass on the second ECO's database (10_eco) | `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
+| flat timing | met | current RTL's final stage (11_eco): fast corner passes (setup +51.9 ps, hold +3.3 ps); slow: setup -17.5 ps (into tile 0_3), hold met (+9.0 ps). RTL before f53fb77: fast corner passes; slow: setup -57.3 ps (broadcast into tiles 0_2 and 0_3, the AXI ready outputs), hold met (+3.7 ps); the scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_10.rst`, `runs/top_route_7.rst`, `scripts/flat_timing.sh` on the sign-offs of 11_eco and 10_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's final netlist (11_eco) and first ECO netlist (9_eco) and on the second ECO's netlist of the RTL before f53fb77; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | no transfer while the logic behind a port is in reset | every pulse width | bench run `reset_pulse` passes (core pulses holding zero to three edges, AXI pulses holding zero and one `aclk` edge, held responses, and a last fill beat offered at the first edge after a late or early fall of `rst_n`, which must be written); it failed with 98 errors on the RTL before f53fb77, and its `reset_fill` part with 328 errors on the RTL before e7c88df. The falls of the reset pins must reach the ports within 380 ps (330 ps to `fill_ready`, 344 ps to the AXI ports): met on the current RTL's final stage (11_eco): 212.6, 248.6 and 237.8 ps to `req_ready`, `res_valid` and `fill_ready`, 201.7 to 210.0 ps to the AXI ports (and on 9_eco); missed on both tops of `runs/signoff_full_3.rst` (up to 347.0 and 532.4 ps) | sign-off bench, `scripts/reset_fall.tcl`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/signoff_full_3.rst` |
 | hand-off views | GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC of each level | tile: all built from its final database (SDC written by OpenSTA with the port budgets resolved, sourcing no installed script); top: built from its final stage (11_eco) by `make top` | `make handoff` in `flow/lib/block.mk`, `runs/signoff_full_3.rst`, `runs/top_route_10.rst` |
