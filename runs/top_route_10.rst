@@ -146,6 +146,15 @@ Lines from its output:
    FAIL  clocks       11 of 13 items passed
          fail slew/func/TT: 63.255 ps (at most 60), u_collect.g_tag[8].g_place.place[2]$_DFF_P_/CLK; 8 of 7800 pins over
          fail slew/shift/TT: (the same)
+   PASS  routing      6 of 6 items passed
+   OPEN  record       19 of 27 items passed
+         setup -5.9 against -428.4 ps, hold +3.3 against -95.4 ps, cell area 7675.3 against 7017.1 um2, power
+         185.85 against 174.37 mW, wire 1.7546e6 against 1.5694e6 um, 8 exceptions against 2 with 26 endpoints
+         against 0, and max_delays_ns (1.76) not yet in runs/signoff.csv
+   SIGNOFF FAIL doilyn_rtu (not signed off): 26 passed; failed: clocks, electrical; open: slack, record;
+   not applicable: frozen, antenna, rebuilt, faults
+
+The run took 92 minutes (5,538 s to the routing check).
 
 From its timing reports (``sta.tsv`` of each mode and corner): register setup +20.1 ps at SS
 (``u_broadcast.axis_y_c2[1]`` to ``u_broadcast.g_lane[3].lane[142]``), the AXI ready outputs -5.9 ps at SS, +31.0 ps
@@ -154,7 +163,8 @@ at TT and +51.9 ps at FF; hold +9.0 ps at SS (``u_collect.second_q[157]`` to ``u
 missed on 12 pins is met, so the electrical check failed only on its pending row, now taken out. Two misses stand:
 the AXI ready outputs by 5.9 ps at SS, which a third stage ahead of aclk's gate would have met at the cost of the
 insertion limit, and the clock slew at TT on 8 clock pins of the result collector's tag registers (63.3 ps against 60;
-9_eco read 58.5 ps there), which no ECO stage repairs. Both are rows in ``signoff/pending``.
+9_eco read 58.5 ps there), which no ECO stage repairs. Both are rows in ``signoff/pending``; the clock slew's row was
+added after this run, which therefore failed the clocks check on it. The record stays open (not re-recorded).
 
 Flat timing (``scripts/flat_timing.sh`` on both levels' sign-off netlists and parasitics, three threads):
 

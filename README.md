@@ -51,11 +51,13 @@ views are built from it. Its sign-off (`signoff run signoff/doilyn_rtu.toml`, at
 gate simulation, equivalence, crossings, the exceptions, the IR drop and the slew on signal pins, with register setup
 +20.1 ps at SS and hold +9.0 ps at SS and +3.3 ps at FF. Two misses stand, so **the top is not signed off**: the AXI
 ready outputs by 5.9 ps at SS (met at TT and FF), and the clock slew at TT on 8 clock pins of the result collector
-(63.3 ps against 60). Flat timing of both levels meets the fast corner and misses the slow one (setup -17.5 ps into
-tile 0_3, insertion 621.5 ps, skew 126.4 ps).
+(63.3 ps against 60). The run ended in **SIGNOFF FAIL** with 26 checks passing (routing too); it failed electrical
+only on a pending row that no longer had anything to cover (taken out) and clocks on the clock slew (now a pending
+row), and left slack and the record open. Flat timing of both levels meets the fast corner and misses the slow one
+(setup -17.5 ps into tile 0_3, insertion 621.5 ps, skew 126.4 ps).
 
-The top's best sign-off so far is of the RTL before f53fb77: the second ECO's database (10_eco,
-`runs/top_route_7.rst`), **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
+On the RTL before f53fb77, the top's second ECO's database (10_eco, `runs/top_route_7.rst`) ended in
+**SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
 unit), the AXI ready outputs (-21.1 ps), slew (2 pins), the VDD drop (2.02% against 2%) and the record; its flat
 timing misses insertion (649.8 ps) and skew (155.5 ps) at the slow corner and setup by 57.3 ps. The top figures in
 the table below that name the RTL before f53fb77 come from that database. `signoff/pending` lists every open sign-off
@@ -129,5 +131,6 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
 15 targets passed) in about 47 minutes on this machine at commit ce24936, at the lowest priority beside the top's
 detailed route, coverage and mutants included. The commit before it (90a04ef) failed the fill unit's unit test, whose
-bench lacked the fill unit's new input. The commits after ce24936 change documents, run records and
-`signoff/pending`, which CI was not run on again.
+bench lacked the fill unit's new input. The commits after ce24936 change documents, run records,
+`signoff/pending` and the third ECO stage's scripts (0d5e31d, a15cdf7), which CI does not reach (it builds the tile
+through global placement); CI was not run on them again.
