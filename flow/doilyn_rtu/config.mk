@@ -19,6 +19,7 @@ MACRO_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef) $(TILE_LEF
 MACRO_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
 BLOCK_LIBS_SLOW = $(TILE_VIEWS)/rtu_tile_slow.lib
 BLOCK_LIBS_FAST = $(TILE_VIEWS)/rtu_tile_fast.lib
+BLOCK_LIBS_TYPICAL = $(TILE_VIEWS)/rtu_tile_typical.lib
 
 # GDS
 # The SRAMs have abstracts only and stay empty in the stream.
@@ -52,13 +53,23 @@ ECO2_SIZING_MARGIN = 50
 # takes those stages out, sizes the top's cells at slow against the top's
 # timing (20 ps to spare) and against the flat timing of both levels
 # (15 ps to spare), and repairs slew with 10% to spare and hold.
-FINAL_STAGE = 11_eco
 ECO3 = 1
 ECO3_SIZING_MARGIN = 20
 ECO3_FLAT_MARGIN = 15
 ECO3_SLEW_MARGIN = 10
 ECO3_TILE_NETLIST = $(BUILD_DIR)/rtu_tile/9_eco.v
 ECO3_TILE_SPEF = $(BUILD_DIR)/rtu_tile/9_eco.spef
+# A fourth ECO on that database (flow/lib/block.mk, FOURTH ECO). Sign-off of
+# the third ECO's database missed the AXI ready outputs by 5.9 ps at SS,
+# launched by the core reset's register at the end of a clock delay chain,
+# and read 63.3 ps of clock slew at TT, against 60, on eight registers of
+# the result collector 43 um from their leaf buffer. The fourth ECO moves
+# that register's clock pin up the chain and the leaf buffer halfway
+# towards its registers (flow/lib/clock_eco.tcl), and repairs slew and hold
+# as the third did.
+FINAL_STAGE = 12_eco
+ECO4 = 1
+ECO4_SLEW_MARGIN = 10
 # The trunk's nets that the global router took out of their channels get
 # new guides along them and a new route (flow/doilyn_rtu/trunk_guides.tcl).
 GUIDE_SCRIPT = flow/doilyn_rtu/trunk_guides.tcl

@@ -149,3 +149,17 @@ set gate_hold_rounds 3
 set row_end_pattern clock_skew_*
 set row_end_reach 6.0
 set row_end_shift 9.0
+
+# FOURTH ECO (flow/lib/clock_eco.tcl)
+# Sign-off of the third ECO's database read the AXI ready outputs at -5.9 ps
+# at SS, launched by the core reset's register behind nine clock delay
+# stages, and 63.3 ps of clock slew at TT, against 60, on eight registers of
+# the result collector. A register that launches an output short of
+# retap_port_target at slow moves up its delay chain, at most
+# retap_max_stages stages (one stage is about 25 ps there); a clock buffer
+# whose registers read over clock_slew_target at typical moves
+# clock_slew_shift of the way towards them.
+set retap_port_target 15.0
+set retap_max_stages 2
+set clock_slew_target 55.0
+set clock_slew_shift 0.5

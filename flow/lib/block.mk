@@ -14,7 +14,7 @@ PICTURE ?= placed.png
 LOG_DIR := $(OUT_DIR)/logs
 export BLOCK OUT_DIR PLATFORM_DIR FLOW_HOME NUM_CORES
 export VERILOG_FILES SDC_FILE CLOCK_PERIOD_PS SYNTH_VT SYNTH_DONT_USE SYNTH_BLACKBOXES SYNTH_KEEP_REGISTERS
-export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST PDN_EXTRA
+export MACRO_LEFS MACRO_LIBS BLOCK_LIBS_SLOW BLOCK_LIBS_FAST BLOCK_LIBS_TYPICAL PDN_EXTRA
 
 SHELL := /bin/bash
 space := $(subst ,, )
@@ -172,6 +172,25 @@ $(OUT_DIR)/11_eco.odb: $(OUT_DIR)/10_eco.odb $(SETUP) $(LIB)/eco_sizing.tcl $(LI
 	  $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 | tee $(LOG_DIR)/11_eco.log
 	$(ECO3_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/11_eco_route.log
 	$(call reroute,$(ECO3_ENV),11_eco)
+endif
+
+# FOURTH ECO
+# A block with ECO4 set repairs its third ECO's database once more: at the
+# slow corner alone, registers that launch outputs short of setup move
+# their clock pins up their delay chains, and at the typical corner alone,
+# clock buffers whose registers read too much slew move towards them
+# (clock_plan.tcl, clock_eco.tcl); the ECO session replays both, repairs
+# slew and hold, and the changed nets are routed.
+ifdef ECO4
+ECO4_ENV := ECO_SOURCE=11_eco ECO_STAGE=12_eco ECO_CLOCK_COMMANDS=$(OUT_DIR)/reports/12_eco_clock.tcl
+$(OUT_DIR)/12_eco.odb: $(OUT_DIR)/11_eco.odb $(SETUP) $(BLOCK_LIBS_TYPICAL) $(LIB)/clock_plan.tcl $(LIB)/clock_eco.tcl \
+  $(LIB)/hold_eco.tcl $(LIB)/skew_eco.tcl $(LIB)/trim_eco.tcl $(LIB)/vt_swap.tcl $(LIB)/eco_route.tcl $(LIB)/eco_reroute.tcl
+	$(ECO4_ENV) CORNERS=slow $(OPENROAD) $(LIB)/clock_plan.tcl 2>&1 | tee $(LOG_DIR)/12_eco_plan_slow.log
+	$(ECO4_ENV) CORNERS=typical $(OPENROAD) $(LIB)/clock_plan.tcl 2>&1 | tee $(LOG_DIR)/12_eco_plan_typical.log
+	$(ECO4_ENV) ECO_SIZE_PASSES=0 ECO_SLEW_MARGIN=$(ECO4_SLEW_MARGIN) $(OPENROAD) $(LIB)/hold_eco.tcl 2>&1 \
+	  | tee $(LOG_DIR)/12_eco.log
+	$(ECO4_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/12_eco_route.log
+	$(call reroute,$(ECO4_ENV),12_eco)
 endif
 
 # GDS

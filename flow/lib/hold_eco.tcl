@@ -16,6 +16,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] vt_swap.tcl]
 source [file join [file dirname [info script]] skew_eco.tcl]
 source [file join [file dirname [info script]] trim_eco.tcl]
+source [file join [file dirname [info script]] clock_eco.tcl]
 set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "8_detail_route"}]
 # A second ECO (ECO_STAGE 10_eco) starts from the first one's database,
 # applies the masters that eco_sizing.tcl chose at the slow corner alone
@@ -25,7 +26,9 @@ set source_stage [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "
 # that eco_sizing.tcl and trim_check.tcl listed (ECO_TRIM_KEPT;
 # trim_eco.tcl), then applies the masters of one or more files
 # (ECO_MASTERS) and the stages ahead of the generated clocks' gates with
-# their hold buffers (ECO_GATE_COMMANDS).
+# their hold buffers (ECO_GATE_COMMANDS). A fourth ECO (12_eco) moves clock
+# pins up their delay chains and clock buffers towards their registers
+# (ECO_CLOCK_COMMANDS; clock_eco.tcl).
 set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "9_eco"}]
 read_db $out_dir/$source_stage.odb
 set ::clock_tree_built 1
@@ -143,6 +146,23 @@ if {[info exists ::env(ECO_GATE_COMMANDS)]} {
   read_constraints
   set_propagated_clock [all_clocks]
   timing_line "after $stages cells ahead of the generated clocks' gates and between the clocks"
+}
+
+# A fourth ECO's moves of clock pins and clock buffers. A moved cell leaves
+# the locked list, so that legalisation may place it.
+if {[info exists ::env(ECO_CLOCK_COMMANDS)]} {
+  lassign [clock_replay $::env(ECO_CLOCK_COMMANDS)] count clock_nets clock_moved
+  lappend changed_nets {*}$clock_nets
+  set kept_locked {}
+  foreach inst $locked {
+    if {[$inst getName] ni $clock_moved} {
+      lappend kept_locked $inst
+    }
+  }
+  set locked $kept_locked
+  read_constraints
+  set_propagated_clock [all_clocks]
+  timing_line "after $count clock pins and clock buffers moved"
 }
 
 # ELECTRICAL AND SETUP
