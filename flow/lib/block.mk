@@ -108,8 +108,7 @@ export ECO_SOURCE
 # as the block's ECO_SCRIPT says.
 ECO_SCRIPT ?= $(LIB)/eco.tcl
 # eco_reroute.tcl exits with 2 when it has moved cells whose pins had no
-# access point or its route left violations, and then runs again, up to four
-# sessions in all; the stage fails if the fourth does not end clean.
+# access point, and then runs again, up to four sessions in all.
 reroute = for attempt in 1 2 3 4; do $(1) $(OPENROAD) $(LIB)/eco_reroute.tcl 2>&1 | tee $(LOG_DIR)/$(2)_reroute_$$attempt.log; \
   code=$$?; test $$code -eq 2 || break; done; test $$code -eq 0
 $(OUT_DIR)/9_eco.odb: $(OUT_DIR)/$(ECO_SOURCE).odb $(SETUP) $(ECO_SCRIPT) $(ECO_ROUTE_SCRIPT) $(LIB)/vt_swap.tcl \

@@ -18,8 +18,6 @@ set_routing_adjustments
 # is teed into a string.
 set moved_marker $out_dir/reports/route_moved_${eco_stage}.txt
 file delete $moved_marker
-# A later session's report (eco_reroute.tcl) belongs to an earlier build.
-file delete $out_dir/reports/route_drc_${eco_stage}_2.rpt
 utl::teeStringBegin
 set failed [catch {detailed_route -output_drc $out_dir/reports/route_drc_${eco_stage}.rpt -droute_end_iter $route_iterations \
     -verbose 1} message]
