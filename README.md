@@ -5,9 +5,9 @@ request a cycle from the traversal unit (a ray and either a four-child node or a
 from its own SRAM stores, tests it on twelve identical arithmetic tiles (`rtu_tile`) under the top `doilyn_rtu`, and
 returns each result at a fixed latency. It is built on ASAP7 at 0.937 ns (1.067 GHz) with six SRAM macros.
 
-![routed top](runs/top_route_10.png)
+![routed top](runs/top_route_11.png)
 
-The picture is the top of the current RTL at its final stage (11_eco of `runs/top_route_10.rst`, flow of a15cdf7):
+The picture is the top of the current RTL at its final stage (12_eco of `runs/top_route_11.rst`, flow of 3dba5d8):
 the SRAM columns and the top's logic in the west region, and the 4 x 3 tile array at the east with its 8 um channels,
 which carry the trunk and the broadcast. The routed tile is pictured in `runs/tile_route_2.rst`.
 
@@ -55,6 +55,13 @@ ready outputs by 5.9 ps at SS (met at TT and FF), and the clock slew at TT on 8 
 only on a pending row that no longer had anything to cover (taken out) and clocks on the clock slew (now a pending
 row), and left slack and the record open. Flat timing of both levels meets the fast corner and misses the slow one
 (setup -17.5 ps into tile 0_3, insertion 621.5 ps, skew 126.4 ps).
+
+A fourth ECO (12_eco, `runs/top_route_11.rst`, flow of 3dba5d8) now takes both misses on: the core reset's register
+moves one stage up its own clock delay chain (the AXI ready outputs go from -4.4 to +18.8 ps in the flow at slow),
+and the result collector's tag-8 leaf buffer moves halfway to its registers (29.3 ps of clock slew at TT in the flow,
+63.3 before). 12_eco routed with 0 violations, and `scripts/reset_fall.tcl`, the clone list (22) and the SLVT share
+(2.5%) pass on it; the top's scan shift passed on 11_eco. Its GDS and hand-off views are built from it by make, and
+its sign-off is running at the time of writing.
 
 On the RTL before f53fb77, the top's second ECO's database (10_eco, `runs/top_route_7.rst`) ended in
 **SIGNOFF OPEN** with 26 checks passing and open setup (-1.5 ps, core reset into the fill
