@@ -123,8 +123,39 @@ The picture is 12_eco, the final stage.
 Top sign-off of 12_eco
 ----------------------
 
-``signoff run signoff/doilyn_rtu.toml -j 12 --record --out build/signoff/doilyn_rtu`` at ccf2927 was started at
-15:49 on 12_eco and the GDS streamed from it, with the pending rows of the slack, the clock slew and the record taken
-out of ``signoff/pending``, since the readings above meet the first two; ``--record`` writes the run's figures to
-``runs/signoff.csv``, which is committed only if every other check passes. The top's scan shift simulation of
-12_eco runs beside it. Their results are not in yet.
+``signoff run signoff/doilyn_rtu.toml -j 12 --record --out build/signoff/doilyn_rtu`` at ccf2927, on 12_eco and the
+GDS streamed from it, started at 15:49 and took 55 minutes (3,306 s to the routing check). The pending rows of the
+slack, the clock slew and the record had been taken out of ``signoff/pending`` before it, since the readings above
+meet the first two. A first start of the same run without ``--record``, and a second with those rows still listed,
+were stopped in their first minutes. Lines from its output:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, equiv, design, bench (15 of 15), crossings, coverage, gatesim (24 of 24), rtl,
+         mutants, placement, power, parasitics, electrical (13 of 13), slack (42 of 42), corners, lvs, exceptions,
+         clocks (13 of 13), constrained, sdc, grid, ir, macros, drc, routing, levels, goals
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS doilyn_rtu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+From its items (``report.json``):
+
+.. code-block:: text
+
+   output_setup/func/SS   +7.1 ps    req_data[422] to req_ready        (TT +38.9, FF +55.6)
+   setup/func/SS         +19.6 ps    u_broadcast.axis_y_c2[1] to u_broadcast.g_lane[3].lane[142]
+   hold/func/SS           +8.5 ps    u_collect.g_tag[8].g_place.place[7] to u_collect.g_tag[9].g_place.place[7]
+   hold/func/FF           +2.6 ps    the same path                     (TT +7.4)
+   output_hold/func/FF   +20.2 ps    u_core_reset.rst to s_axi_wready
+   slew/func/TT          45.9 ps     at most 60, u_fill.g_slot[0].link_q[34]/CLK; 0 of 7800 pins over
+   port_skew/func/SS/clk 43.9 ps     at most 46.85, u_core_reset.rst/CLK at 459.6 ps, mean 503.4 ps
+   port_skew/func/FF/clk 33.4 ps     at most 46.85
+   ir drop               VDD 1.81%, VSS 1.68% (at most 2%)
+   power                 185.9 mW (workload run, TT)
+   routing               0 violations, 0 shorts, 0 of 55,328 signal nets open
+
+The AXI ready outputs no longer set the worst output slack; the worst is the input-to-output path from ``req_data``
+to ``req_ready`` (+7.1 ps at SS). The reset's register, now one stage earlier, sets the worst port skew at SS
+(43.9 ps against 46.85), so a second stage up its chain would break that limit. ``--record`` wrote the run's
+figures to ``runs/signoff.csv`` (setup +7.1 ps, hold +2.6 ps, cell area 7695.2 um2, power 185.87 mW, wire
+1.757e6 um, 8 exceptions with 26 endpoints, max_delays_ns 1.76), replacing figures of an earlier top of the RTL
+before f53fb77 (setup -428.4 ps, hold -95.4 ps).
