@@ -158,7 +158,7 @@ what has been run.
        with it. ``scripts/reset_fall.tcl`` failed on both routed tops of ``runs/signoff_full_3.rst`` (up to 347.0 ps
        to ``fill_ready`` and 465.0 ps to the AXI ports in the first) and passes on the routed top of
        ``runs/top_route_9.rst`` (212.2 to 248.6 ps to the core ports, 192.8 to 215.8 ps to the AXI ports).
-       It passes on that top's first ECO stage as well (212.8 to 248.7 ps and 194.0 to 216.8 ps), and on its final
-       stage, 11_eco of ``runs/top_route_10.rst`` (212.6 to 248.6 ps and 201.7 to 210.0 ps), whose sign-off passes
-       the port skew and hold but leaves the AXI ready outputs (-5.9 ps at SS) and the clock slew at TT on 8 pins
-       open. Open.
+       It passes on that top's first ECO stage as well (212.8 to 248.7 ps and 194.0 to 216.8 ps), on its third,
+       11_eco of ``runs/top_route_10.rst``, and on its final stage, 12_eco of ``runs/top_route_11.rst`` (212.6 to
+       248.6 ps and 201.7 to 210.0 ps on both), whose sign-off ends in SIGNOFF PASS (port skew 43.9 ps at SS against
+       46.85, hold +2.6 ps at FF). Closed.

@@ -236,3 +236,11 @@ Runs
      - n/a (ECO stages)
      - 0 router violations (11_eco); 8 left on 10_eco
      - 52,917 standard cells (11_eco)
+   * - top_route_11
+     - Fourth ECO stage (12_eco) on the layout of top_route_10 (RTL of e7c88df, flow of 3dba5d8): the core reset's register one stage up its clock delay chain, the result collector's tag-8 leaf buffer halfway to its registers, 274 hold buffers; routed with 0 violations; reset fall, clone list and SLVT share pass on it; GDS and hand-off views built from it; sign-off at ccf2927 ends in SIGNOFF PASS (29 passed, figures recorded)
+     - +7.1 ps at SS (sign-off; registers +19.6 ps); -158.5 ps in the flow's two-corner report
+     - 0 (sign-off); -468.4 ps in the flow's two-corner report
+     - +2.6 ps at FF, +8.5 ps at SS (sign-off)
+     - n/a (ECO stage)
+     - 0 router violations; sign-off's DRC and routing pass
+     - 53,212 placed cells, 7,695.2 um2 of standard cells (sign-off)

@@ -159,3 +159,29 @@ to ``req_ready`` (+7.1 ps at SS). The reset's register, now one stage earlier, s
 figures to ``runs/signoff.csv`` (setup +7.1 ps, hold +2.6 ps, cell area 7695.2 um2, power 185.87 mW, wire
 1.757e6 um, 8 exceptions with 26 endpoints, max_delays_ns 1.76), replacing figures of an earlier top of the RTL
 before f53fb77 (setup -428.4 ps, hold -95.4 ps).
+
+Flat timing (``scripts/flat_timing.sh`` on both levels' sign-off netlists and parasitics, two threads):
+
+.. code-block:: text
+
+   FIGURE setup_wns_slow              -17.1 ps  >= 0.0    FAIL at u_tile_0_3/lane1_s0[19]$_DFF_P_/D
+   FIGURE setup_tns_slow              -55.7 ps
+   FIGURE hold_wns_slow                 8.5 ps  >= 0.0    PASS at u_collect.g_tag[9].g_place.place[7]$_DFF_P_/D
+   FIGURE clock_insertion_slow        622.3 ps  <= 595.0  FAIL at u_collect.uv_q[17]$_DFF_P_/CLK
+   FIGURE clock_skew_slow             130.6 ps  <= 100.0  FAIL earliest at u_core_reset.rst$_DFF_P_/CLK
+   FIGURE setup_wns_fast               55.6 ps  >= 0.0    PASS at req_ready
+   FIGURE hold_wns_fast                 2.6 ps  >= 0.0    PASS at u_collect.g_tag[9].g_place.place[7]$_DFF_P_/D
+   FIGURE clock_insertion_fast        415.0 ps  <= 595.0  PASS at u_tile_2_1/g_adder[3].adder.valid_s1$_SDFF_PP0_/CLK
+   FIGURE clock_skew_fast             111.6 ps  <= 100.0  FAIL earliest at u_core_reset.rst$_DFF_P_/CLK
+   flat_timing: FAIL
+
+The reset's register was already the earliest clock pin on 11_eco (skew 97.7 ps at fast, 126.4 ps at slow). The
+fourth ECO moved it one stage earlier, and that took the fast corner's skew over the 100 ps limit. The ECO chose
+sign-off's output setup over the flat skew. The plan does not guard the skew window: the register lay under its
+early edge already (``skew_min_fast``). Insertion and setup at slow are as on 11_eco (621.5 ps and -17.5 ps
+there).
+
+A way out of both that was not tried: speed up the ready outputs' data path instead. From the register's QN
+through a BUFx12f of fanout 5, 18.5 ps of wire, an AND3x1, a BUFx6f of fanout 3 and the port's buffer, it takes
+171 ps at slow. The register would then go back to its old tap, and the AND3 would drive the output buffer directly.
+
