@@ -121,8 +121,8 @@ Verilator, Icarus Verilog (the scan shift and the four-state reset check), KLayo
 | `make signoff` | both levels from the sources to GDS, `signoff run` on each, and the project's own checks on the routed databases (flat timing, clone list, floorplan check, scan shift, SLVT share, per-stage slack, four-state reset check, the fall of `rst_n` to the core ports); outside CI |
 
 CI runs `.ci/run`, which calls `make test`. In a fresh clone (empty build folder) with an empty HOME it passed (exit code 0,
-15 targets passed) in about 47 minutes on this machine at commit ce24936, at the lowest priority beside the top's
-detailed route, coverage and mutants included. The commit before it (90a04ef) failed the fill unit's unit test, whose
-bench lacked the fill unit's new input. The commits after ce24936 change documents, run records,
-`signoff/pending` and the third ECO stage's scripts (0d5e31d, a15cdf7), which CI does not reach (it builds the tile
-through global placement); CI was not run on them again.
+15 targets passed) in about 66 minutes on this machine at commit 3dba5d8, at the lowest priority beside the top's
+detailed route, coverage and mutants included (47 minutes at ce24936). The commits after 3dba5d8 change the Makefile's
+final top stage, `flow/lib/eco_reroute.tcl` and `flow/lib/eco_route.tcl` (changed and restored), documents, run
+records and `signoff/pending`; CI does not reach the top's ECO stages (it builds the tile through global placement), and
+it was not run on them again.
