@@ -114,7 +114,9 @@ The project's own checks on 12_eco:
      (15.4% now with taps and repair)
 
 The top's scan shift simulation of 11_eco (``scripts/scan_shift.sh doilyn_rtu 11_eco``, started 12:12, ended 14:27)
-passed: 16 chains of 6,181 to 6,182 flops, 98,900 in all, shifted 6,694 cycles.
+passed: 16 chains of 6,181 to 6,182 flops, 98,900 in all, shifted 6,694 cycles. That of 12_eco (``scripts/scan_shift.sh doilyn_rtu
+12_eco``, started 15:32 beside the sign-off, ended 17:09) passed in the same way: ``scan_shift: PASS``, 16 chains
+shifted 6,694 cycles.
 
 .. image:: top_route_11.png
 

@@ -44,7 +44,7 @@ The fourth ECO (flow of 3dba5d8) took the last two sign-off misses of 11_eco:
 
 12_eco routed with 0 violations. On it, the clone list (22 clones) and the SLVT share (2.5%) pass. GDS and the hand-off
 views (LEF, slow, typical and fast Liberty, netlist, SPEF, both modes' SDC) are built from it by make. The top's scan
-shift simulation passed on 11_eco; on 12_eco it was still running when this was written.
+shift simulation passed on 11_eco and on 12_eco.
 
 Flat timing of 12_eco, with both levels' sign-off netlists and parasitics, fails at both corners:
 - slow: setup -17.1 ps into tile 0_3, insertion 622.3 ps, skew 130.6 ps;
@@ -83,7 +83,7 @@ Open, each with its figure in `signoff/pending` or the targets below:
 | outline | 1.5 to 1 | 567.2 x 378.0 um (die) | floorplan log of `runs/top_route_4.rst` |
 | SLVT share | at most 25% of cells | tile: 8.3% of the routed tile (3,786 of 45,350, `runs/signoff_full_3.rst`); top of the current RTL at its final stage (12_eco): 2.5% (1,314 of 53,191) | `scripts/slvt_share.tcl`, `runs/top_route_11.rst` |
 | per-stage slack band in the tile | within 100 ps | 697.1 ps (operand delay stages keep their slack) | `make stage-report CHECK_STAGE=9_eco`, `runs/signoff_full_3.rst` |
-| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top of the current RTL: 16 chains of 6,181 to 6,182 flops (98,900, three tile chains each) shift 6,694 cycles on the third ECO's netlist (11_eco, 2 h 15 min in Icarus), and was running on the final netlist (12_eco) when this was written; RTL before f53fb77: passed on 10_eco, 9_eco and the fifth and fourth trees' netlists | `scripts/scan_shift.sh`, `runs/top_route_11.rst`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
+| scan | 16 chains through the tiles' four | tile: four chains of 1,898 flops shift 2,410 cycles on the tile's final netlist (9_eco); top of the current RTL: 16 chains of 6,181 to 6,182 flops (98,900, three tile chains each) shift 6,694 cycles on the third ECO's netlist (11_eco, 2 h 15 min in Icarus), and on the final netlist (12_eco, 1 h 37 min beside the sign-off); RTL before f53fb77: passed on 10_eco, 9_eco and the fifth and fourth trees' netlists | `scripts/scan_shift.sh`, `runs/top_route_11.rst`, `runs/top_route_7.rst`, `runs/top_route_5.rst` |
 | top LVS and DRC | clean | current RTL: both pass on the final stage (12_eco), and on 11_eco and 9_eco; RTL before f53fb77: both pass on its second ECO's database (10_eco) | `runs/top_route_11.rst`, `runs/top_route_10.rst`, `runs/top_route_9.rst`, `runs/top_route_7.rst` |
 | flat timing | met | current RTL's final stage (12_eco): **missed** at slow: setup -17.1 ps (into tile 0_3, TNS -55.7 ps), hold met (+8.5 ps); fast: setup +55.6 ps and hold +2.6 ps, met; insertion and skew as above. The scan_in paths are false in functional mode, proved by the script (16 endpoints, each an SI pin with SE held at 0) | `runs/top_route_11.rst`, `scripts/flat_timing.sh` on the sign-off of 12_eco |
 | clone list | every clone with its original | tile: 34 clones of 19 mode-select registers; top: 22 clones (broadcast kind and tile reset, 11 each) on the current RTL's final netlist (12_eco), and on 11_eco and 9_eco; all PASS | `scripts/clone_list.tcl` on the routed netlists, `runs/top_route_11.rst`, `runs/top_route_10.rst` |
