@@ -162,6 +162,14 @@ figures to ``runs/signoff.csv`` (setup +7.1 ps, hold +2.6 ps, cell area 7695.2 u
 1.757e6 um, 8 exceptions with 26 endpoints, max_delays_ns 1.76), replacing figures of an earlier top of the RTL
 before f53fb77 (setup -428.4 ps, hold -95.4 ps).
 
+A second run without ``--record`` (``signoff run signoff/doilyn_rtu.toml -j 12 --out
+build/signoff/doilyn_rtu_confirm``, at ccf2927, 16:49 to 17:45, beside the flat timing) compared those figures:
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed
+   SIGNOFF PASS doilyn_rtu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 Flat timing (``scripts/flat_timing.sh`` on both levels' sign-off netlists and parasitics, two threads):
 
 .. code-block:: text

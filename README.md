@@ -23,6 +23,7 @@ flat clock figures at the slow corner are open.**
   - IR drop: VDD 1.81%, VSS 1.68%.
   - LVS, DRC and routing clean.
   - The run wrote its figures to `runs/signoff.csv`; the top's earlier row came from a top of the RTL before f53fb77.
+  - A second run without `--record` (same commit) compared them: record 28 of 28, **SIGNOFF PASS** with 30 passed.
 - **Tile: SIGNOFF PASS** (27 passed) within its recorded figures (setup +30.0 ps, hold +3.5 ps). It was run again at
   86b2ff9 on the tile of `runs/signoff_full_3.rst` with the current bench.
 
