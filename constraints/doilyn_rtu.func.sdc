@@ -57,13 +57,13 @@ set control_inputs [get_ports {rst_n axi_clk_en scan_en scan_in[*]}]
 set_input_delay {*}$outside -max 360 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 
-# The fall of rst_n takes req_ready, fill_ready and res_valid low through the
+# The fall of rst_n takes req_ready and res_valid low through the
 # synchronizer's asynchronous flop, whose set arc OpenSTA does not trace. The
-# flop sits beside the pin, and its way to the ports is held to 340 ps (290 ps
-# to fill_ready) from its clock, 40 ps inside the bounds that
-# scripts/reset_fall.tcl checks from the pin on the routed top.
+# flop sits beside the pin, and its way to the ports is held to 340 ps from
+# its clock, 40 ps inside the bound that scripts/reset_fall.tcl checks from
+# the pin on the routed top.
 set reset_sync [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*" u_core_reset.sync*]
-set_max_delay 760 -ignore_clock_latency -from $reset_sync -to [get_ports {req_ready res_valid fill_ready}]
+set_max_delay 760 -ignore_clock_latency -from $reset_sync -to [get_ports {req_ready res_valid}]
 
 # The release at the second asynchronous flop is not checked for removal. Its
 # D is the first flop's output, which the same pin sets and releases within

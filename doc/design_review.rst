@@ -126,8 +126,8 @@ what has been run.
        flags. State that outlives a reset (the stores, the write sequencer, the configuration under a core reset and
        the counter clear toggles under an AXI reset) takes such a flag's output, one cycle later, never the hold.
      - ``rtl/rtu_reset_sync.sv`` (two ordinary flops after the two asynchronous ones). Testbench runs ``reset_core``
-       and ``reset_axi`` (each reset alone in mid-traffic), pass. The sign-off crossings check needs the final netlist
-       and has not run. Open weakness: a flag that takes the hold at the edge where the pin falls has one cycle to
+       and ``reset_axi`` (each reset alone in mid-traffic), pass, and so does the sign-off crossings check on the
+       top's final stage. Open weakness: a flag that takes the hold at the edge where the pin falls has one cycle to
        settle before the state behind it reads it, against two ordinary flops in the synchronizer. No figure of the
        settling margin has been worked out.
    * - DR-18
@@ -135,10 +135,15 @@ what has been run.
        accepted.
      - medium
      - A core reset discards only a partly received entry. The write sequencer writes complete entries and their links
-       before it takes the reset.
-     - Testbench runs ``reset_core`` (node 20's last beat just before the reset is written) and ``reset_pulse``
-       (its first part, also run alone as ``reset_fill``: a last beat offered at the first edge after the fall of
-       ``rst_n``, seen taken or refused by the L1, is written), pass.
+       before it takes the reset. ``fill_ready`` and the fill unit's accept both take the reset from the
+       synchronizer's first ordinary flop, so the port refuses from e2 after a fall of ``rst_n`` and a beat offered at
+       e1 while ``fill_ready`` is high is taken on both sides. A last beat taken there has its entry written, and any
+       other beat is cleared with the held beats.
+     - Testbench runs ``reset_core`` (node 20's last beat just before the reset is written) and ``reset_pulse`` (its
+       first part, also run alone as ``reset_fill``: a last beat offered at e1 of an early or a late fall, the
+       entry read back as the handshake at e1 gives, with the entry sent again after the release and ``fill_ready``
+       compared with the interface notes in every cycle), pass. ``scripts/reset_fall.tcl`` fails if the fall of
+       ``rst_n`` reaches ``fill_ready``.
    * - DR-19
      - A reset pulse shorter than the synchronizer's two clocked stages lets the ports take transfers that the late
        internal reset then drops. With ``rst_n`` low at one edge, a request and a fill beat are accepted at that edge
@@ -146,19 +151,14 @@ what has been run.
        ``TILE_EN`` be answered OKAY and then undone, and a response held by ``rready`` low stays valid after the
        release.
      - high
-     - Each synchronizer gives a hold from the pin's fall to the release. It takes ``req_ready``, ``fill_ready`` and
-       ``res_valid`` low for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. The
-       fall of ``rst_n`` reaches the ports within 380 ps (330 ps to ``fill_ready``, ``scripts/reset_fall.tcl``), so
-       the ports refuse at every edge at least 800 ps after the fall, and that of ``axi_rst_n`` within 344 ps. For
-       that, ``rst_n`` sits on the west edge among the ports it takes low, the synchronizers' asynchronous flops
-       stand beside their pins, and only the first of them is checked for removal and set through a buffer of its
-       own, so that the removal's hold delay lies off the fall's way.
+     - Each synchronizer gives a hold from the pin's fall to the release. It takes ``req_ready`` and ``res_valid`` low
+       for a core reset, and the AXI readies, ``bvalid`` and ``rvalid`` low for an AXI reset. ``fill_ready`` follows
+       the core synchronizer's first ordinary flop instead (DR-18), which takes every pulse at the next edge. The
+       fall of ``rst_n`` reaches its ports within 380 ps (``scripts/reset_fall.tcl``), so they refuse at every edge
+       at least 800 ps after the fall, and that of ``axi_rst_n`` within 344 ps. For that, ``rst_n`` sits on the west
+       edge beside the ports it takes low, the synchronizers' asynchronous flops stand beside their pins, and only
+       the first of them is checked for removal and set through a buffer of its own, so that the removal's hold
+       delay lies off the fall's way.
      - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
-       edge, held responses across AXI pulses of one and two), which fails on the RTL without the hold and passes
-       with it. ``scripts/reset_fall.tcl`` failed on both routed tops of ``runs/signoff_full_3.rst`` (up to 347.0 ps
-       to ``fill_ready`` and 465.0 ps to the AXI ports in the first) and passes on the routed top of
-       ``runs/top_route_9.rst`` (212.2 to 248.6 ps to the core ports, 192.8 to 215.8 ps to the AXI ports).
-       It passes on that top's first ECO stage as well (212.8 to 248.7 ps and 194.0 to 216.8 ps), on its third,
-       11_eco of ``runs/top_route_10.rst``, and on its final stage, 12_eco of ``runs/top_route_11.rst`` (212.6 to
-       248.6 ps and 201.7 to 210.0 ps on both), whose sign-off ends in SIGNOFF PASS (port skew 43.9 ps at SS against
-       46.85, hold +2.6 ps at FF). Closed.
+       edge, held responses across AXI pulses of one and two), passes. ``scripts/reset_fall.tcl`` passes on the
+       final stage of the top, 13_eco of ``runs/top_route_12.rst`` (FIGURES_PENDING). Closed.

@@ -229,21 +229,25 @@ Resets
 
 Both resets are asserted asynchronously and pass two asynchronous flops and two ordinary flops of their own clock,
 so the internal resets assert and release on a clock edge. The ports of a domain refuse transfers from the fall of
-its reset pin until its internal reset is released.
+its reset pin until its internal reset is released, except the fill port, which refuses from the second clock edge
+after the fall.
 
-If ``rst_n`` falls before clock edge e1, ``req_ready``, ``fill_ready`` and ``res_valid`` are low from the fall, so no
-request or fill beat is accepted at e1 or later. The last result presented is the one due in the cycle that ends at
-the edge before e1. The fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop
-within 380 ps (330 ps for ``fill_ready``, checked by ``scripts/reset_fall.tcl`` on the routed top), so the ports
-refuse at e1 when ``rst_n`` falls at least 800 ps before it, that is up to 137 ps after the edge before e1. A later
-fall within the 360 ps input budget is refused from the edge after e1. Because the L1 may then see ``req_ready`` or
-``fill_ready`` high at e1, the unit decides a transfer offered at e1 from its ready flags alone, whichever value the L1
-saw. A request offered at e1 is dropped with the others in flight. A fill beat offered at e1 while the fill flag is
-high is taken: a last beat completes its entry, which is written with its link word, and any other beat is cleared
-with the held beats. An L1 that sees such a last beat refused (always when ``rst_n`` falls at least 800 ps before e1)
-finds the entry written after the release, and sending the entry again from its first beat writes the same contents. The
-core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and an AXI
-handshake can still take place at e2 if it is a rising edge of ``aclk``.
+If ``rst_n`` falls before clock edge e1, ``req_ready`` and ``res_valid`` are low from the fall, so no request is
+accepted at e1 or later. The last result presented is the one due in the cycle that ends at the edge before e1. The
+fall is asynchronous and reaches these ports through the synchronizer's asynchronous flop within 380 ps (checked by
+``scripts/reset_fall.tcl`` on the routed top), so they refuse at e1 when ``rst_n`` falls at least 800 ps before it,
+that is up to 137 ps after the edge before e1. A later fall within the 360 ps input budget is refused from the edge
+after e1. Because the L1 may then see ``req_ready`` high at e1, the grant decides a request offered at e1 from its
+ready flag alone, whichever value the L1 saw, and drops it with the others in flight.
+
+``fill_ready`` takes the reset from the synchronizer's first ordinary flop, which takes the fall at e1 for every fall
+within the input budget. ``fill_ready`` therefore keeps its value up to e1 and is low from e1 until the release, so
+the fill port refuses from e2. A beat offered at e1 while ``fill_ready`` is high is transferred, as at any other edge.
+A last beat completes its entry, which is written with its link word, and any other beat is cleared with the held
+beats. The L1 and the unit see the same handshake at every edge, whenever ``rst_n`` falls.
+
+The core's internal reset asserts at e2, and the AXI readies follow it, so they are low from the cycle after e2 and an
+AXI handshake can still take place at e2 if it is a rising edge of ``aclk``.
 
 If ``axi_rst_n`` falls before ``aclk`` edge a1, the AXI readies, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from
 the fall, so no AXI handshake takes place at a1 or later. The fall reaches these ports within 344 ps, which a fall

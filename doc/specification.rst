@@ -276,30 +276,35 @@ configuration to enabled with all tiles on and does not touch traffic.
 
 The ports must refuse transfers from the fall of a reset pin, before the internal reset asserts. Each synchronizer
 therefore also gives a hold, the OR of its second asynchronous flop and its two ordinary flops, which is high from the
-fall until the release. The core's hold takes ``req_ready``, ``fill_ready`` and ``res_valid`` low, and the AXI hold
-takes the AXI readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
+fall until the release. The core's hold takes ``req_ready`` and ``res_valid`` low, and the AXI hold takes the AXI
+readies, ``bvalid`` and ``rvalid`` low. The AXI readies are also low while the core's internal reset is
 asserted, but they do not take the core's hold, because the AXI handshake state and the configuration outlive a core
 reset. An AXI transfer in the edges before the core's reset asserts therefore completes, and any effect it has on the
 counters or ``STATUS`` is cleared by that reset. The hold reaches only port handshakes and one-cycle flags.
 
-A late fall can reach ``req_ready`` or ``fill_ready`` after the L1 has taken its value for the next edge, so the grant
-and the fill unit take their own accept from their flags and the synchronizer's ordinary flops, never from the hold. A
-transfer offered at the first edge after the fall is therefore handled the same way whichever value the L1 saw. The
-grant accepts until the core's reset asserts, and that reset drops such a request with the rest. The fill unit stops
-accepting once the first ordinary flop has taken the fall, so it takes a beat at the first edge after the fall only. A
-last beat taken there completes its entry, which is written, and any other beat is cleared with the held beats.
+A late fall can reach ``req_ready`` after the L1 has taken its value for the next edge, so the grant takes its own
+accept from its flags and the synchronizer's ordinary flops, never from the hold. A request offered at the first edge
+after the fall is therefore handled the same way whichever value the L1 saw. The grant accepts until the core's reset
+asserts, and that reset drops such a request with the rest.
+
+A fill beat outlives the reset once its entry is complete, so the fill unit must take exactly the beats that pass the
+port. ``fill_ready`` and the unit's accept therefore both take the reset from the synchronizer's first ordinary flop
+and never from the hold, and ``fill_ready`` changes only at a clock edge. That flop takes every fall within the input
+budget at the first edge after it (e1), so the port refuses from the second. A beat offered at e1 while ``fill_ready``
+is high is transferred. A last beat completes its entry, which is written, and any other beat is cleared with the
+held beats.
 
 A reset pin's fall reaches the ports through the set arc of its synchronizer's asynchronous flop, which OpenSTA does
-not trace. ``rst_n`` sits on the west edge between the request and the result ports, in the middle of the three
-ports that its fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers'
-asynchronous flops stand beside their pin, and the constraints hold the way from the second one to the ports to
-340 ps (290 ps to ``fill_ready``, 250 ps to the AXI ports) from its clock. The release is checked for removal at the
+not trace. ``rst_n`` sits on the west edge between the request and the result ports, beside the two ports that its
+fall takes low, and ``axi_rst_n`` on the south edge beside the AXI ports. Both synchronizers' asynchronous flops
+stand beside their pin, and the constraints hold the way from the second one to the ports to 340 ps (250 ps to the
+AXI ports) from its clock. The release is checked for removal at the
 first asynchronous flop only. The second flop takes the first one's output, which the same pin sets, so at the edge
 next to its release it takes the value it is set to, however early or late the release comes. The first flop is
 set through a buffer of its own, which hold repair may lengthen, and the pin's way to the second flop, which the fall
 to the ports takes, is kept from repair. Both synchronizers are clocked with the registers of their domain. For ``rst_n`` the port budgets would leave only 127
-ps within a cycle (77 ps to ``fill_ready``), so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to
-380 ps (330 ps to ``fill_ready``), and the interface notes give the edge from which the ports refuse. For
+ps within a cycle, so the rule is looser: ``scripts/reset_fall.tcl`` holds the whole path to 380 ps, and the interface
+notes give the edge from which the ports refuse. It also fails if the fall reaches ``fill_ready`` at all. For
 ``axi_rst_n`` it holds the path to 344 ps, which the AXI budgets leave within an ``aclk`` cycle.
 
 Every flop is a scan flop except the asynchronous flops of the reset synchronizers, which ASAP7 has only without scan.

@@ -161,7 +161,6 @@ module doilyn_rtu
   rtu_fill u_fill (
     .clk                  (clk),
     .rst                  (core_rst),
-    .hold                 (core_hold),
     .seen                 (core_seen),
     .scan_en              (scan_en),
     .fill_valid           (fill_valid),

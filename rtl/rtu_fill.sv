@@ -4,7 +4,6 @@ module rtu_fill
 (
   input  logic         clk,
   input  logic         rst,
-  input  logic         hold,           // pin reset, ahead of rst
   input  logic         seen,           // the fall as the reset's clocked stages have taken it
   input  logic         scan_en,
   input  logic         fill_valid,
@@ -44,10 +43,9 @@ module rtu_fill
   logic       complete;
   logic       last_offered;
 
-  // The unit's own accept follows the ready flag and the clocked stages of the
-  // reset, never the asynchronous hold: a late fall may reach fill_ready after
-  // the L1 has taken its value for the next edge, so a beat offered at the first
-  // edge after the fall is taken here whenever the flag is high.
+  // The port and the accept take the reset from its clocked stages alone, never
+  // from the asynchronous hold. A fall then changes fill_ready only at an edge,
+  // so the L1 and the unit agree on every beat, whenever rst_n falls.
   assign accept = fill_valid && ready && !seen;
   assign offered = fill_valid && ready;
   assign beat = fill_addr[2:0];
@@ -78,9 +76,8 @@ module rtu_fill
 
   // WRITE SEQUENCER
   // The sequencer outlives a core reset. It takes a last beat through
-  // completed_q, whose accept is clocked, and never sees the hold. The entry's
-  // index, kind and wait count are loaded from the beat as offered, which
-  // matters only once the entry is pending.
+  // completed_q. The entry's index, kind and wait count are loaded from the
+  // beat as offered, which matters only once the entry is pending.
   logic       completed_q;
   logic       pending_q;
   logic       pending;
@@ -152,8 +149,8 @@ module rtu_fill
 
   // FILL STAGE
   // Beats pass this register before the beat registers, so that no fill port reaches a clock gate enable. Its
-  // clock follows the ready flag without the reset hold, which is low from the cycle after a last beat until the
-  // entry is written, so the last beat stays here and needs no beat register of its own.
+  // clock follows the ready flag, which is low from the cycle after a last beat until the entry is written, so the
+  // last beat stays here and needs no beat register of its own.
   logic [NODE_LAST_BEAT-1:0]     stage_load_node_q;
   logic [TRIANGLE_LAST_BEAT-1:0] stage_load_triangle_q;
   logic                          clk_stage;
@@ -293,6 +290,6 @@ module rtu_fill
 
   // FILL READY
   assign ready = !rst && !pending && !(&slot_valid_q);
-  assign fill_ready = ready && !hold;
+  assign fill_ready = ready && !seen;
 
 endmodule

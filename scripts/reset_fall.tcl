@@ -1,10 +1,11 @@
 # Delay from the fall of each reset pin to the ports that its synchronizer's
 # hold takes low, at the slow corner with the constraints' late derate and
 # without the port budgets. Fails above the interface's bounds: 380 ps to
-# req_ready and res_valid and 330 ps to fill_ready, so that every clock edge
-# at least 800 ps after the fall of rst_n sees them refuse, and 344 ps to the
-# AXI ports, so that a fall of axi_rst_n within its 750 ps budget is refused
-# at the next aclk edge.
+# req_ready and res_valid, so that every clock edge at least 800 ps after the
+# fall of rst_n sees them refuse, and 344 ps to the AXI ports, so that a fall
+# of axi_rst_n within its 750 ps budget is refused at the next aclk edge.
+# fill_ready takes the reset from the synchronizer's clocked stages only, so
+# the check fails if the fall of rst_n reaches it at all.
 source [file join [file dirname [info script]] .. flow lib load.tcl]
 set stage $::env(STAGE)
 read_db $out_dir/$stage.odb
@@ -23,7 +24,7 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 set limits {
-  rst_n req_ready 380 rst_n res_valid 380 rst_n fill_ready 330
+  rst_n req_ready 380 rst_n res_valid 380
   axi_rst_n s_axi_awready 344 axi_rst_n s_axi_wready 344 axi_rst_n s_axi_arready 344
   axi_rst_n s_axi_bvalid 344 axi_rst_n s_axi_rvalid 344
 }
@@ -42,7 +43,15 @@ foreach {pin port limit} $limits {
     set failed 1
   }
 }
-report_checks -unconstrained -fall_from [get_ports rst_n] -to [get_ports fill_ready]
+report_checks -unconstrained -fall_from [get_ports rst_n] -to [get_ports req_ready]
+
+if {[llength [find_timing_paths -unconstrained -fall_from [get_ports rst_n] -to [get_ports fill_ready]]]} {
+  puts "FAIL: the fall of rst_n reaches fill_ready"
+  report_checks -unconstrained -fall_from [get_ports rst_n] -to [get_ports fill_ready]
+  set failed 1
+} else {
+  puts "rst_n     fall to fill_ready    no path: pass"
+}
 if {$failed} {
   puts "FAIL"
   exit 1

@@ -108,6 +108,7 @@ module doilyn_rtu_tb;
   bit s_req_fire;
   bit s_req_kind;
   bit s_fill_fire;
+  bit s_fill_ready;
   bit s_aclk;
   bit s_awready;
   bit s_wready;
@@ -153,10 +154,19 @@ module doilyn_rtu_tb;
   int dependent_old [2][256];
   int dependent_new [2][256];
 
+  // fill_ready rules, checked while fill_watch is set
+  bit fill_watch = 1'b0;
+  longint last_write = -1;
+  longint link_writes [$];             // write cycles of nodes whose link word may still wait
+  int fill_rule_cycles [4];            // cycles checked under each rule
+  string fill_rule_names [4] = '{"no rule holds it low", "core reset", "entry waiting for its write",
+                                 "link queue full"};
+
   // short reset pulses
   string pulse_name;
   bit core_pulse_watch = 1'b0;
   int core_pulse_edges = 0;            // clk edges with rst_n low
+  bit pulse_fill_ready;                // fill_ready just before the fall
   longint core_request_cycle;          // first handshakes after the fall
   longint core_fill_cycle;
   bit axi_pulse_watch = 1'b0;
@@ -212,6 +222,22 @@ module doilyn_rtu_tb;
     return kind ? TRIANGLE_LATENCY : NODE_LATENCY;
   endfunction
 
+  // The first rule that holds fill_ready low in this cycle, or 0 when it must be high. A core reset holds it
+  // from the cycle after e1 to e4 of the release, an entry from the cycle after its last beat through its
+  // write cycle w, and the link queue while three node link words wait (each in cycles w + 1 to w + 13).
+  function automatic int fill_ready_rule();
+    int held = 0;
+    if (cycle > core_fall + 1 && cycle <= core_release + 4)
+      return 1;
+    if ((pending && cycle > pending_last) || cycle == last_write)
+      return 2;
+    foreach (link_writes[i]) begin
+      if (cycle > link_writes[i] && cycle <= link_writes[i] + 13)
+        held++;
+    end
+    return held >= 3 ? 3 : 0;
+  endfunction
+
   function automatic logic [287:0] expected_word(input int index, input longint edge_cycle);
     bit kind;
     int entry;
@@ -248,6 +274,7 @@ module doilyn_rtu_tb;
     s_req_kind = req_data[422];
     s_req_fire = req_valid && req_ready === 1'b1;
     s_fill_fire = fill_valid && fill_ready === 1'b1;
+    s_fill_ready = fill_ready === 1'b1;
     s_awready = s_axi_awready === 1'b1;
     s_wready = s_axi_wready === 1'b1;
     s_bvalid = s_axi_bvalid === 1'b1;
@@ -268,7 +295,7 @@ module doilyn_rtu_tb;
       // core reset holds the readies low
       if (cycle >= core_fall + 4 && cycle <= core_release + 5 && req_ready !== 1'b0)
         fail("req_ready high while the core is in reset");
-      if (cycle >= core_fall + 4 && cycle <= core_release + 4 && fill_ready !== 1'b0)
+      if (cycle >= core_fall + 2 && cycle <= core_release + 4 && fill_ready !== 1'b0)
         fail("fill_ready high while the core is in reset");
       if (s_aclk && ((cycle >= core_fall + 4 && cycle <= core_release + 5) || (cycle >= axi_fall + 8 && cycle <= axi_release + 8))
           && (s_awready || s_wready || s_arready))
@@ -283,6 +310,11 @@ module doilyn_rtu_tb;
         if (!read_now) begin
           write_cycle[pending_store][pending_entry] = cycle;
           written[pending_store][pending_entry] = 1'b1;
+          last_write = cycle;
+          while (link_writes.size() > 0 && link_writes[0] + 13 < cycle)
+            void'(link_writes.pop_front());
+          if (!pending_store)
+            link_writes.push_back(cycle);
           if (cycle >= pending_last + 5 && pending_read[1] && pending_read[2] && pending_read[3] && pending_read[4])
             bubbles++;
           if (cycle > core_release + 4 || cycle < core_fall + 1)
@@ -292,8 +324,8 @@ module doilyn_rtu_tb;
           fail($sformatf("store %0d entry %0d not written by a + 6 (a = %0d)", pending_store, pending_entry, pending_last));
       end
 
-      // fill beats
-      if (s_fill_fire && (cycle <= core_fall || cycle > core_release + 4)) begin
+      // fill beats, including one taken at e1 of a core reset
+      if (s_fill_fire && (cycle <= core_fall + 1 || cycle > core_release + 4)) begin
         bit store;
         int beat;
         store = fill_addr[11];
@@ -306,8 +338,16 @@ module doilyn_rtu_tb;
           pending_entry = fill_addr[10:3];
           pending_last = cycle;
           pending_read = '{default: 1'b0};
-          written[store][pending_entry] = 1'b0;
         end
+      end
+
+      if (fill_watch) begin
+        int rule;
+        rule = fill_ready_rule();
+        fill_rule_cycles[rule]++;
+        if (s_fill_ready != (rule == 0))
+          fail($sformatf("fill_ready %b at edge %0d after the fall, expected %b (%s)", s_fill_ready,
+                         cycle - core_fall, rule == 0, fill_rule_names[rule]));
       end
 
       // requests
@@ -383,14 +423,17 @@ module doilyn_rtu_tb;
         index = core_edge(cycle);
         if (s_req_fire && core_request_cycle < 0)
           core_request_cycle = cycle;
-        if (s_fill_fire && core_fill_cycle < 0)
+        if (s_fill_fire && core_fill_cycle < 0 && cycle > core_fall + 1)
           core_fill_cycle = cycle;
         if (s_req_fire && index < 6)
           fail($sformatf("%s: request accepted at e%0d (rst_n %b), first allowed at e6", pulse_name, index, rst_n));
         if (index == 6 && !s_req_fire)
           fail($sformatf("%s: no request accepted at e6 (req_valid %b, req_ready %b)", pulse_name, req_valid,
                          req_ready));
-        if (s_fill_fire && index < 5)
+        if (cycle == core_fall + 1 && s_fill_fire != pulse_fill_ready)
+          fail($sformatf("%s: fill_ready %b at the first edge after the fall, %b before it", pulse_name,
+                         s_fill_ready, pulse_fill_ready));
+        if (s_fill_fire && index < 5 && cycle > core_fall + 1)
           fail($sformatf("%s: fill beat accepted at e%0d (rst_n %b), first allowed at e5", pulse_name, index, rst_n));
         if (index == 5 && !s_fill_fire)
           fail($sformatf("%s: no fill beat accepted at e5 (fill_valid %b, fill_ready %b)", pulse_name, fill_valid,
@@ -859,6 +902,7 @@ module doilyn_rtu_tb;
     if (s_aclk == (low_edges % 2 == 1))
       step();
     #(period_ns / 4.0);
+    pulse_fill_ready = fill_ready === 1'b1;
     rst_n = 1'b0;
     core_fall = cycle;
     core_release = 64'h7fff_ffff;
@@ -1159,15 +1203,23 @@ module doilyn_rtu_tb;
   endtask
 
   // LAST FILL BEAT AT A CORE RESET
-  // Node 20 (lines 24 to 30 of the fill_traffic beats, requests 340 to 379) and triangle 21 (lines 21 to 23,
-  // requests 300 to 339) are rewritten with rst_n falling in the cycle of their last beat.
+  // Node 20 (lines 24 to 30 of the fill_traffic beats, requests 340 to 379), triangle 21 (lines 21 to 23,
+  // requests 300 to 339) and triangle 22 (lines 31 to 33, requests 380 to 419) are rewritten with rst_n falling
+  // in the cycle of their last beat. The new triangle 22 has beats 0 and 1 cleared, as a core reset leaves them,
+  // so it is the entry whose last beat alone is sent again after the release.
   localparam int ENTRY_REQUESTS = 40;
   localparam real OFFER_NS = 0.050;
   localparam real LATE_FALL_NS = 0.300;
   localparam real EARLY_FALL_NS = 0.100;
+  localparam int OLD_ENTRY = 0;
+  localparam int NEW_ENTRY = 1;
+  localparam int EITHER_ENTRY = 2;        // the scoreboard picks the version from the write cycle
+  localparam int SEND_NONE = 0;
+  localparam int SEND_ENTRY = 1;
+  localparam int SEND_LAST = 2;
 
   // Reads the entry with its 40 requests from the fill_traffic set and counts the results of each version.
-  task automatic read_entry(input int first, input bit new_expected, input string name);
+  task automatic read_entry(input int first, input int version, input string name);
     int order[$];
     int new_results = 0;
     int old_results = 0;
@@ -1197,26 +1249,41 @@ module doilyn_rtu_tb;
     drain();
     $display("%s: %0d results of the new entry, %0d of the old, %0d other", name, new_results, old_results,
              other_results);
-    if ((new_expected ? new_results : old_results) != ENTRY_REQUESTS)
-      fail($sformatf("%s: %0d of %0d results from the %s entry", name, new_expected ? new_results : old_results,
-                     ENTRY_REQUESTS, new_expected ? "new" : "old"));
+    if (version == EITHER_ENTRY) begin
+      if (new_results + old_results != ENTRY_REQUESTS)
+        fail($sformatf("%s: %0d of %0d results from the old or the new entry", name, new_results + old_results,
+                       ENTRY_REQUESTS));
+    end else if ((version == NEW_ENTRY ? new_results : old_results) != ENTRY_REQUESTS)
+      fail($sformatf("%s: %0d of %0d results from the %s entry", name,
+                     version == NEW_ENTRY ? new_results : old_results, ENTRY_REQUESTS,
+                     version == NEW_ENTRY ? "new" : "old"));
   endtask
 
-  task automatic reset_at_last_beat(input bit store, input bit late, input int low_edges);
+  task automatic reset_at_last_beat(input int entry, input bit late, input int low_edges, input int send);
     string name;
-    int entry;
+    string kind_name;
+    string send_name;
+    bit store;
     int first_line;
     int last_line;
     int first_request;
     bit ready_before_fall;
+    bit ready_after_fall;
+    bit accepted;
     longint release_edge;
     longint fill_edge = -1;
-    entry = store ? 21 : 20;
-    first_line = store ? 21 : 24;
-    last_line = store ? 23 : 30;
-    first_request = store ? 300 : 340;
-    name = $sformatf("%s %0d, rst_n falling %0d ps after e0 and low at %0d edges", store ? "triangle" : "node",
-                     entry, late ? 300 : 100, low_edges);
+    store = entry != 20;
+    first_line = entry == 20 ? 24 : (entry == 21 ? 21 : 31);
+    last_line = first_line + (store ? 2 : 6);
+    first_request = entry == 20 ? 340 : (entry == 21 ? 300 : 380);
+    kind_name = store ? "triangle" : "node";
+    send_name = "";
+    if (send == SEND_ENTRY)
+      send_name = ", entry sent again";
+    if (send == SEND_LAST)
+      send_name = ", last beat sent again";
+    name = $sformatf("%s %0d, rst_n falling %0d ps after e0 and low at %0d edges%s", kind_name, entry,
+                     late ? 300 : 100, low_edges, send_name);
 
     // old entry back from the random stores
     for (int line = 0; line < fill_total; line++) begin
@@ -1226,7 +1293,7 @@ module doilyn_rtu_tb;
     fill_end();
     drain();
     written[store][entry] = 1'b0;
-    read_entry(first_request, 1'b0, {name, ", before"});
+    read_entry(first_request, OLD_ENTRY, {name, ", before"});
 
     // Beats before the last, the last of them accepted at e0. It is sent twice where needed, so that e5 after the
     // release is not an AXI clock edge, because the monitor holds the AXI readies low up to e5.
@@ -1234,21 +1301,32 @@ module doilyn_rtu_tb;
     if (s_aclk == (low_edges % 2 == 1))
       fill_extra(last_line - 1, 1);
 
-    // The last beat is offered right after e0. With the late fall the L1 takes fill_ready for e1 before the fall
-    // has reached the port, as it can in the layout, and with the early fall it takes the handshake at e1.
+    // The last beat is offered right after e0 with no entry waiting and the link queue empty, so the fill flag is
+    // high. fill_ready must keep that value through e1 for either fall time, and the stores must follow the
+    // handshake that the port shows at e1.
     #(OFFER_NS);
     fill_addr = extra_fill_mem[2 * last_line][11:0];
     fill_data = extra_fill_mem[2 * last_line + 1];
     ready_before_fall = fill_ready === 1'b1;
     #((late ? LATE_FALL_NS : EARLY_FALL_NS) - OFFER_NS);
+    foreach (fill_rule_cycles[i])
+      fill_rule_cycles[i] = 0;
+    fill_watch = 1'b1;
     rst_n = 1'b0;
     core_fall = cycle;
     core_release = 64'h7fff_ffff;
+    #(OFFER_NS);
+    ready_after_fall = fill_ready === 1'b1;
     step();
-    if (late && !ready_before_fall)
-      fail($sformatf("%s: fill_ready low before the fall", name));
-    if (!late && s_fill_fire)
-      fail($sformatf("%s: last beat accepted at e1 on the port", name));
+    accepted = s_fill_fire;
+    if (accepted)
+      $display("%s: last beat accepted at e1", name);
+    else
+      $display("%s: last beat refused at e1", name);
+    if (!ready_before_fall)
+      fail($sformatf("%s: fill_ready low before the fall with no entry waiting", name));
+    if (ready_after_fall != ready_before_fall)
+      fail($sformatf("%s: fill_ready changed within the cycle of the fall", name));
     fill_end();
 
     // release, then a dropped beat and the requests offered from the release on
@@ -1260,8 +1338,6 @@ module doilyn_rtu_tb;
     core_release = cycle;
     release_edge = cycle;
     clear_mirrors();
-    written[store][entry] = 1'b1;
-    write_cycle[store][entry] = core_fall + 1;
     fire_cycles = {};
     fill_valid = 1'b1;
     fill_addr = {store, 8'(entry), 3'd7};
@@ -1273,9 +1349,26 @@ module doilyn_rtu_tb;
           if (s_fill_fire)
             fill_edge = cycle;
         end
+        if (send == SEND_ENTRY)
+          fill_extra(first_line, last_line - first_line + 1);
+        // A node gets its last beat alone twice, so that three link words wait with the one from e1, and then
+        // the whole entry, because the reset cleared the beats before the last.
+        if (send == SEND_LAST) begin
+          fill_extra(last_line, 1);
+          if (!store) begin
+            fill_extra(last_line, 1);
+            fill_extra(first_line, last_line - first_line + 1);
+          end
+        end
         fill_end();
       end
-      read_entry(first_request, 1'b1, {name, ", after"});
+      // Triangle 21 is read while the last beats are sent, so that the write of triangle 22 waits too.
+      if (send == SEND_LAST)
+        read_entry(300, NEW_ENTRY, {name, ", triangle 21 read during the fill"});
+      else if (send == SEND_ENTRY)
+        read_entry(first_request, EITHER_ENTRY, {name, ", read during the fill"});
+      else
+        read_entry(first_request, accepted ? NEW_ENTRY : OLD_ENTRY, {name, ", after"});
     join
     $display("%s: first fill beat accepted at e%0d, first request at e%0d after the release", name,
              fill_edge < 0 ? -99 : fill_edge - release_edge,
@@ -1284,6 +1377,31 @@ module doilyn_rtu_tb;
       fail($sformatf("%s: first fill beat not accepted at e5 after the release", name));
     if (fire_cycles.size() == 0 || fire_cycles[0] != release_edge + 6)
       fail($sformatf("%s: first request not accepted at e6 after the release", name));
+
+    // Node 23 and the last beats of nodes 24 to 27 alone, so that three link words wait.
+    if (send == SEND_ENTRY && !store) begin
+      fill_extra(34, 11);
+      fill_end();
+    end
+    while (pending)
+      step();
+    wait_cycles(20);
+    fill_watch = 1'b0;
+    $display("%s: fill_ready checked in %0d cycles: %0d high, %0d in reset, %0d for an entry, %0d for the link queue",
+             name, fill_rule_cycles.sum(), fill_rule_cycles[0], fill_rule_cycles[1], fill_rule_cycles[2],
+             fill_rule_cycles[3]);
+    if (send != SEND_NONE && !store && fill_rule_cycles[3] == 0)
+      fail($sformatf("%s: the link queue never filled", name));
+
+    if (send != SEND_NONE)
+      read_entry(first_request, NEW_ENTRY, {name, ", after the fill"});
+    if (send == SEND_ENTRY && !store) begin
+      int order[$];
+      for (int i = 420; i < 520; i++)
+        order.push_back(EXTRA_BASE + i);
+      run_stream(order);
+      drain();
+    end
   endtask
 
   task automatic test_reset_fill();
@@ -1291,11 +1409,15 @@ module doilyn_rtu_tb;
     load_extra();
     forget_writes();
     for (int late = 1; late >= 0; late--) begin
-      reset_at_last_beat(1'b0, late == 1, 1);
-      reset_at_last_beat(1'b0, late == 1, 44);
-      reset_at_last_beat(1'b1, late == 1, 1);
-      reset_at_last_beat(1'b1, late == 1, 44);
+      reset_at_last_beat(20, late == 1, 1, SEND_NONE);
+      reset_at_last_beat(20, late == 1, 44, SEND_NONE);
+      reset_at_last_beat(21, late == 1, 1, SEND_NONE);
+      reset_at_last_beat(21, late == 1, 44, SEND_NONE);
     end
+    reset_at_last_beat(20, 1'b0, 2, SEND_ENTRY);
+    reset_at_last_beat(21, 1'b0, 1, SEND_ENTRY);
+    reset_at_last_beat(20, 1'b0, 2, SEND_LAST);
+    reset_at_last_beat(22, 1'b0, 1, SEND_LAST);
     expect_counters();
   endtask
 

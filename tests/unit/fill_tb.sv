@@ -8,7 +8,6 @@ module fill_tb;
   // DUT
   logic         clk = 1'b0;
   logic         rst = 1'b1;
-  logic         hold;
   logic         seen;
   logic         scan_en = 1'b0;
   logic         fill_valid = 1'b0;
@@ -38,7 +37,6 @@ module fill_tb;
   logic [127:0] link_read_data;
   logic [319:0] triangle_read_data;
 
-  assign hold = rst;
   assign seen = rst;
 
   rtu_fill dut (.*);
