@@ -89,7 +89,7 @@ cases:
 # step leaves its exit code in build/signoff_steps, and a step without one
 # counts as failed.
 TILE_FINAL = 9_eco
-TOP_FINAL = 12_eco
+TOP_FINAL = 13_eco
 BLOCK_FLOW = $(MAKE) --no-print-directory -f flow/lib/block.mk
 STEPS_DIR = build/signoff_steps
 SIGNOFF_JOBS ?= 6

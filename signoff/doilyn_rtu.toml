@@ -2,11 +2,11 @@ include = "signoff/doilyn_rtu.limits.toml"
 design = "designs/doilyn_rtu.json"
 patience = 4
 
-# The stage signed off: the fourth ECO's database, or with -D stage=11_eco,
-# 10_eco, 9_eco or 8_detail_route an earlier one (its GDS from make
+# The stage signed off: the fifth ECO's database, or with -D stage=12_eco,
+# 11_eco, 10_eco, 9_eco or 8_detail_route an earlier one (its GDS from make
 # FINAL_STAGE=... gds).
 [vars]
-stage = "12_eco"
+stage = "13_eco"
 
 [files]
 synth = "build/flow/doilyn_rtu/1_synth.v"

@@ -67,9 +67,14 @@ ECO3_TILE_SPEF = $(BUILD_DIR)/rtu_tile/9_eco.spef
 # that register's clock pin up the chain and the leaf buffer halfway
 # towards its registers (flow/lib/clock_eco.tcl), and repairs slew and hold
 # as the third did.
-FINAL_STAGE = 12_eco
 ECO4 = 1
 ECO4_SLEW_MARGIN = 10
+# A fifth ECO on that database (flow/lib/block.mk, FIFTH ECO) takes the
+# asynchronous reset flop out of the gate ahead of fill_ready
+# (flow/lib/fill_ready_eco.tcl). On a database synthesised from the current
+# RTL it finds that gate already free of it and copies the fourth ECO's.
+FINAL_STAGE = 13_eco
+ECO5 = 1
 # The trunk's nets that the global router took out of their channels get
 # new guides along them and a new route (flow/doilyn_rtu/trunk_guides.tcl).
 GUIDE_SCRIPT = flow/doilyn_rtu/trunk_guides.tcl

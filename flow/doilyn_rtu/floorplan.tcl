@@ -159,11 +159,9 @@ utl::info FLW 13 [format "Cells %.0f um2 on about %.0f um2 left for rows, %.1f%%
 
 # PINS
 # The clock enters at the southwest corner. Request, result and fill ports
-# use the west edge, with rst_n between the request and the result ports, in
-# the middle of the three ports that its fall takes low (req_ready,
-# res_valid, fill_ready). AXI and its reset use the south edge, scan east of
-# AXI. With rst_n on the south edge beside axi_rst_n, its fall had over
-# 300 um to go to fill_ready.
+# use the west edge, with rst_n between the request and the result ports
+# that its fall takes low (req_ready, res_valid). AXI and its reset use the
+# south edge, scan east of AXI.
 
 # The grant selects ready late in the cycle by the request's kind, so the
 # inputs with a path to req_ready in the same cycle sit beside it, in the

@@ -193,6 +193,21 @@ $(OUT_DIR)/12_eco.odb: $(OUT_DIR)/11_eco.odb $(SETUP) $(BLOCK_LIBS_TYPICAL) $(LI
 	$(call reroute,$(ECO4_ENV),12_eco)
 endif
 
+# FIFTH ECO
+# A block with ECO5 set mends the gate ahead of fill_ready on its fourth
+# ECO's database (fill_ready_eco.tcl), and the changed nets are routed. A
+# database already mended is copied, and nothing is routed.
+ifdef ECO5
+ECO5_ENV := ECO_SOURCE=12_eco ECO_STAGE=13_eco
+$(OUT_DIR)/13_eco.odb: $(OUT_DIR)/12_eco.odb $(SETUP) $(LIB)/fill_ready_eco.tcl $(LIB)/eco_route.tcl $(LIB)/eco_reroute.tcl
+	rm -f $(OUT_DIR)/13_eco_placed.odb
+	$(ECO5_ENV) $(OPENROAD) $(LIB)/fill_ready_eco.tcl 2>&1 | tee $(LOG_DIR)/13_eco.log
+	if test -f $(OUT_DIR)/13_eco_placed.odb; then \
+	  $(ECO5_ENV) $(OPENROAD) $(LIB)/eco_route.tcl 2>&1 | tee $(LOG_DIR)/13_eco_route.log && \
+	  { $(call reroute,$(ECO5_ENV),13_eco); }; \
+	fi
+endif
+
 # GDS
 # KLayout streams the routed DEF and merges the cells' and macros' layouts.
 # Macros matched by GDS_ALLOW_EMPTY have an abstract only and stay empty.
