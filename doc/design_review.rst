@@ -161,4 +161,5 @@ what has been run.
        delay lies off the fall's way.
      - Testbench run ``reset_pulse`` (core pulses of zero to three edges, AXI pulses of zero and one ``aclk``
        edge, held responses across AXI pulses of one and two), passes. ``scripts/reset_fall.tcl`` passes on the
-       final stage of the top, 13_eco of ``runs/top_route_12.rst`` (FIGURES_PENDING). Closed.
+       final stage of the top, 13_eco of ``runs/top_route_12.rst`` (206.2 and 242.2 ps to ``req_ready`` and
+       ``res_valid``, 201.7 to 210.0 ps to the AXI ports, no path to ``fill_ready``). Closed.

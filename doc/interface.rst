@@ -241,8 +241,8 @@ after e1. Because the L1 may then see ``req_ready`` high at e1, the grant decide
 ready flag alone, whichever value the L1 saw, and drops it with the others in flight.
 
 ``fill_ready`` takes the reset from the synchronizer's first ordinary flop, which takes the fall at e1 for every fall
-within the input budget. ``fill_ready`` therefore keeps its value up to e1 and is low from e1 until the release, so
-the fill port refuses from e2. A beat offered at e1 while ``fill_ready`` is high is transferred, as at any other edge.
+within the input budget. ``fill_ready`` therefore keeps its value up to e1 and is low from the cycle after e1 until
+the release, so the fill port refuses from e2. A beat offered at e1 while ``fill_ready`` is high is transferred, as at any other edge.
 A last beat completes its entry, which is written with its link word, and any other beat is cleared with the held
 beats. The L1 and the unit see the same handshake at every edge, whenever ``rst_n`` falls.
 
