@@ -244,3 +244,11 @@ Runs
      - n/a (ECO stage)
      - 0 router violations; sign-off's DRC and routing pass
      - 53,212 placed cells, 7,695.2 um2 of standard cells (sign-off)
+   * - top_route_12
+     - Fifth ECO stage (13_eco) on 12_eco of top_route_11, for the RTL of fde325b (flow of 356438d): the AND4 ahead of ``fill_ready`` loses its input from the core synchronizer's asynchronous flop and becomes an AND3; routed with 0 violations; reset fall (no path to ``fill_ready``), clone list and SLVT share pass on it; GDS and hand-off views built from it; sign-off at 356438d ends in SIGNOFF PASS (29 passed, figures recorded); the tile's sign-off run again with the new bench, SIGNOFF PASS
+     - +7.1 ps at SS (sign-off; registers +19.6 ps); -158.4 ps in the flow's two-corner report
+     - 0 (sign-off); -468.3 ps in the flow's two-corner report
+     - +2.7 ps at FF, +8.6 ps at SS (sign-off)
+     - n/a (ECO stage)
+     - 0 router violations; sign-off's DRC and routing pass
+     - 53,212 placed cells, 7,695.2 um2 of standard cells (sign-off)

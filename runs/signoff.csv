@@ -12,19 +12,19 @@ doilyn_rtu,bench_spacing2_rate,1
 doilyn_rtu,bench_spacing5_rate,1
 doilyn_rtu,bench_triangle_latency,36
 doilyn_rtu,bench_triangle_rate,1
-doilyn_rtu,cell_area_um2,7695.24
+doilyn_rtu,cell_area_um2,7695.22
 doilyn_rtu,core_area_um2,212371
 doilyn_rtu,die_area_um2,214408
-doilyn_rtu,excepted_endpoints,26
+doilyn_rtu,excepted_endpoints,25
 doilyn_rtu,exceptions,8
-doilyn_rtu,hold_slack_ns,0.002619
+doilyn_rtu,hold_slack_ns,0.002668
 doilyn_rtu,max_delays_ns,1.76
 doilyn_rtu,period_ns,0.937
 doilyn_rtu,power_mw,185.867
 doilyn_rtu,setup_slack_ns,0.007074
-doilyn_rtu,synth_cells,22923
+doilyn_rtu,synth_cells,22967
 doilyn_rtu,timed_endpoints,47100
-doilyn_rtu,wire_length_um,1.75682e+06
+doilyn_rtu,wire_length_um,1.75683e+06
 rtu_tile,bench_burst2_rate,1
 rtu_tile,bench_burst4_rate,1
 rtu_tile,bench_burst8_rate,0.589
