@@ -115,8 +115,13 @@ From its items (``report.json``), the same as in the first run:
    equiv, rtl, gatesim   pass: 13_eco equals the synthesised netlist of fde325b and its RTL, and the bench
                          (24 runs) passes on both netlists
 
-A second run without ``--record``, to compare those figures, was started at 22:34 (``--out
-build/signoff/doilyn_rtu_confirm``); its result is not in this record.
+A second run without ``--record`` (``signoff run signoff/doilyn_rtu.toml -j 12 --out
+build/signoff/doilyn_rtu_confirm``, at 356438d, 22:34 to 23:47) compared those figures:
+
+.. code-block:: text
+
+   PASS  record       28 of 28 items passed
+   SIGNOFF PASS doilyn_rtu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Flat timing (``scripts/flat_timing.sh`` on both levels' sign-off netlists and parasitics of the first run, two
 threads) is as on 12_eco within 1.1 ps:

@@ -20,7 +20,8 @@ band and flat timing are open.**
   - Hold: +8.6 ps at SS, +2.7 ps at FF.
   - Clock slew: 45.9 ps at TT (limit 60). Port skew: 43.9 ps at SS (limit 46.85).
   - IR drop: VDD 1.81%, VSS 1.68%. LVS, DRC and routing are clean. Power 185.9 mW (workload, TT).
-  - The run wrote its figures to `runs/signoff.csv` (record N/A in that run).
+  - The run wrote its figures to `runs/signoff.csv`. A second run without `--record` (same commit) compared them:
+    record 28 of 28, **SIGNOFF PASS** with 30 passed.
 - **Tile: SIGNOFF PASS** (27 passed, record 27 of 27) on the tile of `runs/signoff_full_3.rst`:
   `signoff run signoff/rtu_tile.toml -j 4` at 356438d, with the current bench (the tile's bench is the top's).
   Setup +30.0 ps, hold +3.5 ps.
